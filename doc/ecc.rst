@@ -1,10 +1,13 @@
 Error-correcting code
 =====================
 
-Every 128-bit data word in a data bank is protected by a (137,128) SEC-DED
-code of the Hsiao kind: nine check bits, with an odd-weight column for each
-data bit. A single flipped bit is corrected and any two flipped bits are
-detected. Each word also has a poison bit, which marks its contents as lost.
+Every 128-bit data word in a data bank has a poison bit, which marks its
+contents as lost, and the word and its poison bit are protected together by
+a (138,129) SEC-DED code of the Hsiao kind: nine check bits, with an
+odd-weight column for each of the 129 protected bits. A single flipped bit is
+corrected and any two flipped bits are detected, the poison bit included. A
+single upset therefore neither loses a good word nor returns a poisoned one
+as good.
 
 Storage
 -------
@@ -15,8 +18,8 @@ A half-line (one sub-bank of one way) is 256 data bits in a 64x256 SRAM and
 =========== ===================================================
 check bits  contents
 =========== ===================================================
-8:0         check bits of data word 0 (data bits 127:0)
-17:9        check bits of data word 1 (data bits 255:128)
+8:0         check bits of word 0 (data bits 127:0 and poison bit 0)
+17:9        check bits of word 1 (data bits 255:128 and poison bit 1)
 18          poison bit of word 0
 19          poison bit of word 1
 20          spare, written as 0 and never read
@@ -25,12 +28,13 @@ check bits  contents
 Check matrix
 ------------
 
-The matrix H has nine rows and 137 columns. The column of data bit *j*
-(0 to 127, counted inside the word) is a 9-bit value built by this rule: data
-bits 0 to 83 take the 84 values of weight 3 in ascending order, and data bits
-84 to 127 take the smallest 44 values of weight 5 in ascending order. The
-column of check bit *k* (0 to 8) is the value with bit *k* alone set, so
-check bit *k* is the XOR of every data bit whose column has bit *k* set.
+The matrix H has nine rows and 138 columns. The poison bit is protected
+bit 128 of its word. The column of protected bit *j* (0 to 128, counted
+inside the word) is a 9-bit value built by this rule: bits 0 to 83 take the
+84 values of weight 3 in ascending order, and bits 84 to 128 take the
+smallest 45 values of weight 5 in ascending order. The column of check bit
+*k* (0 to 8) is the value with bit *k* alone set, so check bit *k* is the XOR
+of every protected bit whose column has bit *k* set.
 
 =================== ========
 data bit            column
@@ -42,31 +46,36 @@ data bit            column
 84                  0x01f
 85                  0x02f
 127                 0x0d9
+128 (poison)        0x0da
 =================== ========
 
-The rows hold 59, 58, 58, 57, 57, 53, 51, 51 and 28 data bits (check bits 0
-to 8), so no check bit needs an XOR of more than 64 inputs. A word of all
+The rows hold 59, 59, 58, 58, 58, 53, 52, 52 and 28 protected bits (check
+bits 0 to 8), so no check bit needs an XOR of more than 64 inputs. A word of all
 zeros has check bits of zero.
 
 Syndrome
 --------
 
-On a read the check bits are computed again from the data read and XORed with
-the check bits read, which gives the 9-bit syndrome.
+On a read the check bits are computed again from the data and poison bit
+read and XORed with the check bits read, which gives the 9-bit syndrome.
 
 ======================================= ========================================
 syndrome                                outcome
 ======================================= ========================================
 zero                                    no error
-equal to the column of data bit *j*     corrected: data bit *j* is inverted
+equal to the column of protected bit    corrected: bit *j* is inverted
+*j*
 one bit set                             corrected: a check bit was wrong, the
                                         data is returned as read
 any other value                         uncorrectable, the data is returned as
                                         read
 ======================================= ========================================
 
-A word whose poison bit is set is uncorrectable whatever its syndrome, and no
-bit of it is inverted. Its syndrome is still computed and reported.
+A word whose poison bit is set after correction is uncorrectable whatever its
+syndrome, and its data is returned as corrected. Its syndrome is still
+computed and reported. A flip of a good word's poison bit is therefore a
+corrected error, and a flip of a poisoned word's poison bit leaves it
+poisoned.
 
 Poison
 ------
@@ -90,15 +99,17 @@ Partial stores
 
 A partial store reads its way, checks both words, merges its bytes into the
 corrected words, encodes them again and writes the half-line back. A word that
-read as uncorrectable is written with its poison bit set and keeps the check
-bits that were read, even where the store covers every byte of it, so that
-an error is never hidden behind a fresh code. Its data bits are the store's
-bytes merged into the data as read.
+read as uncorrectable is written with its poison bit set, even where the
+store covers every byte of it, so that the loss stays marked. Its data bits
+are the store's bytes merged into the data as read, and its check bits are
+computed over that data and the set poison bit. Check bits kept from the read
+would let a later read find the poison bit's column as the syndrome and clear
+the mark.
 
 Error injection
 ---------------
 
-Injection acts on the 274-bit codeword of the half-line that a write stores.
+Injection acts on the 276-bit codeword of the half-line that a write stores.
 
 ============ ===============================================
 bits         contents
@@ -106,13 +117,14 @@ bits         contents
 255:0        data
 264:256      check bits 8:0 of word 0
 273:265      check bits 8:0 of word 1
+274          poison bit of word 0
+275          poison bit of word 1
 ============ ===============================================
 
 On a write whose ``gnt_inject`` is set, the bit ``inj_a_bit`` is inverted if
 ``inj_a_en`` is set, and the bit ``inj_b_bit`` if ``inj_b_en`` is set, after
-the check bits are computed. A bit number above 273 inverts nothing, and a
-bit named twice is inverted once. The poison bits and the spare are never
-inverted. A sub-bank applies the injection to its own codeword only, so a
+the check bits are computed. A bit number above 275 inverts nothing, and a
+bit named twice is inverted once. The spare is never inverted. A sub-bank applies the injection to its own codeword only, so a
 reload that is to take it in both halves needs ``gnt_inject`` set for both
 sub-banks. The injection of a partial store acts on its write-back.
 

@@ -40,7 +40,7 @@ for:
 * an address that is not in the map below,
 * a write to STATUS,
 * a write of 0xF to WAY_DISABLE,
-* an INJECT write whose enabled bit index is above 273,
+* an INJECT write whose enabled bit index is above 275,
 * a core-domain access or an INJECT write while STATUS.CORE_RESET is 1.
 
 Register map
@@ -97,7 +97,7 @@ bits  field        meaning
 31    ENABLE_B     injection B is used
 ===== ============ ============================================================
 
-A bit index addresses one of the 274 bits of a half-line codeword as it is
+A bit index addresses one of the 276 bits of a half-line codeword as it is
 written to a sub-bank:
 
 ========= ==================================================
@@ -106,6 +106,8 @@ index     bit
 0-255     data bit of the half-line
 256-264   check bit 0 to 8 of word 0 (data bits 127:0)
 265-273   check bit 0 to 8 of word 1 (data bits 255:128)
+274       poison bit of word 0
+275       poison bit of word 1
 ========= ==================================================
 
 An accepted write stores the fields and arms one injection. The next store or
@@ -169,8 +171,8 @@ register      counts
 CE_COUNT      reads with a corrected word (loads that hit, castout reads and
               the reads of partial stores)
 UE_COUNT      reads with an uncorrectable word
-FILL_DROPPED  completed fills dropped because the line was present or held
-              in another reload entry
+FILL_DROPPED  completed fills dropped because the line was present (other
+              than as a state upgrade) or held in another reload entry
 FILL_ORPHAN   last fill beats that matched no reload entry
 LOSE_RELOAD   cycles in which the reload requester lost arbitration
 LOSE_CASTOUT  cycles in which the castout requester lost arbitration

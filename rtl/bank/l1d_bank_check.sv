@@ -14,12 +14,16 @@ module l1d_bank_check
   logic [CHECK_BITS-1:0] code;
   logic [DATA_BITS-1:0]  data_match;
   logic [CHECK_BITS-1:0] check_match;
+  logic                  poison_match;
   logic                  data_error;
   logic                  check_error;
+  logic                  single_error;
+  logic                  fixed_poison;
 
   l1d_bank_encode u_encode (
-    .data  (data),
-    .check (code)
+    .data   (data),
+    .poison (poison),
+    .check  (code)
   );
 
   assign syndrome = code ^ check;
@@ -33,14 +37,18 @@ module l1d_bank_check
     assign check_match[column] = syndrome == CHECK_BITS'(1 << column);
   end
 
+  assign poison_match = syndrome == POISON_COLUMN;
+
   assign data_error = |data_match;
   assign check_error = |check_match;
+  assign single_error = data_error | poison_match | check_error;
 
-  // a poisoned word is left as read
-  assign flip = data_match & {DATA_BITS{~poison}};
+  assign flip = data_match;
   assign fixed_data = data ^ flip;
 
-  assign corrected = ~poison & (data_error | check_error);
-  assign uncorrectable = poison | (|syndrome & ~data_error & ~check_error);
+  // a word poisoned after correction is uncorrectable
+  assign fixed_poison = poison ^ poison_match;
+  assign corrected = ~fixed_poison & single_error;
+  assign uncorrectable = fixed_poison | (|syndrome & ~single_error);
 
 endmodule

@@ -1,5 +1,6 @@
 module l1d_bank_sub
   import l1d_pkg::*;
+  import l1d_bank_ecc_pkg::*;
 (
   input  logic                   clk,
   input  logic                   rst_n,
@@ -45,7 +46,8 @@ module l1d_bank_sub
   output logic [17:0]            chk_syndrome
 );
 
-  localparam int CODE_W = HALF_W + 2 * CHECK_W;
+  // data, check bits of both words, then their poison bits
+  localparam int CODE_W = HALF_W + 2 * CHECK_W + 2;
 
   logic                          grant_load;
   logic                          grant_full;
@@ -115,6 +117,7 @@ module l1d_bank_sub
   logic [255:0]                  merge_raw;
   logic [255:0]                  merge_fixed;
   logic [255:0]                  encode_data;
+  logic                          encode_poison;
   logic [17:0]                   code;
   logic [17:0]                   write_check;
   logic [1:0]                    write_word_poison;
@@ -276,30 +279,26 @@ module l1d_bank_sub
   assign chk_data = fixed_data;
 
   // encode
-  // a partial store encodes the merge of the raw word and adds the syndrome
-  // where the corrected bit is kept, to keep the decoder off the encoder path
+  // a partial store encodes the merge of the raw word with poison 0, then adds
+  // the syndrome where the corrected bit is kept and the poison column where
+  // the word is uncorrectable, to keep the decoder off the encoder path
   assign encode_data = s5_partial ? merge_raw : write_data;
+  assign encode_poison = ~s5_partial & s3_reload & write_poison;
 
   for (genvar word = 0; word < 2; word++) begin : g_encode
     l1d_bank_encode u_encode (
-      .data  (encode_data[word*WORD_W +: WORD_W]),
-      .check (code[word*CHECK_W +: CHECK_W])
+      .data   (encode_data[word*WORD_W +: WORD_W]),
+      .poison (encode_poison),
+      .check  (code[word*CHECK_W +: CHECK_W])
     );
 
-    // uncorrectable words keep their old code
     always_comb begin
       if (!s5_partial) begin
         write_check[word*CHECK_W +: CHECK_W] = code[word*CHECK_W +: CHECK_W];
-        write_word_poison[word] = s3_reload & write_poison;
-      end else if (chk_uncorrectable[word]) begin
-        write_check[word*CHECK_W +: CHECK_W] = read_check[word*CHECK_W +: CHECK_W];
-        write_word_poison[word] = 1'b1;
-      end else if (flip_kept[word]) begin
-        write_check[word*CHECK_W +: CHECK_W] = code[word*CHECK_W +: CHECK_W] ^ chk_syndrome[word*CHECK_W +: CHECK_W];
-        write_word_poison[word] = 1'b0;
+        write_word_poison[word] = encode_poison;
       end else begin
-        write_check[word*CHECK_W +: CHECK_W] = code[word*CHECK_W +: CHECK_W];
-        write_word_poison[word] = 1'b0;
+        write_check[word*CHECK_W +: CHECK_W] = code[word*CHECK_W +: CHECK_W] ^ ({CHECK_W{flip_kept[word]}} & chk_syndrome[word*CHECK_W +: CHECK_W]) ^ ({CHECK_W{chk_uncorrectable[word]}} & POISON_COLUMN);
+        write_word_poison[word] = chk_uncorrectable[word];
       end
     end
   end
@@ -313,7 +312,7 @@ module l1d_bank_sub
 
   // sram write port
   assign ram_wdata = (s5_partial ? merge_fixed : write_data) ^ inject_mask[HALF_W-1:0];
-  assign ram_wcheck = {1'b0, write_word_poison, write_check ^ inject_mask[CODE_W-1:HALF_W]};
+  assign ram_wcheck = {1'b0, write_word_poison ^ inject_mask[CODE_W-1:CODE_W-2], write_check ^ inject_mask[CODE_W-3:HALF_W]};
   assign ram_addr = s5_partial ? s5_row : s3_row;
 
   for (genvar way = 0; way < WAYS; way++) begin : g_way

@@ -21,6 +21,6 @@ package l1d_apb_pkg;
   localparam int REG_LOSE_LOAD1 = 10;
 
   // highest codeword bit that injection can flip
-  localparam int INJECT_LAST_BIT = 273;
+  localparam int INJECT_LAST_BIT = 275;
 
 endpackage
