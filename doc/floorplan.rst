@@ -84,7 +84,10 @@ adds M2, M4 and M6 tracks across the whole bank and also carries the M6
 supply straps that feed the SRAMs (see `Power grid`_). The core is then
 93.600 + 5.760 = 99.360 tall, or 368 rows. The die adds one row height
 (0.270) above and below the core, so that the outer M1 and M2 rails stay
-inside it, and is 99.900 tall.
+inside it, and is 99.900 tall. The south row of data SRAMs stands 0.540
+(two rows) above the core's south edge, which takes that much from the
+band. Flush with the edge, the wires that run along it found no free M6
+track past the foot of a pin edge, and the router left a short there.
 
 Width
 ~~~~~
@@ -113,7 +116,7 @@ die      0 0 193.536 99.900      193.536 x 99.900
 core     2.160 0.270 191.376     189.216 x 99.360
          99.630
 channel  two, one per sub-bank   28.108 wide
-band     between the SRAM rows   5.688 after snapping
+band     between the SRAM rows   5.148 after snapping
 ======== ======================= =====================
 
 Pins
@@ -268,7 +271,8 @@ west level with bank *b*'s own pins     ``rlb_data``, ``rlb_poison``,
                                         ``crb_data``, ``crb_poison``, and
                                         the grant bits of bank *b*
                                         (``gnt_valid[2b+1:2b]`` and so on)
-west middle channel, 14.8 on its centre ``fwd_valid``, ``fwd_data``
+west north channel, 14.8 on its centre  ``fwd_valid[0]``, ``fwd_data[0]``
+west middle channel, 14.8 on its centre ``fwd_valid[1]``, ``fwd_data[1]``
 west between bank 2's pins and the      ``lk0_*``, ``lk1_*``, ``rst_n``
      forwarding pins
 west between the forwarding pins and    ``clk``
@@ -290,11 +294,10 @@ grants reach banks 0 and 3 in time. With the requests in the north
 channel the arbiter was placed 110 north of the middle, and the grants
 to bank 3 missed by 105 ps after placement.
 
-No reload pin of banks 1 and 2 may lie within 2.2 of the forwarding
-pins, and the pin script fails if one does. With the bank's present pins
-the nearest lie 5.5 (bank 1) and 7.9 (bank 2) away. The forwarding pins
-are placed in the base already, so that the final drop keeps every pin
-where it is.
+No reload pin of the banks beside a forwarding bus may lie within 2.2 of
+its pins, and the pin script fails if one does. The forwarding pins are
+placed in the base already, so that the final drop keeps every pin where
+it is.
 
 Top
 ---
@@ -352,11 +355,11 @@ The top does not buffer its ports, since every port is registered next to
 its pin, in the west strip or, for fill and castout, inside the tag
 partition.
 
-Global routing of the top keeps the tracks of the forwarding bus free in
-the middle channel, from the west edge of the core to the tag partition.
-The channel is 10.692 tall and has about 390 tracks on M4 and M6, and the
-bus takes 258 of them, 66% of each layer on top of the layers' own
-margins (``flow/l1d/fastroute.tcl``).
+Global routing of the top keeps the tracks of the forwarding buses free in
+the north and middle channels, from the west edge of the core to the tag
+partition. A channel is about 10.7 tall and has about 390 tracks on M4 and
+M6, and a bus takes 257 of them, 65 to 66% of each layer on top of the
+layers' own margins (``flow/l1d/fastroute.tcl``).
 
 Power grid
 ----------

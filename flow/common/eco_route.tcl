@@ -75,7 +75,11 @@ if {[sta::worst_slack_cmd max] < 0 || [sta::worst_slack_cmd min] < 0 || [dict si
   }
   global_route -start_incremental
   repair_design
-  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
+  # Setup repair may only size up and buffer. Sizing down for area and
+  # removing buffers touched 1,972 cells on paths that met, and rerouting
+  # their nets left 50 router faults in the crowded SRAM pin edges.
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_size_down \
+    -skip_buffer_removal -skip_gate_cloning -skip_pin_swap -verbose
   repair_timing -hold -hold_margin $hold_margin -verbose
 
   # Unchanged cells are locked, so that legalizing moves only new and

@@ -21,6 +21,11 @@ puts "bank: sub-bank width $half um, channel width $channel um"
 # between the rows and the read data stay out of the channel's ends. The
 # check-bit SRAMs sit back to back at the ends of the channel, beside the
 # address and control pins, with their own pins towards the walls.
+# The south data row stands two rows above the core's edge. Flush with
+# it, wires along the south edge found no M6 track past the foot of a pin
+# edge, and the router left a short there.
+set foot 0.54
+
 foreach sub {0 1} {
   set west [expr {$core_x0 + $sub * $half}]
   set east [expr {$west + $half - $data_w}]
@@ -30,7 +35,7 @@ foreach sub {0 1} {
     set south [expr {$way % 2}]
 
     set x [expr {$column ? $east : $west}]
-    set y [expr {$south ? $core_y0 : $core_y1 - $data_h}]
+    set y [expr {$south ? $core_y0 + $foot : $core_y1 - $data_h}]
     set orient [lindex [expr {$south ? {R180 MX} : {MY R0}}] $column]
     place_sram [dict get $data $sub,$way] $x $y $orient
 

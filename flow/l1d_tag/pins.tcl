@@ -4,8 +4,8 @@ source [file join [file dirname [info script]] .. common outline.tcl]
 
 # The partition spans the bank column, so its y coordinates are those of
 # the column. Each bank's reload copy, castout read and grants face that
-# bank, requests come through the north channel, line events through the
-# south one, and the forwarding bus through the middle one.
+# bank, line events come through the south channel, and the forwarding
+# buses of the final drop through the north and middle ones.
 lassign [die_box] die_x0 die_y0 die_x1 die_y1
 set column_height [expr {[lindex [bank_span 0] 1] - [lindex [bank_span 3] 0]}]
 if {abs(($die_y1 - $die_y0) - $column_height) > 0.001} {
@@ -121,21 +121,34 @@ foreach bank {0 1 2 3} {
   }
 }
 
-# Middle channel: the forwarding bus, 14.8 um on the channel's centre,
-# with the lookups and the reset below it and the clock above it. The
-# reload pins of banks 1 and 2 must stay 2.2 um clear of it, since the
-# final drop routes all of its wires through this channel.
-set middle [expr {([bank_offset 2] + $::bank_height + [bank_offset 1]) / 2.0}]
-set fwd_y0 [expr {$middle - 7.4}]
-set fwd_y1 [expr {$middle + 7.4}]
-foreach bank {1 2} {
-  foreach y [dict get $reload_y $bank] {
-    if {$y > $fwd_y0 - 2.2 && $y < $fwd_y1 + 2.2} {
-      error "pins: a reload pin of bank $bank at y = $y is within 2.2 um of the forwarding pins"
+# Forwarding buses: port 0's through the north channel and port 1's
+# through the middle one, each 14.8 um on its channel's centre. The
+# reload pins of the banks beside them must stay 2.2 um clear, since the
+# final drop routes every wire of a bus through its channel.
+foreach name [port_names {fwd_valid[*] fwd_data[*]}] {
+  if {![regexp {^fwd_data\[(\d+)\]\[\d+\]$} $name -> port]} {
+    regexp {\[(\d+)\]$} $name -> bit
+    set port [expr {[string match fwd_valid* $name] ? $bit : $bit / 256}]
+  }
+  lappend forward($port) $name
+}
+foreach port {0 1} {
+  set upper $port
+  set lower [expr {$port + 1}]
+  set centre [expr {([bank_offset $lower] + $::bank_height + [bank_offset $upper]) / 2.0}]
+  set forward_y0($port) [expr {$centre - 7.4}]
+  set forward_y1($port) [expr {$centre + 7.4}]
+  foreach bank [list $upper $lower] {
+    foreach y [dict get $reload_y $bank] {
+      if {$y > $forward_y0($port) - 2.2 && $y < $forward_y1($port) + 2.2} {
+        error "pins: a reload pin of bank $bank at y = $y is within 2.2 um of the forwarding pins of port $port"
+      }
     }
   }
+  assign left $forward_y0($port) $forward_y1($port) [list $forward($port)]
 }
-assign left $fwd_y0 $fwd_y1 [list [port_names {fwd_valid[*] fwd_data[*]}]]
+set fwd_y0 $forward_y0(1)
+set fwd_y1 $forward_y1(1)
 assign left [expr {[lindex $span(2) 1] + 1}] [expr {$fwd_y0 - 0.5}] [list [port_names {lk0_* lk1_* rst_n}]]
 assign left [expr {$fwd_y1 + 0.5}] [expr {[lindex $span(1) 0] - 1}] [list [port_names clk]]
 
