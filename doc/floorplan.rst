@@ -82,12 +82,12 @@ bank put 1,186 and 1,214 nets across them against 1,484 M6 tracks, with a
 mean use of 100 to 103% of the gcells over those columns. A band of 5.76
 adds M2, M4 and M6 tracks across the whole bank and also carries the M6
 supply straps that feed the SRAMs (see `Power grid`_). The core is then
-93.600 + 5.760 = 99.360 tall, or 368 rows. The die adds one row height
-(0.270) above and below the core, so that the outer M1 and M2 rails stay
-inside it, and is 99.900 tall. The south row of data SRAMs stands 0.540
-(two rows) above the core's south edge, which takes that much from the
-band. Flush with the edge, the wires that run along it found no free M6
-track past the foot of a pin edge, and the router left a short there.
+93.600 + 5.760 + 0.540 = 99.900 tall, or 370 rows, because the south row
+of data SRAMs stands 0.540 (two rows) above the core's south edge. Flush
+with the edge, the wires that run along it found no free M6 track past the
+foot of a pin edge, and the router left a short there. The die adds one
+row height (0.270) above and below the core, so that the outer M1 and M2
+rails stay inside it, and is 100.440 tall.
 
 Width
 ~~~~~
@@ -102,7 +102,7 @@ needs
 so the core is (5,826 + 12,942.5) / 99.36 = 188.9 wide, taken as 3,504
 sites, 189.216. Each sub-bank is half of that, 94.608, and its channel is
 94.608 - 2 x 33.250 = 28.108 wide. The projected utilization is 1.10 x
-2,648 / (189.216 x 99.360 - 12,942.5) = 49.8%.
+2,648 / (189.216 x 99.900 - 12,942.5) = 49.5%.
 
 A margin of 2.160 on the west and east sides of the core holds no rows.
 Pins sit on the die edge on M4 and M6, and the M4 pins need that room to
@@ -112,11 +112,11 @@ reach M5 before the SRAM, which blocks M1 to M4, begins. The die is
 ======== ======================= =====================
 item     box                     size
 ======== ======================= =====================
-die      0 0 193.536 99.900      193.536 x 99.900
-core     2.160 0.270 191.376     189.216 x 99.360
-         99.630
+die      0 0 193.536 100.440     193.536 x 100.440
+core     2.160 0.270 191.376     189.216 x 99.900
+         100.170
 channel  two, one per sub-bank   28.108 wide
-band     between the SRAM rows   5.148 after snapping
+band     between the SRAM rows   5.688 after snapping
 ======== ======================= =====================
 
 Pins
@@ -190,10 +190,10 @@ Height
 The partition is as tall as the bank column: four banks and three
 channels of 10.800 (see `Top`_),
 
-  4 x 99.900 + 3 x 10.800 = 432.000
+  4 x 100.440 + 3 x 10.800 = 434.160
 
-The core is 0.270 inside the die at the north and south edges, 431.460
-tall. The SRAM column takes 8 x 42.000 = 336.000, which leaves 95.46 in
+The core is 0.270 inside the die at the north and south edges, 433.620
+tall. The SRAM column takes 8 x 42.000 = 336.000, which leaves 97.62 in
 the middle.
 
 Width
@@ -246,9 +246,9 @@ target can't be met without fewer nets crossing it vertically.
 ======== ======================= =====================
 item     box                     size
 ======== ======================= =====================
-die      0 0 58.320 432.000      58.320 x 432.000
-core     2.160 0.270 56.160      54.000 x 431.460
-         431.730
+die      0 0 58.320 434.160      58.320 x 434.160
+core     2.160 0.270 56.160      54.000 x 433.620
+         433.890
 ======== ======================= =====================
 
 Pins
@@ -328,13 +328,13 @@ bank   offset       channel below
 The vertical channel is 10.752 wide. All channels are under the limit
 of 12.
 
-Height: 1.080 + 5.400 + 432.000 + 5.400 + 1.080 = 444.960.
+Height: 1.080 + 5.400 + 434.160 + 5.400 + 1.080 = 447.120.
 
 Width: the west strip is 22.680 (420 sites). With it the die is
 
   1.080 + 22.680 + 193.536 + 10.800 + 58.320 + 1.080 + 1.080 = 288.576
 
-wide, and the aspect ratio is 444.960 / 288.576 = 1.54. The tag
+wide, and the aspect ratio is 447.120 / 288.576 = 1.55. The tag
 partition's growth from 36.288 to 58.320 takes it under the 1.6:1 to
 1.8:1 of the first floorplan.
 

@@ -1,7 +1,7 @@
 # Sizes that one level's floorplan takes from another, in microns; the
 # floorplan document derives them.
 set ::bank_width 193.536
-set ::bank_height 99.900
+set ::bank_height 100.440
 set ::bank_count 4
 set ::bank_channel 10.800
 

@@ -1,12 +1,12 @@
 LEVEL_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 COMMON_DIR := $(abspath $(LEVEL_DIR)/../common)
-PARTITIONS := $(foreach level,l1d_bank l1d_tag,$(LAYOUT_BUILD)/$(level)/results/asap7/$(level)/base/$(level))
+PARTITIONS := $(foreach level,l1d_bank l1d_tag,$(LAYOUT_BUILD)/$(level)/results/asap7/$(level)/base/$(level)$(if $(filter final,$(LAYOUT_VIEWS)),_final))
 
 export DESIGN_NAME = l1d
 export DESIGN_NICKNAME = l1d
 export PLATFORM = asap7
 
-# libraries, with the partitions' abstracts and one model per corner
+# libraries, with the partitions' views and one model per corner
 export ASAP7_USE_VT = LVT RVT
 export CORNER = WC
 export CORNERS = slow fast
@@ -16,8 +16,8 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(addsuffix _slow.lib,$(PARTITIONS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(addsuffix _fast.lib,$(PARTITIONS))
 
 # floorplan, derived in the floorplan document
-export DIE_AREA = 0 0 288.576 444.960
-export CORE_AREA = 1.080 1.080 287.496 443.880
+export DIE_AREA = 0 0 288.576 447.120
+export CORE_AREA = 1.080 1.080 287.496 446.040
 export FOOTPRINT_TCL = $(LEVEL_DIR)/pins.tcl
 export POST_FLOORPLAN_TCL = $(COMMON_DIR)/scan_swap.tcl
 

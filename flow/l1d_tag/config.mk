@@ -15,8 +15,8 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # floorplan, derived in the floorplan document; the height is the bank column's
-export DIE_AREA = 0 0 58.320 432.000
-export CORE_AREA = 2.160 0.270 56.160 431.730
+export DIE_AREA = 0 0 58.320 434.160
+export CORE_AREA = 2.160 0.270 56.160 433.890
 export FOOTPRINT_TCL = $(LEVEL_DIR)/pins.tcl
 # the bank's abstract, whose east pins the west pins here follow
 export BANK_ABSTRACT ?= $(LAYOUT_BUILD)/l1d_bank/results/asap7/l1d_bank/base/l1d_bank.lef
@@ -36,6 +36,13 @@ export POST_PDN_TCL = $(COMMON_DIR)/pdn_check.tcl
 export PLACE_DENSITY = 0.62
 export POST_GLOBAL_PLACE_TCL = $(COMMON_DIR)/scan_stitch.tcl
 export POST_RESIZE_TCL = $(COMMON_DIR)/place_repair.tcl
+
+# clock tree and its repair, as in the data bank
+export PRE_CTS_TCL = $(COMMON_DIR)/cts_setup.tcl
+export POST_CTS_TCL = $(COMMON_DIR)/cts_finish.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+export HOLD_SLACK_MARGIN = 10
 
 # routing
 export MIN_ROUTING_LAYER = M2
