@@ -124,7 +124,7 @@ bench-$(1):
 early-$(1): $(or $(early_needs_$(1)),$(early_input_$(1)))
 	signoff run signoff/$(1).toml --early $(early_input_$(1)) --out build/$(1)/signoff-early -j $(SIGNOFF_CORES)
 
-signoff-$(1): build/$(1)/synth/$(1).v final-$(1)
+signoff-$(1): build/$(1)/synth/$(1).v $(if $(filter l1d,$(1)),final-$(1),views-$(1))
 	signoff run signoff/$(1).toml -j $(SIGNOFF_CORES)
 endef
 $(foreach level,$(LEVELS),$(eval $(call check_rules,$(level))))
@@ -134,7 +134,12 @@ early: $(foreach level,$(LEVELS),early-$(level))
 
 # the partitions' views come before the top's layout, and their runs before the top's
 signoff-l1d: signoff-l1d_bank signoff-l1d_tag
-signoff: $(foreach level,$(LEVELS),signoff-$(level))
+# Every level to GDS and through the sign-off command, then the project's
+# own checks, one after the other, with a line each in build/signoff-summary.txt.
+SIGNOFF_TARGETS := $(foreach level,$(LEVELS),signoff-$(level)) check-scan check-reset check-reset-netlist \
+  check-utilization check-channels check-slvt check-clock-tree check-flat-timing check-cells-outline
+signoff:
+	sh scripts/signoff_summary.sh $(SIGNOFF_TARGETS)
 
 model:
 	$(MAKE) -C murphi model

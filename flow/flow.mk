@@ -22,8 +22,14 @@ LAYOUT_SDC_l1d_bank ?= $(REPO_DIR)/constraints/l1d_bank.sdc
 LAYOUT_SDC_l1d_tag ?= $(REPO_DIR)/constraints/l1d_tag.sdc
 LAYOUT_SDC_l1d ?= $(REPO_DIR)/constraints/l1d.sdc
 
-# the partitions that the top places as macros
+# The partitions that the top places as macros, and the views that it
+# reads: the routed partitions' LEF and Liberty views (final), or the
+# abstracts of their placements (abstract) for an early top.
 LAYOUT_BLOCKS_l1d = l1d_bank l1d_tag
+LAYOUT_VIEWS ?= final
+layout_block_views = $(if $(filter final,$(LAYOUT_VIEWS)),views-$(1),abstract-$(1))
+layout_view_suffix = $(if $(filter final,$(LAYOUT_VIEWS)),_final)
+layout_block_lef = $(call layout_results,$(1))/$(1)$(layout_view_suffix).lef
 
 layout_work = $(LAYOUT_BUILD)/$(1)
 layout_results = $(LAYOUT_BUILD)/$(1)/results/asap7/$(1)/base
@@ -38,6 +44,7 @@ layout_orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DONT_USE_CELLS='$(LAYOUT_DONT_USE)' \
   SYNTH_NETLIST_FILES=$(abspath $(LAYOUT_NETLIST_$(1))) \
   LAYOUT_BUILD=$(LAYOUT_BUILD) \
+  LAYOUT_VIEWS=$(LAYOUT_VIEWS) \
   -o $(call layout_results,$(1))/1_2_yosys.v \
   -o $(call layout_results,$(1))/1_2_yosys.sdc
 
@@ -91,7 +98,7 @@ layout-inputs-$(1): $(call layout_results,$(1))/1_2_yosys.v $(call layout_result
 .PHONY: floorplan-$(1) place-$(1) groute-$(1) cts-$(1) route-$(1) picture-$(1) abstract-$(1) layout-inputs-$(1) \
   check-floorplan-$(1) final-$(1) views-$(1)
 
-floorplan-$(1): layout-inputs-$(1) $(foreach block,$(LAYOUT_BLOCKS_$(1)),abstract-$(block))
+floorplan-$(1): layout-inputs-$(1) $(foreach block,$(LAYOUT_BLOCKS_$(1)),$(call layout_block_views,$(block)))
 	$(call layout_orfs,$(1)) floorplan
 
 place-$(1): floorplan-$(1)
@@ -139,7 +146,7 @@ check-floorplan-$(1): place-$(1)
 picture-$(1):
 	QT_QPA_PLATFORM=offscreen FLOW_HOME=$(FLOW_HOME) \
 	  LAYOUT_RESULTS=$(call layout_results,$(1)) LAYOUT_REPORTS=$(call layout_reports,$(1)) \
-	  LAYOUT_DESIGN=$(1) LAYOUT_BLOCK_LEFS="$(foreach block,$(LAYOUT_BLOCKS_$(1)),$(call layout_results,$(block))/$(block).lef)" \
+	  LAYOUT_DESIGN=$(1) LAYOUT_BLOCK_LEFS="$(foreach block,$(LAYOUT_BLOCKS_$(1)),$(call layout_block_lef,$(block)))" \
 	  $(PICTURE_OPENROAD) -exit -no_splash $(FLOW_DIR)/common/picture.tcl
 
 abstract-$(1): place-$(1)

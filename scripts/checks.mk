@@ -18,7 +18,7 @@ check_libs = $(foreach vt,LVT RVT SLVT,$(foreach group,AO INVBUF OA SIMPLE, \
 check_ram_libs = $(foreach ram,$(CHECK_RAMS),$(CHECK_LIB_DIR)/$(ram).lib)
 check_lefs = $(CHECK_LEF_DIR)/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(CHECK_LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
   $(foreach ram,$(CHECK_RAMS),$(CHECK_LEF_DIR)/$(ram).lef)
-check_block_lefs = $(foreach block,$(PARTITIONS),$(call layout_results,$(block))/$(block).lef)
+check_block_lefs = $(foreach block,$(PARTITIONS),$(call layout_block_lef,$(block)))
 sram_models := $(wildcard model/sram/*.sv)
 
 # the latest netlist and layout of a level: final once routed, else after global placement
