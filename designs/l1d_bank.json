@@ -50,6 +50,7 @@
       "rtl/top/l1d_core_regs.sv",
       "rtl/top/l1d_event_counters.sv",
       "rtl/top/l1d_line_port.sv",
+      "rtl/top/l1d_return_pair.sv",
       "rtl/top/l1d_load_port.sv",
       "rtl/top/l1d_store_port.sv",
       "rtl/top/saturating_counter.sv",
@@ -77,7 +78,11 @@
       "+test=way_disable +seed=11",
       "+test=core_reset +seed=10",
       "+test=apb_reset +seed=12",
-      "+test=models +seed=13"
+      "+test=models +seed=13",
+      "+test=castout_wait +seed=14",
+      "+test=store_order +seed=15",
+      "+test=upgrade +seed=16",
+      "+test=poison_code +seed=17"
     ]
   },
   "spec": "doc/spec.rst",

@@ -234,3 +234,70 @@ reviewed the same way, from the requirements, the plan and the change alone.
      - low
      - Counted when the width is set from the trial global route.
      - the utilization report of ``u_tag``
+
+Second review
+-------------
+
+A second reading of the plan against the requirements, with nothing run,
+gave the cases below under their own numbers. Each is now shown by a
+directed bench run, named in the last column.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 8 32 28
+
+   * - item
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - C1
+     - A dirty victim waits in the castout buffer while L2 holds
+       ``co_ready`` low. If the reload write replaced it meanwhile, a load
+       would miss, the load/store unit would fetch the line again, and L2,
+       which can't tell a clean victim from a pending castout, would send
+       the data from before the stores.
+     - high
+     - Already in the specification: the reload write over a dirty victim
+       waits until L2 has taken both castout beats, and the victim hits until
+       then. The interface now also states that the load/store unit requests
+       an evicted line only after a load of it has returned a miss.
+     - test=castout_wait
+   * - C2
+     - A load accepted while an older store to its half-line waits behind a
+       blocked store in the queue could be granted before that store, since
+       the plan orders requests only by grant.
+     - high
+     - Already in the design: the top holds a load in its port until every
+       store to its half-line accepted at the same edge or earlier has been
+       granted, wherever that store waits.
+     - test=store_order
+   * - C3
+     - A line held in state S could never gain write permission, because the
+       fill that L2 sends to upgrade it was dropped as a duplicate.
+     - high
+     - A fill in state E or M of a line held in state S writes the new state
+       into both tag copies, keeps the line's data, dirty bit and way, and is
+       followed by a fill notice (specification, State upgrade).
+     - test=upgrade
+   * - C4
+     - One forwarding bus for both load ports makes two forwarded loads in
+       one cycle return one after the other, a loss that the requirements
+       allow only for the same sub-bank, and a second bus could not be added
+       after the outlines and channels freeze.
+     - medium
+     - One forwarding bus per load port, not arbitrated. The base reserves
+       both buses' pins on ``u_tag`` (``fwd_data[1:0][255:0]``) and their
+       tracks, port 0's in the north channel and port 1's in the middle
+       one. The forwarding logic itself
+       belongs to the final drop and its test plan.
+     - not built in the base; the final drop's test plan (specification,
+       Fill forwarding)
+   * - C5
+     - The poison bits lay outside the SEC-DED code, so one upset of a poison
+       bit either lost a good word or returned a poisoned word as good.
+     - high
+     - Each poison bit is protected bit 128 of its word's code, with the
+       column 0x0da, and error injection reaches it at codeword bits 274 and
+       275 (:doc:`ecc`).
+     - test=poison_code

@@ -267,6 +267,15 @@ fill notice. A load accepted after the fill notice hits, unless the line has
 been replaced again. The load/store unit must accept line events without
 waiting for any other port of the cache.
 
+The load/store unit requests a line that it has seen evicted only after a
+load of that line has returned a miss. The miss comes after the new line is
+written, and so after L2 has taken the castout of a dirty victim, which L2
+orders ahead of the new request (see `Castout`_). A line held in state S
+gets write permission by a request to L2, which answers with a fill of the
+same line in state E or M. That fill is a state upgrade (see `Where requests
+meet`_), and its fill notice tells the load/store unit that a load of the
+line now returns the new state and a way for stores.
+
 Fill
 ----
 
@@ -344,7 +353,11 @@ latency of the loser only.
        way for a store
    * - store to a victim after its evict notice was accepted
      - not allowed, because the data may be lost or land in the new line
-   * - fill of a line already in the cache
+   * - fill in state E or M of a line held in state S
+     - a state upgrade: the line keeps its way, data and dirty bit, takes the
+       fill's state, and a fill notice with its way follows. No evict notice
+       and no castout
+   * - any other fill of a line already in the cache
      - both beats accepted, the line dropped and counted in FILL_DROPPED, no
        line event, the cache unchanged
    * - two fills of the same line

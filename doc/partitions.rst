@@ -177,6 +177,7 @@ to the top's east pins with no logic of the top on them, and registered at
 Reserved pins
 -------------
 
-``fwd_valid[1:0]`` and ``fwd_data[255:0]`` on ``u_tag`` are the forwarding
-bus of the final drop. In the base they are driven low and the top leaves
-them unconnected.
+``fwd_valid[1:0]`` and ``fwd_data[1:0][255:0]`` on ``u_tag`` are the
+forwarding buses of the final drop, one for each load port (bit or word *N*
+for port *N*). In the base they are driven low and the top leaves them
+unconnected.

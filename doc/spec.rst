@@ -113,8 +113,8 @@ half-line as two 128-bit words.
 ========= ========================================================
 bits      contents of a ``fakeram7_64x21`` word
 ========= ========================================================
-8:0       SEC-DED check bits of data bits 127:0 (word 0)
-17:9      SEC-DED check bits of data bits 255:128 (word 1)
+8:0       SEC-DED check bits of data bits 127:0 and bit 18 (word 0)
+17:9      SEC-DED check bits of data bits 255:128 and bit 19 (word 1)
 18        poison bit of word 0
 19        poison bit of word 1
 20        spare, written as zero
@@ -122,9 +122,10 @@ bits      contents of a ``fakeram7_64x21`` word
 
 The code, the syndrome and the error injection bit numbers are defined in
 :doc:`ecc`. A word whose poison bit is set reads as uncorrectable whatever its
-code says. Poison is how an uncorrectable error survives a rewrite, so that
+syndrome. Poison is how an uncorrectable error survives a rewrite, so that
 neither a partial store nor a round trip through L2 can turn bad data into
-good.
+good. The poison bit is covered by its word's code, so a single upset of it
+is corrected like one of a data bit.
 
 Tag copy 0 serves load port 0 and copy 1 serves load port 1. Both hold the
 same contents, and every tag write goes to both. The state codes are below.
@@ -148,8 +149,9 @@ Requests and arbitration
 ------------------------
 
 The arbiter in ``u_tag`` decides every cycle which requests use which
-resources. The resources are the eight sub-banks, the two tag copies and, in
-the final drop, the forwarding bus.
+resources. The resources are the eight sub-banks and the two tag copies. The
+forwarding buses of the final drop are not arbitrated, because each load port
+has its own.
 
 =============== =================================== ===================================
 requester       resources of one operation          source
@@ -278,8 +280,24 @@ its fill notice. Two entries of one set therefore never choose the same way,
 and no line is chosen as a victim while its own fill notice is still held,
 which would put its evict notice ahead of that fill notice and let a miss
 granted after the eviction return after the fill notice. If the line is
-present in the tags or is held complete in another entry, the fill is dropped
-and logged as a protocol error. Otherwise a victim is chosen in that set.
+held complete in another entry, or is present in the tags other than as the
+upgrade below, the fill is dropped and logged as a protocol error. Otherwise
+a victim is chosen in that set.
+
+State upgrade
+~~~~~~~~~~~~~
+
+A line held in state S gets write permission through a fill. When the lookup
+finds the line present in state S and the fill's state is E or M, no victim
+is chosen and no sub-bank is requested. The entry takes the line's way and
+writes the fill's state into both tag copies, in idle tag cycles under the
+same 16-cycle bound as after a reload write, and the compare stage takes the
+new state for that set and way for every load granted after the lookup. The
+line keeps its data, dirty bit and pseudo-LRU state, and the fill's data and
+poison bits are dropped. A fill notice with the line's way follows under the
+rule of `Fill notice`_, and the entry is freed when it is taken. A fill of a
+present line in state E or M, or a fill in state S of a present line, is a
+protocol error and is dropped.
 
 Victim selection
 ~~~~~~~~~~~~~~~~
@@ -354,11 +372,18 @@ half-line is complete in a reload entry whose reload write has not yet been
 granted, returns that data as a hit within the same seven cycles. It returns
 with ``ldN_ret_hit`` high and ``ldN_ret_state`` invalid, so that the
 load/store unit never uses its way for a store. The data comes from ``u_tag``
-on one 256-bit forwarding bus for both ports, which the arbiter grants as a
-resource like a sub-bank, and joins the return OR in the west strip through
-the middle channel between the banks. The base reserves its pins on ``u_tag``
-and its tracks in that channel, because the outlines and pins are frozen
-before the drop.
+on a 256-bit forwarding bus of the load's own port and joins that port's
+return OR in the west strip. Each port has its own bus, so two forwarded loads
+in one cycle, one per port, both return in seven cycles, and the buses are not
+an arbitrated resource. A single shared bus would make one of them lose to a
+request for another resource, which the requirements allow only for a request
+to the same sub-bank. The base reserves the pins of both buses on ``u_tag``
+(``fwd_data[1:0][255:0]``) and their tracks, port 0's bus in the north
+channel between the banks and port 1's in the middle one, because the
+outlines and pins are frozen before the drop.
+The test plan of the drop includes two forwarded loads, one per port, to the
+two halves of one buffered line in the same cycle, each returning in seven
+cycles with the entry's data.
 
 In the base, such a load reports a miss, and the load/store unit retries it
 after the fill notice. The drop is applied as a patch to a copy of the RTL and
@@ -425,7 +450,7 @@ buffers, the return queues, the store buffer and the bank's datapath stages.
 Floorplan
 ---------
 
-The outline is a rectangle taller than it is wide (1.54:1, see `Outlines and
+The outline is a rectangle taller than it is wide (1.55:1, see `Outlines and
 utilization`_), so that the long west and east edges carry the load/store
 unit's and L2's pins. The banks are stacked north to south, ``u_bank0`` at the
 north, with their west edges on the west strip, where the top's ports, store
@@ -463,7 +488,8 @@ M8 carries power, so the top's east-west wiring runs only in the three
 channels between the banks, and no top wire over a partition can reach that
 partition's edge pins. The channels carry the requests to ``u_tag``, the
 tag's replies, the line events, one copy of the store bus for the banks' east
-edges and, in the final drop, the forwarding bus in the middle channel.
+edges and, in the final drop, the two forwarding buses in the north and middle
+channels.
 
 ``u_tag`` drives one copy of the reload bus to each bank (``rl0_data`` to
 ``rl3_data`` with their poison bits) and takes each bank's castout-read bus on
@@ -568,7 +594,13 @@ banks in the west strip, so the top has 1,000 ps for that wire and logic.
 The reload copies and the castout-read buses cross only the vertical channel.
 Their top share is 50 ps for the hop, and ``u_tag`` takes the rest of what the
 top would have had, because its reload register drives about 300 um of wire to
-the pins of the farthest bank (:doc:`design_review`, R16b). A reload copy
+the pins of the farthest bank (:doc:`design_review`, R16b). The reload
+register is held twice, one copy for banks 0 and 1 and one for banks 2 and 3,
+so that each drives only half of the column. With a single register the copy
+to bank 3 missed its budget by 313 ps at the partition's global route. The
+sub-bank grants take the same split, since their pins also face the bank's
+own across the vertical channel. With 215 ps, those of bank 0 missed by 63 ps
+after routing. A reload copy
 therefore leaves ``u_tag`` with 650 ps outside the partition (50 ps for the
 hop and 600 ps in the bank), and a castout-read bus arrives 250 + 50 = 300 ps
 after the clock, which leaves ``u_tag`` its wire to the OR and the capture
@@ -582,11 +614,11 @@ register.
      - source (ps)
      - top (ps)
      - destination (ps)
-   * - partition to partition (grants, lookup results)
+   * - partition to partition (lookup results)
      - 1,250 - 1,000 - 35 = 215
      - 400
      - 1,250 - 650 - 35 = 565
-   * - reload copy, ``u_tag`` to a bank
+   * - reload copy and sub-bank grants, ``u_tag`` to a bank
      - 1,250 - 650 - 35 = 565
      - 50
      - 565
@@ -674,15 +706,16 @@ netlists and the trial global routes is in :doc:`floorplan`.
 ============ ==================== ========================== =====================
 level        planned (um)         laid out (um)              width set by
 ============ ==================== ========================== =====================
-``l1d_bank`` 200 x 100            193.536 x 99.900           cells at 50%
-``l1d_tag``  25 x 436             58.320 x 432.000           north-south routing
-``l1d``      272 x 436 (1.6:1)    288.576 x 444.960 (1.54:1) width of ``u_tag``
+``l1d_bank`` 200 x 100            193.536 x 100.440          cells at 50%
+``l1d_tag``  25 x 436             58.320 x 434.160           north-south routing
+``l1d``      272 x 436 (1.6:1)    288.576 x 447.120 (1.55:1) width of ``u_tag``
 ============ ==================== ========================== =====================
 
 The bank keeps to its plan. Its core is sized for 50% from the placed cell
 area (49.8% projected), and a band of 5.76 um between the two SRAM rows,
-which carries the east-west crossing (see `Channels`_), makes it 99.900 um
-tall.
+which carries the east-west crossing (see `Channels`_), and two rows below
+the south SRAMs, which keep the router's wires clear of their pin edges,
+make it 100.440 um tall.
 
 ``u_tag`` is more than twice as wide as planned, because the per-bank reload
 copies and castout-read buses (see `Floorplan`_) run north-south inside it.
@@ -699,10 +732,10 @@ core in projection (22.5% placed), against the 45% target of the base netlist an
 so the target can't be met without fewer nets crossing the partition
 north-south.
 
-The top is ``u_tag``'s 432.000 um plus rows of 5.400 um and pin margins of
-1.080 um at the north and south, 444.960 um in all. Its width is the west
+The top is ``u_tag``'s 434.160 um plus rows of 5.400 um and pin margins of
+1.080 um at the north and south, 447.120 um in all. Its width is the west
 strip (22.680 um), a bank, the vertical channel, ``u_tag`` and the pin
-margins, 288.576 um. The aspect ratio of 1.54 misses the planned 1.6:1 by the
+margins, 288.576 um. The aspect ratio of 1.55 misses the planned 1.6:1 by the
 33 um that ``u_tag`` gained, although the west strip is 12 um narrower than
 planned. The narrow strip is also open: the top's global route overflows
 there, where the four banks' result buses run north and south to the return
@@ -714,11 +747,11 @@ Channels
 
 The technology LEF gives M3 a pitch of 36 nm (vertical), M4 48 nm
 (horizontal), M5 48 nm (vertical), M6 64 nm (horizontal) and M7 64 nm
-(vertical). The channels between the banks are 10.884, 10.692 and 10.884 um
+(vertical). The channels between the banks are 10.728, 10.920 and 10.728 um
 tall from north to south, and the vertical channel is 10.752 um wide, all
-within the 12 um limit. An outer channel holds 10.884 / 0.064 = 170 tracks on
-M6 and 10.884 / 0.048 = 226 on M4, 396 horizontal tracks in all, and the
-middle channel 167 + 222 = 389.
+within the 12 um limit. An outer channel holds 10.728 / 0.064 = 167 tracks on
+M6 and 10.728 / 0.048 = 223 on M4, 390 horizontal tracks in all, and the
+middle channel 170 + 227 = 397.
 
 ================================================= ======== ========
 nets crossing the bank column east-west            base     final
@@ -728,15 +761,17 @@ store requests and grants                          47       47
 lookup results, line events and their replies      60       60
 status, injection and event pulses                 15       15
 store data and byte enables for the east edges     288      288
-forwarding bus (``fwd_valid``, ``fwd_data``)       0        258
-total                                              496      754
+forwarding buses (``fwd_valid``, ``fwd_data``)     0        514
+total                                              496      1,010
 ================================================= ======== ========
 
-The three channels hold 1,181 tracks, so the crossing uses 42% of them in the
-base and 64% in the final drop. M6 alone (507 tracks) would not carry the
-final drop, so the channels use M4 as well. The middle channel keeps 258 of
-its 389 tracks (66%) for the forwarding bus, and the base nets use the outer
-two channels first (496 of 792 tracks, 63%).
+The three channels hold 1,177 tracks, so the crossing uses 42% of them in the
+base and 86% in the final drop. M6 alone (504 tracks) would not carry the
+final drop, so the channels use M4 as well. The north and middle channels
+each keep 257 tracks (66% and 65%) for one forwarding bus, and the base nets
+use the south channel first (496 of the 663 tracks left, 75%). The south
+channel's own pins on ``u_tag`` (line events, settings and scan) leave no
+room for a third of the buses there.
 
 North-south, the vertical channel carries the store bus copy for the banks'
 east edges (288 nets), the lookup results, the requests, replies and line

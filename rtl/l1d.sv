@@ -148,7 +148,7 @@ module l1d
   logic                                  fill_dropped;
   logic                                  fill_orphan;
   logic [1:0]                            fwd_valid_unused;
-  logic [255:0]                          fwd_data_unused;
+  logic [1:0][255:0]                     fwd_data_unused;
 
   logic [255:0]                          st_data_west;
   logic [31:0]                           st_be_west;

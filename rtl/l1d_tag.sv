@@ -108,9 +108,9 @@ module l1d_tag
   output logic         fill_dropped,
   output logic         fill_orphan,
 
-  // forwarding bus, reserved for the final drop
-  output logic [1:0]   fwd_valid,
-  output logic [255:0] fwd_data
+  // forwarding buses, one per load port, reserved for the final drop
+  output logic [1:0]        fwd_valid,
+  output logic [1:0][255:0] fwd_data
 );
 
   localparam int ENTRIES = 3;
@@ -275,7 +275,7 @@ module l1d_tag
   logic        co_granted;
   logic [1:0]  co_granted_slot;
   logic        co_granted_half;
-  logic [511:0] rl_data;
+  logic [1:0][511:0] rl_data;
   logic [1:0]   rl_poison;
 
   l1d_tag_grant u_grant (
@@ -591,11 +591,11 @@ module l1d_tag
     .rl_data     (rl_data)
   );
 
-  // reload bus to every bank, fanout of one register
-  assign rl0_data = rl_data;
-  assign rl1_data = rl_data;
-  assign rl2_data = rl_data;
-  assign rl3_data = rl_data;
+  // reload copies, one register for two banks
+  assign rl0_data = rl_data[0];
+  assign rl1_data = rl_data[0];
+  assign rl2_data = rl_data[1];
+  assign rl3_data = rl_data[1];
   assign rl0_poison = rl_poison;
   assign rl1_poison = rl_poison;
   assign rl2_poison = rl_poison;

@@ -315,6 +315,7 @@ module l1d_tb;
   task automatic check_counters();
     // events reach the counters a few cycles after they happen
     wait_clk(16);
+    settle_upgrades();
     apb_expect(REG_CE_COUNT, expect_ce_count, '1);
     apb_expect(REG_UE_COUNT, expect_ue_count, '1);
     apb_expect(REG_FILL_DROPPED, expect_fill_dropped, '1);
@@ -943,6 +944,7 @@ module l1d_tb;
     co_ready_pct = 30;
     fill_pct = 50;
     fill_interleave = 1;
+    upgrade_pct = 20;
     ld_pct[0] = 80;
     ld_pct[1] = 80;
     st_pct = 30;
@@ -951,6 +953,7 @@ module l1d_tb;
     ld_on[1] = 1;
     wait_clk(3000);
     drain(8000);
+    upgrade_pct = 0;
 
     // returns held: each port takes exactly eight loads
     set_pool(warm);
@@ -1107,8 +1110,7 @@ module l1d_tb;
     for (int j = 0; j < 9; j++)
       if (!column[j])
         zeros.push_back(j);
-    return (index < 256 ? 256 + 9 * (index / 128) : index - ((index - 256) % 9))
-           + zeros[pick % zeros.size()];
+    return 256 + 9 * codeword_word(9'(index)) + zeros[pick % zeros.size()];
   endfunction
 
   // the write completes once the core is armed, so no status poll
@@ -2123,6 +2125,759 @@ module l1d_tb;
     miss_refetch = 1;
   endtask
 
+  function automatic bit [255:0] random_half();
+    bit [255:0] data;
+    for (int w = 0; w < 8; w++)
+      data[w*32 +: 32] = $urandom;
+    return data;
+  endfunction
+
+  // byte enables of a partial store, never all ones
+  function automatic bit [31:0] partial_be(int pick);
+    bit [31:0] be;
+    case (pick % 5)
+      0: be = 32'h0000000F << (4 * $urandom_range(0, 7));
+      1: be = 32'h00FF0000;
+      2: be = 32'h00000001 << $urandom_range(0, 31);
+      3: be = 32'hFFFF0000;
+      default: be = $urandom;
+    endcase
+    if (be == 32'hFFFFFFFF)
+      be = 32'h0F0F0F0F;
+    return be;
+  endfunction
+
+  function automatic bit [255:0] model_data(input line_t line, input bit half);
+    int key;
+    key = cur_inc[line] * 2 + int'(half);
+    return inc_hist[key][inc_hist[key].size() - 1].data;
+  endfunction
+
+  // a dirty victim whose castout L2 holds off
+  task automatic test_castout_wait();
+    line_t      lines[$];
+    line_t      newcomer;
+    line_t      victim;
+    longint     evict_at;
+    longint     release_at;
+    longint     co_last;
+    longint     notice_at;
+    longint     miss_at;
+    longint     refetch_at;
+    longint     refill_at;
+    longint     granted_by;
+    int         count;
+    int         held_hits;
+    int         late_hits;
+    bit         half;
+    bit [255:0] saved[2];
+    store_t     store;
+
+    fill_interleave = 0;
+    miss_refetch = 1;
+    for (int round = 0; round < 4; round++) begin
+      int set;
+      int hold;
+      set = 'h30 + 9 * round;
+      hold = 200 + 40 * round;
+      ret_ready_mode = (round == 3) ? 2 : 0;
+      lines.delete();
+      for (int i = 0; i < 4; i++)
+        lines.push_back(make_line(32'h2000 + 16 * round + i, set));
+      fill_lines(lines, ST_EXCLUSIVE, 0);
+      drain(2000);
+      learn_ways(lines);
+
+      // every way dirty, partial in one half and full in the other
+      foreach (lines[i]) begin
+        store.addr = {lines[i], 1'(round)};
+        store.be = partial_be(i + round);
+        store.data = random_half();
+        st_directed.push_back(store);
+        store.addr = {lines[i], 1'(round + 1)};
+        store.be = '1;
+        store.data = random_half();
+        st_directed.push_back(store);
+      end
+      drain(1000);
+
+      case_begin($sformatf("castout_wait %0d", round));
+      co_low_until = 64'h7FFFFFFFFFFFFFFF;
+      ld_lines[0] = lines;
+      ld_lines[1] = lines;
+      ld_half = 2;
+      ld_pct[0] = 50;
+      ld_pct[1] = 50;
+      ld_on[0] = 1;
+      ld_on[1] = 1;
+      newcomer = make_line(32'h2100 + round, set);
+      fill_one(newcomer);
+      count = 0;
+      while (ln_events.size() == 0 && count < 1000) begin
+        @(posedge clk);
+        count++;
+      end
+      if (ln_events.size() == 0 || ln_events[0].kind != LN_EVICT) begin
+        fail($sformatf("%s: the fill of N gave no evict notice first", case_name));
+        co_low_until = 0;
+        drain(4000);
+        case_end();
+        continue;
+      end
+      victim = ln_events[0].line;
+      evict_at = ln_events[0].at;
+      saved[0] = model_data(victim, 0);
+      saved[1] = model_data(victim, 1);
+
+      // L2 holds co_ready low while loads of the victim go on
+      release_at = evict_at + hold;
+      co_low_until = release_at;
+      while (cycle < release_at)
+        @(posedge clk);
+      if (co_valid !== 1'b1 || co_addr !== victim)
+        fail($sformatf("%s: the castout of V is not presented while co_ready is low", case_name));
+      if (ln_event_at(LN_FILL, newcomer) >= 0)
+        fail($sformatf("%s: fill notice of N while the castout of its victim waited", case_name));
+
+      // the victim misses, is fetched again and hits
+      wait_clk(400);
+      stop_traffic();
+      drain(4000);
+
+      co_last = -1;
+      count = 0;
+      foreach (co_events[i])
+        if (co_events[i].line == victim && count < 2) begin
+          count++;
+          co_last = co_events[i].at;
+          if (co_events[i].at < release_at)
+            fail($sformatf("%s: castout beat of V taken at %0d while co_ready was low", case_name,
+                           co_events[i].at));
+        end
+      if (count != 2)
+        fail($sformatf("%s: %0d castout beats of V, expected 2", case_name, count));
+      notice_at = ln_event_at(LN_FILL, newcomer);
+      if (notice_at < 0)
+        fail($sformatf("%s: no fill notice of N", case_name));
+      else if (notice_at <= co_last)
+        fail($sformatf("%s: fill notice of N at %0d, L2 took the castout of V at %0d", case_name,
+                       notice_at, co_last));
+
+      refill_at = -1;
+      foreach (ln_events[i])
+        if (refill_at < 0 && ln_events[i].kind == LN_FILL && ln_events[i].line == victim)
+          refill_at = ln_events[i].at;
+      refetch_at = -1;
+      foreach (beat_events[i])
+        if (refetch_at < 0 && beat_events[i].line == victim)
+          refetch_at = beat_events[i].shown_at;
+
+      held_hits = 0;
+      late_hits = 0;
+      miss_at = -1;
+      foreach (ret_events[i])
+        if (ret_events[i].addr[40:1] == victim) begin
+          half = ret_events[i].addr[0];
+          if (!ret_events[i].hit) begin
+            // a return comes six cycles or more after the grant
+            granted_by = ret_events[i].at - 6;
+            if (granted_by <= co_last)
+              fail($sformatf("%s: load of V granted by %0d missed, L2 took its castout at %0d",
+                             case_name, granted_by, co_last));
+            if (miss_at < 0)
+              miss_at = ret_events[i].at;
+            continue;
+          end
+          if (ret_events[i].data != saved[half])
+            fail($sformatf("%s: load of V half %0d requested at %0d returned %h, stored data %h",
+                           case_name, half, ret_events[i].req_at, ret_events[i].data, saved[half]));
+          if (ret_events[i].req_at > evict_at && ret_events[i].req_at < release_at)
+            held_hits++;
+          if (refill_at >= 0 && ret_events[i].req_at > refill_at)
+            late_hits++;
+        end
+      $display("%s: victim %h evicted at %0d, castout taken at %0d, N noticed at %0d, V missed at %0d, fetched at %0d, noticed at %0d, %0d hits held, %0d after",
+               case_name, victim, evict_at, co_last, notice_at, miss_at, refetch_at, refill_at,
+               held_hits, late_hits);
+      if (held_hits < 20)
+        fail($sformatf("%s: only %0d loads of V hit while its castout was held", case_name, held_hits));
+      if (miss_at < 0)
+        fail($sformatf("%s: no load of V missed after the reload of N", case_name));
+      if (refetch_at < 0)
+        fail($sformatf("%s: V was never fetched again", case_name));
+      else if (refetch_at < miss_at || refetch_at <= co_last)
+        fail($sformatf("%s: L2 sent V at %0d, before its miss returned at %0d or its castout ended at %0d",
+                       case_name, refetch_at, miss_at, co_last));
+      if (late_hits == 0)
+        fail($sformatf("%s: no load of V hit after it was fetched again", case_name));
+      case_end();
+    end
+    ret_ready_mode = 0;
+    check_counters();
+  endtask
+
+  // a load accepted while its store waits behind another store that a
+  // partial store's busy cycles hold off
+  task automatic test_store_order();
+    line_t      first[$];
+    line_t      second[$];
+    line_t      loaded[$];
+    store_t     sent[3];
+    longint     store_at[3];
+    longint     load_at;
+    int         found;
+    int         latency_low;
+    int         latency_high;
+
+    ret_ready_mode = 0;
+    for (int i = 0; i < 24; i++) begin
+      int bank;
+      int other;
+      bank = i % 4;
+      other = (bank + 1 + (i / 4) % 3) % 4;
+      first.push_back(make_line(32'h3000 + i, (1 + i) * 4 + bank));
+      second.push_back(make_line(32'h3100 + i, (1 + i) * 4 + bank));
+      loaded.push_back(make_line(32'h3200 + i, (32 + i) * 4 + other));
+    end
+    fill_lines({first, second, loaded}, ST_EXCLUSIVE, 0);
+    drain(4000);
+    learn_ways({first, second, loaded});
+
+    latency_low = 0;
+    latency_high = 0;
+    for (int i = 0; i < 24; i++) begin
+      int  port;
+      int  offset;
+      bit  same_line;
+      bit  half;
+      bit  load_half;
+      port = i % 2;
+      offset = 2 + (i / 2) % 3;
+      same_line = (i / 6) % 2;
+      half = 1'((i / 12) % 2);
+      load_half = 1'($urandom);
+      case_begin($sformatf("store_order %0d", i));
+
+      // S0 and S1 partial in one row of one sub-bank, S2 full in another bank
+      sent[0].addr = {first[i], half};
+      sent[0].be = partial_be(i);
+      sent[0].data = random_half();
+      sent[1].addr = {same_line ? first[i] : second[i], half};
+      sent[1].be = partial_be(i + 2);
+      sent[1].data = random_half();
+      sent[2].addr = {loaded[i], load_half};
+      sent[2].be = '1;
+      sent[2].data = random_half();
+      // queued at a falling edge, a request is driven at the next rising edge
+      // and has its handshake one edge later
+      @(negedge clk);
+      for (int k = 0; k < 3; k++)
+        st_directed.push_back(sent[k]);
+      repeat (offset) @(posedge clk);
+      @(negedge clk);
+      ld_directed[port].push_back({loaded[i], load_half});
+      drain(400);
+
+      // the handshakes came at edges 0, 1, 2 and the load at the offset
+      found = 0;
+      foreach (st_events[k])
+        if (found < 3) begin
+          store_at[found] = st_events[k].at;
+          found++;
+        end
+      load_at = -1;
+      foreach (ret_events[k])
+        if (ret_events[k].addr == {loaded[i], load_half}) begin
+          load_at = ret_events[k].req_at;
+          if (!ret_events[k].hit || ret_events[k].err || ret_events[k].data != sent[2].data)
+            fail($sformatf("%s: load of A on port %0d returned hit %0d err %0d data %h, S2 wrote %h",
+                           case_name, port, ret_events[k].hit, ret_events[k].err, ret_events[k].data,
+                           sent[2].data));
+          if (ret_events[k].at - ret_events[k].req_at < 9)
+            fail($sformatf("%s: load of A returned %0d cycles after its request, before S2 could be read",
+                           case_name, ret_events[k].at - ret_events[k].req_at));
+          if (latency_low == 0 || ret_events[k].at - ret_events[k].req_at < latency_low)
+            latency_low = int'(ret_events[k].at - ret_events[k].req_at);
+          if (ret_events[k].at - ret_events[k].req_at > latency_high)
+            latency_high = int'(ret_events[k].at - ret_events[k].req_at);
+        end
+      if (found != 3 || st_events.size() != 3)
+        fail($sformatf("%s: %0d store handshakes, expected 3", case_name, st_events.size()));
+      else if (store_at[1] != store_at[0] + 1 || store_at[2] != store_at[0] + 2)
+        fail($sformatf("%s: store handshakes at %0d, %0d and %0d, not on three edges in a row", case_name,
+                       store_at[0], store_at[1], store_at[2]));
+      else if (load_at != store_at[0] + offset)
+        fail($sformatf("%s: load handshake at %0d, S0 at %0d, expected offset %0d", case_name, load_at,
+                       store_at[0], offset));
+      else
+        $display("%s: S0 %0d S1 %0d S2 %0d load %0d (port %0d, half %0d, %s line)", case_name,
+                 store_at[0], store_at[1], store_at[2], load_at, port, half, same_line ? "same" : "other");
+
+      // both partial stores merged in order
+      ld_directed[1 - port].push_back({first[i], half});
+      ld_directed[port].push_back({second[i], half});
+      drain(400);
+      case_end();
+    end
+    $display("store_order: load latency %0d to %0d cycles", latency_low, latency_high);
+    check_counters();
+  endtask
+
+  // shared lines taken to E or M in place, and fills of resident lines that are dropped
+  task automatic test_upgrade();
+    line_t      shared[$];
+    line_t      line;
+    line_t      evictors[$];
+    line_t      kept[$];
+    line_t      pool[$];
+    line_t      warm[$];
+    fill_t      fill;
+    bit [1:0]   next_state;
+    bit [1:0]   way;
+    bit [255:0] saved[2];
+    longint     notice_at;
+    int         before_count;
+    int         old_seen;
+    int         new_seen;
+    int         count;
+    bit [1:0]   drop_states[6];
+    int         drop_targets[6];
+
+    ret_ready_mode = 0;
+    fill_interleave = 0;
+    clear_counters();
+    for (int k = 0; k < 8; k++)
+      shared.push_back(make_line(32'h4000 + k, 'h50 + 3 * k));
+    fill_lines(shared, ST_SHARED, 0);
+    drain(2000);
+
+    for (int k = 0; k < 8; k++) begin
+      line = shared[k];
+      next_state = k[0] ? ST_MODIFIED : ST_EXCLUSIVE;
+      case_begin($sformatf("upgrade %0d", k));
+      ld_directed[0].push_back({line, 1'b0});
+      ld_directed[1].push_back({line, 1'b1});
+      drain(400);
+      way = ret_events.size() != 0 ? ret_events[0].way : 2'd0;
+      foreach (ret_events[i])
+        if (!ret_events[i].hit || ret_events[i].state != ST_SHARED || ret_events[i].way != way)
+          fail($sformatf("%s: line before the upgrade returned hit %0d state %0d way %0d", case_name,
+                         ret_events[i].hit, ret_events[i].state, ret_events[i].way));
+      saved[0] = model_data(line, 0);
+      saved[1] = model_data(line, 1);
+      clear_events();
+
+      // the upgrade's own data and poison are dropped
+      if (k % 4 == 2) begin
+        mem_data[{line, 1'b0}] = random_half();
+        mem_data[{line, 1'b1}] = random_half();
+      end
+      fill.line = line;
+      fill.state = next_state;
+      fill.poison = (k % 4 == 3) ? 2'b11 : 2'b00;
+      fill.force_send = 1;
+      for (int i = 0; i < 40; i++) begin
+        ld_directed[0].push_back({line, 1'(i)});
+        ld_directed[1].push_back({line, 1'(i + 1)});
+      end
+      wait_clk(3 + k);
+      // returns held on one port across the upgrade
+      if (k >= 4)
+        ret_low_until[k % 2] = cycle + 24;
+      fill_directed.push_back(fill);
+      drain(1000);
+
+      // one line event, the fill notice in the line's own way
+      if (ln_events.size() != 1 || ln_events[0].kind != LN_FILL || ln_events[0].line != line ||
+          ln_events[0].way != way)
+        fail($sformatf("%s: %0d line events, expected one fill notice in way %0d", case_name,
+                       ln_events.size(), way));
+      if (co_events.size() != 0)
+        fail($sformatf("%s: %0d castout beats for an upgrade", case_name, co_events.size()));
+      notice_at = ln_events.size() != 0 ? ln_events[0].at : 64'h7FFFFFFFFFFFFFFF;
+      old_seen = 0;
+      new_seen = 0;
+      foreach (ret_events[i]) begin
+        if (!ret_events[i].hit || ret_events[i].err || ret_events[i].way != way ||
+            ret_events[i].data != saved[ret_events[i].addr[0]])
+          fail($sformatf("%s: load requested at %0d returned hit %0d err %0d way %0d data %h, expected %h",
+                         case_name, ret_events[i].req_at, ret_events[i].hit, ret_events[i].err,
+                         ret_events[i].way, ret_events[i].data, saved[ret_events[i].addr[0]]));
+        if (ret_events[i].state == ST_SHARED) begin
+          old_seen++;
+          if (ret_events[i].at >= notice_at)
+            fail($sformatf("%s: load returned at %0d in state S after the fill notice at %0d", case_name,
+                           ret_events[i].at, notice_at));
+        end else if (ret_events[i].state == next_state)
+          new_seen++;
+        else
+          fail($sformatf("%s: load returned state %0d", case_name, ret_events[i].state));
+      end
+      $display("%s: upgrade to state %0d noticed at %0d, %0d returns in S and %0d in the new state",
+               case_name, next_state, notice_at, old_seen, new_seen);
+      if (old_seen == 0 || new_seen == 0)
+        fail($sformatf("%s: loads did not span the upgrade", case_name));
+
+      // stores into the upgraded line, except one M line left clean
+      if (k != 7) begin
+        learn_ways({line});
+        store_one(line, 0, partial_be(k));
+        store_one(line, 1, 32'hFFFFFFFF);
+        ld_directed[0].push_back({line, 1'b0});
+        ld_directed[1].push_back({line, 1'b1});
+        drain(400);
+      end
+      case_end();
+    end
+
+    // each upgraded line is alone in way 0 of its set, so one fill per set
+    // with only way 0 enabled evicts it
+    case_begin("upgrade castouts");
+    set_way_disable(4'b1110);
+    for (int k = 0; k < 8; k++)
+      evictors.push_back(make_line(32'h4100 + k, 'h50 + 3 * k));
+    fill_interleave = 1;
+    fill_lines(evictors, ST_EXCLUSIVE, 0);
+    drain(4000);
+    set_way_disable(4'b0000);
+    foreach (shared[k]) begin
+      count = 0;
+      foreach (co_events[i])
+        if (co_events[i].line == shared[k])
+          count++;
+      if (count != 2)
+        fail($sformatf("%s: upgraded line %h left with %0d castout beats, expected 2", case_name,
+                       shared[k], count));
+    end
+    case_end();
+    check_counters();
+
+    // other fills of resident lines are dropped
+    case_begin("upgrade drops");
+    for (int i = 0; i < 3; i++)
+      kept.push_back(make_line(32'h4200 + i, 'h90 + i));
+    fill_lines({kept[0]}, ST_EXCLUSIVE, 0);
+    fill_lines({kept[1]}, ST_MODIFIED, 0);
+    fill_lines({kept[2]}, ST_SHARED, 0);
+    drain(1000);
+    clear_events();
+    before_count = expect_fill_dropped;
+    drop_states = '{ST_MODIFIED, ST_SHARED, ST_EXCLUSIVE, ST_SHARED, ST_SHARED, ST_EXCLUSIVE};
+    drop_targets = '{0, 0, 1, 1, 2, 0};
+    for (int i = 0; i < 6; i++) begin
+      fill.line = kept[drop_targets[i]];
+      fill.state = drop_states[i];
+      fill.poison = 2'b00;
+      fill.force_send = 1;
+      fill_directed.push_back(fill);
+      drain(600);
+    end
+    if (expect_fill_dropped - before_count != 6)
+      fail($sformatf("%s: %0d of 6 fills of resident lines expected to drop", case_name,
+                     expect_fill_dropped - before_count));
+    if (ln_events.size() != 0 || co_events.size() != 0)
+      fail($sformatf("%s: %0d line events and %0d castout beats for dropped fills", case_name,
+                     ln_events.size(), co_events.size()));
+    foreach (kept[i]) begin
+      ld_directed[0].push_back({kept[i], 1'b0});
+      ld_directed[1].push_back({kept[i], 1'b1});
+    end
+    drain(400);
+    case_end();
+    check_counters();
+
+    // the shared line is evicted before the upgrade's lookup, which waits for
+    // the other entry's fill notice and then installs the line afresh
+    case_begin("upgrade after eviction");
+    set_way_disable(4'b1110);
+    for (int k = 0; k < 2; k++) begin
+      line = make_line(32'h4300 + k, 'hA0 + k);
+      fill_lines({line}, ST_SHARED, 0);
+      drain(1000);
+      clear_events();
+      ln_hold = 1;
+      fill_lines({make_line(32'h4310 + k, 'hA0 + k)}, ST_EXCLUSIVE, 0);
+      count = 0;
+      while (ln_valid !== 1'b1 && count < 200) begin
+        @(posedge clk);
+        count++;
+      end
+      if (ln_valid !== 1'b1 || ln_kind !== LN_EVICT || ln_addr !== line)
+        fail($sformatf("%s: no evict notice of the shared line is presented", case_name));
+      mem_data[{line, 1'b0}] = random_half();
+      mem_data[{line, 1'b1}] = random_half();
+      fill.line = line;
+      fill.state = k[0] ? ST_MODIFIED : ST_EXCLUSIVE;
+      fill.poison = 2'b00;
+      fill.force_send = 1;
+      fill_directed.push_back(fill);
+      wait_clk(40);
+      ln_hold = 0;
+      drain(1000);
+      if (ln_events.size() != 4 || ln_events[3].kind != LN_FILL || ln_events[3].line != line)
+        fail($sformatf("%s: %0d line events, expected the fill notice of the line fourth", case_name,
+                       ln_events.size()));
+      clear_events();
+      ld_directed[0].push_back({line, 1'b0});
+      ld_directed[1].push_back({line, 1'b1});
+      drain(400);
+      foreach (ret_events[i])
+        if (!ret_events[i].hit || ret_events[i].state != fill.state ||
+            ret_events[i].data != mem_data[{line, ret_events[i].addr[0]}])
+          fail($sformatf("%s: line installed again returned hit %0d state %0d data %h", case_name,
+                         ret_events[i].hit, ret_events[i].state, ret_events[i].data));
+    end
+    set_way_disable(4'b0000);
+    case_end();
+    check_counters();
+
+    // random traffic in which shared lines to be stored to are upgraded
+    case_begin("upgrade traffic");
+    before_count = upgrade_count;
+    pool_of(pool, 16, 6, 7, 16, 32'h4400);
+    for (int i = 0; i < pool.size(); i += 2)
+      warm.push_back(pool[i]);
+    fill_lines(warm, ST_SHARED, 1);
+    drain(3000);
+    set_pool(pool);
+    fill_interleave = 1;
+    upgrade_pct = 40;
+    ret_ready_mode = 2;
+    ln_ready_pct = 70;
+    co_ready_pct = 70;
+    ld_pct[0] = 70;
+    ld_pct[1] = 70;
+    st_pct = 30;
+    st_partial_pct = 30;
+    ld_on[0] = 1;
+    ld_on[1] = 1;
+    wait_clk(4000);
+    drain(8000);
+    upgrade_pct = 0;
+    ret_ready_mode = 0;
+    $display("%s: %0d upgrades", case_name, upgrade_count - before_count);
+    if (upgrade_count == before_count)
+      fail($sformatf("%s: no shared line was upgraded", case_name));
+    case_end();
+    check_counters();
+  endtask
+
+  // the last load's whole half-line, poisoned words included, against the model
+  function automatic void check_exact(input line_t line, input bit half);
+    bit [255:0] want;
+    int         last;
+    want = model_data(line, half);
+    last = -1;
+    foreach (ret_events[i])
+      if (ret_events[i].addr == {line, half})
+        last = i;
+    if (last < 0)
+      fail($sformatf("%s: no return of %h half %0d", case_name, line, half));
+    else if (ret_events[last].data != want)
+      fail($sformatf("%s: load of %h half %0d returned %h, expected %h", case_name, line, half,
+                     ret_events[last].data, want));
+  endfunction
+
+  // the poison bit as a data bit of its word's code
+  task automatic test_poison_code();
+    line_t lines[$];
+    line_t line;
+    line_t again[$];
+    line_t evictors[$];
+    fill_t fill;
+    int    data_bits[5];
+
+    data_bits = '{0, 37, 83, 84, 127};
+
+    pool_of(lines, 8, 1, 8, 1, 32'hD00);
+    fill_lines(lines, ST_EXCLUSIVE, 0);
+    wait_present(lines, 2000);
+    learn_ways(lines);
+    clear_counters();
+
+    // injection reaches bits 274 and 275 and nothing above
+    case_begin("poison index");
+    apb_write(REG_INJECT, {1'b0, 6'b0, 9'd0, 1'b1, 6'b0, 9'd276}, 1'b1);
+    apb_write(REG_INJECT, {1'b1, 6'b0, 9'd300, 1'b0, 6'b0, 9'd0}, 1'b1);
+    apb_write(REG_INJECT, {1'b1, 6'b0, 9'd511, 1'b1, 6'b0, 9'd274}, 1'b1);
+    apb_expect(REG_STATUS, 32'h0, 32'h4);
+    inject(1, 275, 0, 400);
+    apb_expect(REG_INJECT, {1'b0, 6'b0, 9'd400, 1'b1, 6'b0, 9'd275}, '1);
+    store_one(lines[0], 0, 32'hFFFFFFFF);
+    load_one(lines[0], 0);
+    expect_log(REG_CE_LOG, lines[0], 0, 1, POISON_COLUMN);
+    case_end();
+
+    // a single flip of a good word's poison bit is corrected
+    case_begin("poison single");
+    for (int h = 0; h < 2; h++)
+      for (int w = 0; w < 2; w++) begin
+        line = lines[1 + 2 * h + w];
+        apb_write(REG_CE_LOG, 32'h0, 1'b0);
+        inject(1, 274 + w, 0, 0);
+        store_one(line, 1'(h), 32'hFFFFFFFF);
+        load_one(line, 1'(h));
+        expect_log(REG_CE_LOG, line, 1'(h), 1'(w), POISON_COLUMN);
+        check_exact(line, 1'(h));
+      end
+    foreach (ret_events[i])
+      if (ret_events[i].err)
+        fail($sformatf("%s: load of a word with its poison bit flipped returned err", case_name));
+    case_end();
+    check_counters();
+
+    // a poisoned reload whose poison bit the injection flips stays poisoned
+    case_begin("poison reload");
+    for (int k = 0; k < 3; k++) begin
+      line = make_line(32'hD80 + k, 40 + k);
+      apb_write(REG_UE_LOG, 32'h0, 1'b0);
+      case (k)
+        0: inject(1, 274, 0, 0);
+        1: inject(1, 275, 0, 0);
+        default: inject(1, 274, 1, 275);
+      endcase
+      fill.line = line;
+      fill.state = ST_EXCLUSIVE;
+      fill.poison = 2'b11;
+      fill.force_send = 0;
+      fill_directed.push_back(fill);
+      drain(1000);
+      apb_expect(REG_STATUS, 32'h0, 32'h4);
+      load_one(line, 0);
+      load_one(line, 1);
+      expect_log(REG_UE_LOG, line, 0, 0, k == 1 ? 9'h0 : POISON_COLUMN);
+      check_exact(line, 0);
+      check_exact(line, 1);
+    end
+    foreach (ret_events[i])
+      if (!ret_events[i].err)
+        fail($sformatf("%s: load of a poisoned reload returned no err", case_name));
+    case_end();
+    check_counters();
+
+    // partial stores into a poisoned word, then a flip of its poison bit
+    case_begin("poison partial");
+    line = make_line(32'hD90, 44);
+    fill.line = line;
+    fill.state = ST_EXCLUSIVE;
+    fill.poison = 2'b01;
+    fill.force_send = 0;
+    fill_directed.push_back(fill);
+    drain(1000);
+    learn_ways({line});
+    store_one(line, 0, 32'h0000FFFF);
+    apb_write(REG_UE_LOG, 32'h0, 1'b0);
+    load_one(line, 0);
+    expect_log(REG_UE_LOG, line, 0, 0, 9'h0);
+    check_exact(line, 0);
+    inject(1, 274, 0, 0);
+    store_one(line, 0, 32'hFF000000);
+    apb_write(REG_UE_LOG, 32'h0, 1'b0);
+    clear_events();
+    load_one(line, 0);
+    expect_log(REG_UE_LOG, line, 0, 0, POISON_COLUMN);
+    check_exact(line, 0);
+    if (ret_events.size() != 1 || !ret_events[0].err)
+      fail($sformatf("%s: poisoned word with its poison bit flipped read as good", case_name));
+    store_one(line, 0, 32'hFFFFFFFF);
+    load_one(line, 0);
+    case_end();
+    check_counters();
+
+    // partial stores into a word with a double error in its check bits
+    case_begin("poison uncorrectable");
+    line = lines[5];
+    apb_write(REG_UE_LOG, 32'h0, 1'b0);
+    inject(1, 265, 1, 266);
+    store_one(line, 1, 32'hFFFFFFFF);
+    load_one(line, 1);
+    expect_log(REG_UE_LOG, line, 1, 1, 9'h003);
+    store_one(line, 1, 32'h000000FF);
+    apb_write(REG_UE_LOG, 32'h0, 1'b0);
+    load_one(line, 1);
+    expect_log(REG_UE_LOG, line, 1, 1, 9'h0);
+    check_exact(line, 1);
+    inject(1, 275, 0, 0);
+    store_one(line, 1, 32'h0000FF00);
+    apb_write(REG_UE_LOG, 32'h0, 1'b0);
+    load_one(line, 1);
+    expect_log(REG_UE_LOG, line, 1, 1, POISON_COLUMN);
+    check_exact(line, 1);
+    // a partial store over every byte of the word
+    store_one(line, 1, 32'hFFFF0000);
+    apb_write(REG_UE_LOG, 32'h0, 1'b0);
+    clear_events();
+    load_one(line, 1);
+    expect_log(REG_UE_LOG, line, 1, 1, 9'h0);
+    check_exact(line, 1);
+    if (ret_events.size() != 1 || !ret_events[0].err)
+      fail($sformatf("%s: partial store over every byte of a poisoned word cleared it", case_name));
+    store_one(line, 1, 32'hFFFFFFFF);
+    load_one(line, 1);
+    case_end();
+    check_counters();
+
+    // the poison bit in single and double flips of both words of both halves
+    case_begin("poison positions");
+    for (int h = 0; h < 2; h++)
+      for (int w = 0; w < 2; w++) begin
+        int poison_bit;
+        poison_bit = 274 + w;
+        arm_inject(poison_bit, poison_bit);
+        flip_store(lines[w + 2 * h], 1'(h), 1'b1);
+        for (int pick = 0; pick < 4; pick++) begin
+          arm_inject(poison_bit, check_partner(poison_bit, pick));
+          flip_store(lines[(pick + w) % 4], 1'(h), 1'b1);
+        end
+        for (int j = 0; j < 5; j++) begin
+          arm_inject(poison_bit, 128 * w + data_bits[j]);
+          flip_store(lines[4 + j % 4], 1'(h), 1'b1);
+        end
+        arm_inject(poison_bit, 274 + (1 - w));
+        flip_store(lines[4 + w], 1'(h), 1'b1);
+      end
+    drain(2000);
+    case_end();
+    check_counters();
+
+    // castouts and refills of flipped poison bits, each line alone in way 0
+    case_begin("poison castout");
+    line = lines[6];
+    inject(1, 274, 0, 0);
+    store_one(line, 0, 32'hFFFFFFFF);
+    inject(1, 265, 1, 266);
+    store_one(line, 1, 32'hFFFFFFFF);
+    inject(1, 275, 0, 0);
+    store_one(line, 1, 32'h00FF00FF);
+    set_way_disable(4'b1110);
+    for (int s = 0; s < 8; s++)
+      evictors.push_back(make_line(32'hDC0, 8 + s));
+    evictors.push_back(make_line(32'hDC0, 44));
+    fill_interleave = 1;
+    fill_lines(evictors, ST_EXCLUSIVE, 0);
+    drain(4000);
+    foreach (co_events[i])
+      if (co_events[i].line == line && co_events[i].poison != co_events[i].half)
+        fail($sformatf("%s: castout of half %0d with co_poison %0d", case_name, co_events[i].half,
+                       co_events[i].poison));
+    again = {lines[5], line, make_line(32'hD90, 44)};
+    fill_lines(again, ST_EXCLUSIVE, 0);
+    drain(2000);
+    set_way_disable(4'b0000);
+    clear_events();
+    foreach (again[i]) begin
+      ld_directed[0].push_back({again[i], 1'b0});
+      ld_directed[1].push_back({again[i], 1'b1});
+    end
+    drain(800);
+    foreach (ret_events[i])
+      if (ret_events[i].addr[40:1] == line && ret_events[i].err != ret_events[i].addr[0])
+        fail($sformatf("%s: refilled half %0d returned err %0d", case_name, ret_events[i].addr[0],
+                       ret_events[i].err));
+    case_end();
+    check_counters();
+  endtask
+
   initial begin
     rst_n = 1'b1;
     presetn = 1'b1;
@@ -2179,6 +2934,10 @@ module l1d_tb;
       "core_reset":   test_core_reset();
       "apb_reset":    test_apb_reset();
       "models":       test_models();
+      "castout_wait": test_castout_wait();
+      "store_order":  test_store_order();
+      "upgrade":      test_upgrade();
+      "poison_code":  test_poison_code();
       default:        fail($sformatf("unknown test %s", test));
     endcase
     finish_run();

@@ -82,6 +82,16 @@ module l1d_tb_l2
     return (pick % 3 == 0) ? ST_SHARED : ST_EXCLUSIVE;
   endfunction
 
+  // a castout taken from the cache is ordered ahead of any later fill of its line
+  function automatic void check_order(line_t line, bit half, bit first);
+    if (first && (castout_pending(line) || (co_half_held && co_held_line == line)))
+      fail($sformatf("L2 sent a fill of line %h before it had taken its castout", line));
+    // nested, because the simulator may read the entry before it checks that it exists
+    if (castout_taken_data.exists({line, half}))
+      if (memory_data(line, half) != castout_taken_data[{line, half}])
+        fail($sformatf("L2 fill of line %h half %0d does not carry the castout that it took", line, half));
+  endfunction
+
   // next new line to send, if one may go now
   function automatic bit next_line(output fill_t fill);
     int n;
@@ -95,6 +105,21 @@ module l1d_tb_l2
       void'(fill_directed.pop_front());
       if (!fill.force_send && line_phase(fill.line) != ABSENT)
         return 0;
+      return 1;
+    end
+    // upgrades only of lines still resident and shared
+    while (upgrade_request.size() != 0) begin
+      line_t line;
+      line = upgrade_request.pop_front();
+      upgrade_asked.delete(line);
+      if (line_in_flight(line) || !line_settled(line) || upgrade_wait.exists(line))
+        continue;
+      if (inc_state[cur_inc[line]] != ST_SHARED)
+        continue;
+      fill.line = line;
+      fill.state = $urandom_range(0, 1) ? ST_MODIFIED : ST_EXCLUSIVE;
+      fill.poison = {memory_poison(line, 1), memory_poison(line, 0)};
+      fill.force_send = 1;
       return 1;
     end
     n = fill_request.size();
@@ -196,6 +221,7 @@ module l1d_tb_l2
           slot_orphan[beat_slot] = 0;
         end
         slot_poison[beat_slot][beat.half] = beat.poison;
+        check_order(beat.line, beat.half, 1'b0);
         beat_last = beat.last;
         presenting = 1;
         beat_shown_at = cycle;
@@ -240,6 +266,7 @@ module l1d_tb_l2
         bit half;
         beat_shown_at = cycle;
         half = beat_last ? !slot_first_half[beat_slot] : slot_first_half[beat_slot];
+        check_order(slot_line[beat_slot], half, !beat_last && !fill.force_send);
         fill_addr <= slot_line[beat_slot];
         fill_half <= half;
         fill_last <= beat_last;
@@ -286,9 +313,11 @@ module l1d_tb_l2
         if (co_half_held && co_held_line == co_addr) begin
           mem_data[{co_held_line, 1'b0}] = co_held_data;
           mem_poison[{co_held_line, 1'b0}] = co_held_poison;
+          castout_taken_data[{co_held_line, 1'b0}] = co_held_data;
         end
         mem_data[{line_t'(co_addr), 1'b1}] = co_data;
         mem_poison[{line_t'(co_addr), 1'b1}] = co_poison;
+        castout_taken_data[{line_t'(co_addr), 1'b1}] = co_data;
         co_half_held = 0;
       end
     end

@@ -174,6 +174,7 @@ module l1d_tb_lsu
             event_entry.addr = addr;
             event_entry.hit = ret_hit[p];
             event_entry.way = ret_way[p];
+            event_entry.state = ret_state[p];
             event_entry.err = ret_err[p];
             event_entry.data = ret_data[p];
             event_entry.req_at = req_at;
@@ -193,6 +194,14 @@ module l1d_tb_lsu
             if (!stale_way.exists(line) &&
                 (ret_state[p] == ST_EXCLUSIVE || ret_state[p] == ST_MODIFIED))
               known_way[line] = int'(ret_way[p]);
+            // a line to be stored to that came back shared is asked for in E or M
+            if (upgrade_pct > 0 && ret_state[p] == ST_SHARED && !upgrade_asked.exists(line) &&
+                $urandom_range(0, 99) < upgrade_pct && line_settled(line))
+              foreach (st_lines[i])
+                if (st_lines[i] == line) begin
+                  request_upgrade(line);
+                  break;
+                end
           end else begin
             miss_count++;
             // a miss seen after the fill notice would never be retried
@@ -261,6 +270,7 @@ module l1d_tb_lsu
           event_entry.at = cycle;
           ln_events.push_back(event_entry);
         end
+        upgrade_asked.delete(line);
         if (ln_kind == LN_EVICT) begin
           if (st_valid && st_addr[40:1] == line && st_ready !== 1'b1)
             fail($sformatf("bench took the evict notice of %h with a store to it waiting", line));

@@ -139,13 +139,23 @@ package l1d_tb_pkg;
     return 9'h0;
   endfunction
 
+  // the poison bit is data bit 128 of its word's code
+  localparam bit [8:0] POISON_COLUMN = 9'h0da;
+
+  // injected codeword: data, check bits of each word, then the two poison bits
+  localparam int CODEWORD_BITS = 276;
+
   // syndrome of a codeword bit flipped by injection
   function automatic bit [8:0] flip_syndrome(int index);
     if (index < 256)
       return hsiao_column(index % 128);
     if (index < 265)
       return 9'(1 << (index - 256));
-    return 9'(1 << (index - 265));
+    if (index < 274)
+      return 9'(1 << (index - 265));
+    if (index < CODEWORD_BITS)
+      return POISON_COLUMN;
+    return 9'h0;
   endfunction
 
   // way disable history
@@ -207,6 +217,19 @@ package l1d_tb_pkg;
   int       last_inc[line_t];
   trans_t   line_log[line_t][$];
   int       slot_inc[256][4];
+  bit [1:0] inc_next_state[int];
+
+  // fills of resident shared lines with state E or M, by line
+  typedef struct packed {
+    bit [1:0]   state;
+    bit [1:0]   poison;
+    bit [511:0] data;
+    bit         must;
+    bit         refill;
+  } upgrade_t;
+
+  upgrade_t upgrade_wait[line_t];
+  int       upgrade_count;
 
   load_t    outstanding[2][$];
   castout_t castout_expect[line_t];
@@ -231,6 +254,7 @@ package l1d_tb_pkg;
     last_inc.delete();
     line_log.delete();
     castout_expect.delete();
+    upgrade_wait.delete();
     castout_open = 0;
     outstanding[0].delete();
     outstanding[1].delete();
@@ -374,7 +398,8 @@ package l1d_tb_pkg;
         seen = {seen, $sformatf(" [inc %0d way %0d]", inc, inc_way[inc])};
         continue;
       end
-      if (inc_state[inc] != state) begin
+      // an upgrade may show before its notice, and always shows after it
+      if (inc_state[inc] != state && !(inc_next_state[inc] != ST_INVALID && inc_next_state[inc] == state)) begin
         seen = {seen, $sformatf(" [inc %0d state %0d]", inc, inc_state[inc])};
         continue;
       end
@@ -458,18 +483,8 @@ package l1d_tb_pkg;
     end
 
     if (inject_next) begin
-      flips[0] = 0;
-      flips[1] = 0;
-      if (inject_enable_a)
-        flips[codeword_word(inject_bit_a)]++;
-      if (inject_enable_b && !(inject_enable_a && inject_bit_a == inject_bit_b))
-        flips[codeword_word(inject_bit_b)]++;
-      for (int w = 0; w < 2; w++) begin
-        if (flips[w] == 1 && !next.bad[w])
-          next.single[w] = 1;
-        if (flips[w] >= 2)
-          next.bad[w] = 1;
-      end
+      injected_flips(flips);
+      apply_flips(next, flips);
       inject_next = 0;
     end
 
@@ -477,35 +492,54 @@ package l1d_tb_pkg;
     inc_dirty[inc] = 1;
   endfunction
 
+  // word of a codeword bit, or -1 for an index that flips nothing
   function automatic int codeword_word(bit [8:0] index);
     if (index < 256)
       return int'(index[7]);
     if (index < 265)
       return 0;
-    return 1;
+    if (index < 274)
+      return 1;
+    if (index < CODEWORD_BITS)
+      return int'(index) - 274;
+    return -1;
   endfunction
 
-  // fill complete at the port (last beat accepted)
-  function automatic void fill_complete(line_t line, bit [1:0] state, bit [511:0] data,
-                                        bit [1:0] poison, bit orphan, longint at);
+  // flips of the armed injection in each word of one written codeword
+  function automatic void injected_flips(output int flips[2]);
+    int word_a;
+    int word_b;
+    flips[0] = 0;
+    flips[1] = 0;
+    word_a = codeword_word(inject_bit_a);
+    word_b = codeword_word(inject_bit_b);
+    if (inject_enable_a && word_a >= 0)
+      flips[word_a]++;
+    if (inject_enable_b && word_b >= 0 && !(inject_enable_a && inject_bit_a == inject_bit_b))
+      flips[word_b]++;
+  endfunction
+
+  // a single flip is corrected, and a poisoned word stays uncorrectable whatever it is
+  function automatic void apply_flips(ref version_t version, input int flips[2]);
+    for (int w = 0; w < 2; w++) begin
+      if (flips[w] == 1 && !version.bad[w])
+        version.single[w] = 1;
+      if (flips[w] >= 2)
+        version.bad[w] = 1;
+    end
+  endfunction
+
+  // a new incarnation, filling until its fill notice
+  function automatic int install(line_t line, bit [1:0] state, bit [511:0] data, bit [1:0] poison,
+                                 bit take_inject, longint at);
     int       inc;
+    int       flips[2];
     version_t version;
-    if (orphan) begin
-      expect_fill_orphan++;
-      note($sformatf("orphan last beat of %h", line));
-      return;
-    end
-    if (cur_inc.exists(line)) begin
-      if (inc_phase[cur_inc[line]] == LEAVING)
-        fail($sformatf("bench refilled line %h while it was leaving", line));
-      expect_fill_dropped++;
-      note($sformatf("duplicate fill of %h", line));
-      return;
-    end
     inc = ++inc_count;
     inc_line[inc] = line;
     inc_way[inc] = -1;
     inc_state[inc] = state;
+    inc_next_state[inc] = ST_INVALID;
     inc_dirty[inc] = 0;
     inc_noticed[inc] = 0;
     inc_evict_shown[inc] = 0;
@@ -516,20 +550,124 @@ package l1d_tb_pkg;
       version.bad = {2{poison[h]}};
       version.single = 2'b00;
       version.at = at;
+      // a reload write takes the armed injection in both sub-banks
+      if (take_inject && inject_next) begin
+        injected_flips(flips);
+        apply_flips(version, flips);
+      end
       inc_hist[inc * 2 + h].delete();
       inc_hist[inc * 2 + h].push_back(version);
     end
+    if (take_inject)
+      inject_next = 0;
     cur_inc[line] = inc;
     last_inc[line] = inc;
     log_phase(line, inc, FILLING, at);
+    return inc;
+  endfunction
+
+  // fill complete at the port (last beat accepted)
+  function automatic void fill_complete(line_t line, bit [1:0] state, bit [511:0] data,
+                                        bit [1:0] poison, bit orphan, longint at);
+    int       inc;
+    upgrade_t entry;
+    if (orphan) begin
+      expect_fill_orphan++;
+      note($sformatf("orphan last beat of %h", line));
+      return;
+    end
+    if (cur_inc.exists(line)) begin
+      inc = cur_inc[line];
+
+      // a shared line taken to E or M keeps its way and data
+      if (inc_state[inc] == ST_SHARED && state != ST_SHARED && !upgrade_wait.exists(line)) begin
+        entry.state = state;
+        entry.poison = poison;
+        entry.data = data;
+        entry.must = inc_noticed[inc];
+        entry.refill = inc_phase[inc] == LEAVING || inc_evict_shown[inc];
+        if (!entry.refill)
+          inc_next_state[inc] = state;
+        upgrade_wait[line] = entry;
+        if (entry.refill)
+          note($sformatf("fill of shared line %h with state %0d complete, installed after its eviction", line,
+                         state));
+        else
+          note($sformatf("fill of shared line %h with state %0d complete, upgrade", line, state));
+        return;
+      end
+
+      if (inc_phase[inc] == LEAVING)
+        fail($sformatf("bench refilled line %h while it was leaving", line));
+      expect_fill_dropped++;
+      note($sformatf("duplicate fill of %h", line));
+      return;
+    end
+    inc = install(line, state, data, poison, 1'b1, at);
     note($sformatf("fill of %h complete, incarnation %0d", line, inc));
+  endfunction
+
+  // an upgrade still undecided when its line is evicted installs the line
+  // afresh once it has gone, and one that was never required is dropped
+  function automatic void upgrade_meets_evict(line_t line);
+    int inc;
+    if (!upgrade_wait.exists(line))
+      return;
+    inc = cur_inc[line];
+    inc_next_state[inc] = ST_INVALID;
+    if (upgrade_wait[line].must || upgrade_wait[line].refill) begin
+      upgrade_wait[line].refill = 1;
+    end else begin
+      upgrade_wait.delete(line);
+      expect_fill_dropped++;
+    end
+  endfunction
+
+  function automatic void upgrade_shown(line_t line, bit [1:0] way, longint at);
+    int inc;
+    inc = cur_inc[line];
+    if (inc_phase[inc] != PRESENT || inc_evict_shown[inc])
+      fail($sformatf("upgrade notice for line %h, which is not settled", line));
+    if (inc_way[inc] >= 0 && inc_way[inc] != int'(way))
+      fail($sformatf("upgrade notice for line %h names way %0d, line is in way %0d", line, way, inc_way[inc]));
+    inc_way[inc] = int'(way);
+    inc_state[inc] = upgrade_wait[line].state;
+    inc_next_state[inc] = ST_INVALID;
+    upgrade_wait.delete(line);
+    upgrade_count++;
+    note($sformatf("upgrade notice %h way %0d state %0d", line, way, inc_state[inc]));
+  endfunction
+
+  // upgrades that were allowed but not required and got no notice were dropped
+  function automatic void settle_upgrades();
+    line_t open[$];
+    foreach (upgrade_wait[line])
+      if (!upgrade_wait[line].must && !upgrade_wait[line].refill)
+        open.push_back(line);
+    foreach (open[i]) begin
+      if (cur_inc.exists(open[i]))
+        inc_next_state[cur_inc[open[i]]] = ST_INVALID;
+      upgrade_wait.delete(open[i]);
+      expect_fill_dropped++;
+      note($sformatf("fill of shared line %h with another state dropped", open[i]));
+    end
   endfunction
 
   // the reload write has replaced this incarnation
   function automatic void retire(int inc, longint at);
-    if (cur_inc.exists(inc_line[inc]) && cur_inc[inc_line[inc]] == inc) begin
-      log_phase(inc_line[inc], inc, ABSENT, at);
-      cur_inc.delete(inc_line[inc]);
+    line_t    line;
+    upgrade_t entry;
+    line = inc_line[inc];
+    if (cur_inc.exists(line) && cur_inc[line] == inc) begin
+      log_phase(line, inc, ABSENT, at);
+      cur_inc.delete(line);
+      if (upgrade_wait.exists(line)) begin
+        entry = upgrade_wait[line];
+        if (entry.refill) begin
+          upgrade_wait.delete(line);
+          void'(install(line, entry.state, entry.data, entry.poison, 1'b0, at));
+        end
+      end
     end
     inc_phase[inc] = ABSENT;
   endfunction
@@ -569,6 +707,7 @@ package l1d_tb_pkg;
     inc_way[inc] = int'(way);
     slot_inc[set][way] = inc;
     inc_evict_shown[inc] = 1;
+    upgrade_meets_evict(line);
 
     if (filling_in_set(set) == 0)
       fail($sformatf("evict notice for line %h with no fill pending in set %0d", line, set));
@@ -623,6 +762,14 @@ package l1d_tb_pkg;
       inc_noticed[inc] = 1;
       inc_notice_at[inc] = at;
       return;
+    end
+    if (cur_inc.exists(line) && upgrade_wait.exists(line)) begin
+      upgrade_t entry;
+      entry = upgrade_wait[line];
+      if (inc_noticed[cur_inc[line]] && !entry.refill) begin
+        upgrade_shown(line, way, at);
+        return;
+      end
     end
     if (!cur_inc.exists(line) || inc_noticed[cur_inc[line]]) begin
       fail($sformatf("fill notice for line %h, which has no fill pending", line));
@@ -720,6 +867,9 @@ package l1d_tb_pkg;
     foreach (inc_phase[i])
       if (inc_phase[i] == FILLING && !inc_noticed[i])
         count++;
+    foreach (upgrade_wait[line])
+      if (upgrade_wait[line].must || upgrade_wait[line].refill)
+        count++;
     return count;
   endfunction
 
@@ -729,6 +879,11 @@ package l1d_tb_pkg;
     foreach (inc_phase[i])
       if (inc_phase[i] == FILLING && !inc_noticed[i])
         fail($sformatf("fill of line %h never got its fill notice", inc_line[i]));
+    foreach (upgrade_wait[line])
+      if (upgrade_wait[line].must || upgrade_wait[line].refill)
+        fail($sformatf("fill of shared line %h with state %0d never got its fill notice", line,
+                       upgrade_wait[line].state));
+    settle_upgrades();
     for (int p = 0; p < 2; p++)
       if (outstanding[p].size() != 0)
         fail($sformatf("port %0d has %0d loads that never returned", p, outstanding[p].size()));
@@ -749,6 +904,7 @@ package l1d_tb_pkg;
     half_t      addr;
     bit         hit;
     bit [1:0]   way;
+    bit [1:0]   state;
     bit         err;
     bit [255:0] data;
     longint     req_at;
@@ -819,6 +975,7 @@ package l1d_tb_pkg;
   line_t    evict_store_line;
   bit       evict_store_wait;
   longint   evict_store_at;
+  int       upgrade_pct;
 
   typedef struct packed {
     half_t      addr;
@@ -871,6 +1028,9 @@ package l1d_tb_pkg;
   longint   co_low_until;
   line_t    fill_request[$];
   bit       fill_requested[line_t];
+  line_t    upgrade_request[$];
+  bit       upgrade_asked[line_t];
+  bit [255:0] castout_taken_data[half_t];
   bit [255:0] mem_data[half_t];
   bit       mem_poison[half_t];
   int       mem_salt;
@@ -903,6 +1063,16 @@ package l1d_tb_pkg;
     st_directed.delete();
     fill_request.delete();
     fill_requested.delete();
+    upgrade_request.delete();
+    upgrade_asked.delete();
+  endfunction
+
+  // the load/store unit asks L2 to take a shared line to E or M
+  function automatic void request_upgrade(line_t line);
+    if (upgrade_asked.exists(line))
+      return;
+    upgrade_asked[line] = 1;
+    upgrade_request.push_back(line);
   endfunction
 
   function automatic void request_fill(line_t line);
@@ -928,7 +1098,7 @@ package l1d_tb_pkg;
 
   function automatic bit l2_idle();
     return l2_open == 0 && fill_directed.size() == 0 && fill_request.size() == 0 &&
-           beat_directed.size() == 0;
+           beat_directed.size() == 0 && upgrade_request.size() == 0;
   endfunction
 
 endpackage

@@ -213,12 +213,16 @@ module l1d_tag_line_ctl
   logic [45:6]        look_line;
   logic [33:0]        look_rdata [WAYS];
   logic               look_present;
+  logic               look_present_shared;
+  logic [1:0]         look_present_way;
   logic               look_duplicate;
+  logic               look_exclusive;
   logic [1:0]         look_way;
   logic [31:0]        look_old_tag;
   logic [1:0]         look_old_state;
   logic [ENTRIES-1:0] look_done;
   logic [ENTRIES-1:0] look_drop;
+  logic [ENTRIES-1:0] look_upgrade;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -237,8 +241,10 @@ module l1d_tag_line_ctl
 
   always_comb begin
     look_line = '0;
+    look_exclusive = 1'b0;
     for (int e = 0; e < ENTRIES; e++) begin
       look_line = look_line | ({40{look_entry[e]}} & line[e]);
+      look_exclusive = look_exclusive | (look_entry[e] && (line_state[e] inside {STATE_EXCLUSIVE, STATE_MODIFIED}));
     end
     for (int w = 0; w < WAYS; w++) begin
       look_rdata[w] = look_copy ? copy1_rdata[w] : copy0_rdata[w];
@@ -246,14 +252,16 @@ module l1d_tag_line_ctl
   end
 
   l1d_tag_victim u_victim (
-    .rdata       (look_rdata),
-    .line_tag    (look_line[45:14]),
-    .way_disable (way_disable),
-    .lru         (look_lru),
-    .present     (look_present),
-    .way         (look_way),
-    .old_tag     (look_old_tag),
-    .old_state   (look_old_state)
+    .rdata          (look_rdata),
+    .line_tag       (look_line[45:14]),
+    .way_disable    (way_disable),
+    .lru            (look_lru),
+    .present        (look_present),
+    .present_shared (look_present_shared),
+    .present_way    (look_present_way),
+    .way            (look_way),
+    .old_tag        (look_old_tag),
+    .old_state      (look_old_state)
   );
 
   // a line also held by an entry completed earlier is a duplicate
@@ -271,7 +279,8 @@ module l1d_tag_line_ctl
       end
     end
     look_done = look_valid ? look_entry : '0;
-    look_drop = (look_present | look_duplicate) ? look_done : '0;
+    look_upgrade = (look_present_shared & look_exclusive & ~look_duplicate) ? look_done : '0;
+    look_drop = ((look_present | look_duplicate) ? look_done : '0) & ~look_upgrade;
   end
 
   // stores to a set after its lookup make the victim dirty
@@ -490,8 +499,12 @@ module l1d_tag_line_ctl
             state_next[e] = LOOK;
           end
         end
+        // an upgrade passes through GRANTED, so that its pending tag and its
+        // count of loads in flight start as they do after a reload grant
         LOOK: begin
-          if (look_drop[e]) begin
+          if (look_upgrade[e]) begin
+            state_next[e] = GRANTED;
+          end else if (look_drop[e]) begin
             state_next[e] = FREE;
           end else if (look_done[e]) begin
             state_next[e] = (look_old_state == STATE_INVALID) ? RELOAD : EVICT;
@@ -579,7 +592,7 @@ module l1d_tag_line_ctl
         dirty[e] <= dirty[e] | store_hit[e];
       end
       if (look_done[e]) begin
-        victim_way[e] <= look_way;
+        victim_way[e] <= look_upgrade[e] ? look_present_way : look_way;
         victim_tag[e] <= look_old_tag;
         victim_state[e] <= look_old_state;
       end

@@ -1,5 +1,6 @@
 module l1d_tag_reload_data #(
-  parameter int ENTRIES = 3
+  parameter int ENTRIES = 3,
+  parameter int COPIES = 2
 ) (
   input  logic         clk,
   input  logic         scan_en,
@@ -12,7 +13,7 @@ module l1d_tag_reload_data #(
   // reload grant loads the write data
   input  logic         load,
   input  logic [ENTRIES-1:0] load_select,
-  output logic [511:0] rl_data
+  output logic [COPIES-1:0][511:0] rl_data
 );
 
   logic [255:0] half0 [ENTRIES];
@@ -66,8 +67,13 @@ module l1d_tag_reload_data #(
     end
   end
 
-  always_ff @(posedge out_clk) begin
-    rl_data <= selected;
+  // One register for each half of the bank column, placed between its two
+  // banks. A single register for all four banks missed its output budget by
+  // 313 ps at the far ends of the partition.
+  for (genvar c = 0; c < COPIES; c++) begin : g_copy
+    always_ff @(posedge out_clk) begin
+      rl_data[c] <= selected;
+    end
   end
 
 endmodule

@@ -7,6 +7,8 @@ module l1d_tag_victim
   input  logic [2:0]      lru,
 
   output logic            present,
+  output logic            present_shared,
+  output logic [1:0]      present_way,
   output logic [1:0]      way,
   output logic [31:0]     old_tag,
   output logic [1:0]      old_state
@@ -30,6 +32,18 @@ module l1d_tag_victim
   assign present = |match;
   assign enabled = ~way_disable;
   assign free = ~valid & enabled;
+
+  // way and state of the line itself, for a state upgrade
+  always_comb begin
+    present_shared = 1'b0;
+    present_way = 2'd0;
+    for (int w = WAYS - 1; w >= 0; w--) begin
+      if (match[w]) begin
+        present_shared = (rdata[w][33:32] == STATE_SHARED);
+        present_way = 2'(w);
+      end
+    end
+  end
 
   // Pseudo-LRU among the enabled ways. A pair with one enabled way takes it
   // without reading its bit.

@@ -163,8 +163,38 @@ module l1d_load_port (
   end
 
   // return OR of the banks
-  assign merged_data = res_data[0] | res_data[1] | res_data[2] | res_data[3];
-  assign merged_err = |res_err;
+  // The two northern and the two southern banks are joined first, each pair
+  // kept as a module of its own so that synthesis can't fold the four
+  // inputs into one gate. Each pair's gates then sit beside the inner
+  // bank's pins, and half as many wires reach the return register in the
+  // middle of the west strip, whose vertical tracks overflowed.
+  logic [255:0] north_data;
+  logic         north_err;
+  logic [255:0] south_data;
+  logic         south_err;
+
+  (* keep_hierarchy *)
+  l1d_return_pair u_north (
+    .upper_data (res_data[0]),
+    .upper_err  (res_err[0]),
+    .lower_data (res_data[1]),
+    .lower_err  (res_err[1]),
+    .pair_data  (north_data),
+    .pair_err   (north_err)
+  );
+
+  (* keep_hierarchy *)
+  l1d_return_pair u_south (
+    .upper_data (res_data[2]),
+    .upper_err  (res_err[2]),
+    .lower_data (res_data[3]),
+    .lower_err  (res_err[3]),
+    .pair_data  (south_data),
+    .pair_err   (south_err)
+  );
+
+  assign merged_data = north_data | south_data;
+  assign merged_err = north_err | south_err;
 
   // return queue, captured at edge 6
   bypass_queue #(
