@@ -178,11 +178,15 @@ track.
 Tag partition
 -------------
 
-The eight ``fakeram7_256x34`` form one column on the west side of the
-partition, mirrored (MY) so that their pins face the logic to the east.
-Copy 0 is stacked down from the north edge and copy 1 up from the south
-edge, way 0 of each copy nearest the middle. The gap between the two
-copies holds the arbiter and the line buffers.
+The eight ``fakeram7_256x34`` form one column on the east side of the
+partition, with their pins facing the logic to the west. Copy 0 is
+stacked down from the north edge and copy 1 up from the south edge, way 0
+of each copy nearest the middle. The gap between the two copies holds the
+arbiter and the line buffers and faces the fill and castout pins on the
+east edge, which are registered beside them. With the column on the west
+side, the 3,200 or so nets from the banks' pins crossed it on M6 and came
+down at its pin edge, where the detailed route stopped at 113 M6 spacing
+and V5 cut faults.
 
 Height
 ~~~~~~
@@ -193,8 +197,10 @@ channels of 10.800 (see `Top`_),
   4 x 100.440 + 3 x 10.800 = 434.160
 
 The core is 0.270 inside the die at the north and south edges, 433.620
-tall. The SRAM column takes 8 x 42.000 = 336.000, which leaves 97.62 in
-the middle.
+tall. The SRAM column takes 8 x 42.000 + 6 x 0.540 = 339.240, since
+neighbours in a stack stand two rows apart, which leaves 94.38 in the
+middle. Abutted, the wire to each SRAM's lowest pin broke the M4 spacing to
+the SRAM below.
 
 Width
 ~~~~~
@@ -283,8 +289,8 @@ west between banks 3 and 2              ``ln_*``, ``init_done``,
                                         ``way_disable``, ``inj_*``,
                                         ``lose``, ``fill_dropped``,
                                         ``fill_orphan``, ``scan_*``
-east 60 below the middle                ``fill_*`` of the fill port
-east 60 above the middle                ``co_*``
+east 46 below the middle                ``fill_*`` of the fill port
+east 46 above the middle                ``co_*``
 ==== ================================== ====================================
 
 The partition has no pins of its own facing a bank's store pins, which
@@ -305,8 +311,9 @@ Top
 From west to east the top holds a strip of its own logic, the bank column,
 a vertical channel, the tag partition and a gap of 1.080 between the tag
 partition's east pins and the die edge. North and south of the column lies
-a margin of 5.400 with rows for the top's cells, and the core is 1.080
-inside the die on every side for the pins.
+a margin of 13.770 with rows for the top's cells, and the core is 1.080
+inside the die on every side for the pins. The margins are as tall as the
+aspect ratio asks, since the west strip sets the width.
 
 Partition origins lie on a multiple of 0.192, where the M4 to M7 tracks of
 the top and of the partitions coincide. The tag partition is placed first,
@@ -319,24 +326,31 @@ partner on the tag partition.
 ====== ============ ==================
 bank   offset       channel below
 ====== ============ ==================
-0      332.160      10.884
-1      221.376      10.692
-2      110.784      10.884
+0      333.696      10.728
+1      222.528      10.920
+2      111.168      10.728
 3      0            none
 ====== ============ ==================
 
 The vertical channel is 10.752 wide. All channels are under the limit
 of 12.
 
-Height: 1.080 + 5.400 + 434.160 + 5.400 + 1.080 = 447.120.
+Width: the west strip is 33.480 (620 sites). With it the die is
 
-Width: the west strip is 22.680 (420 sites). With it the die is
+  1.080 + 33.480 + 193.536 + 10.800 + 58.320 + 1.080 + 1.080 = 299.376
 
-  1.080 + 22.680 + 193.536 + 10.800 + 58.320 + 1.080 + 1.080 = 288.576
+wide. With a strip of 22.680 the top's global route overflowed by about
+60,000 in the strip, where the four banks' result buses run north and
+south to the return registers.
 
-wide, and the aspect ratio is 447.120 / 288.576 = 1.55. The tag
-partition's growth from 36.288 to 58.320 takes it under the 1.6:1 to
-1.8:1 of the first floorplan.
+Height: 1.080 + 13.770 + 434.160 + 13.770 + 1.080 = 463.860, so that the
+aspect ratio is 463.860 / 299.376 = 1.55.
+
+Global placement keeps the top's cells out of the three channels between
+the banks by soft blockages, which leave room for repair buffers and keep
+the channels' tap cells. Cells placed there took M2 and the ends of the
+crossing wires. A fence that held every cell of the top in the west strip
+was tried and took the global route's overflow to 481,476.
 
 Pins of the top:
 

@@ -708,7 +708,7 @@ level        planned (um)         laid out (um)              width set by
 ============ ==================== ========================== =====================
 ``l1d_bank`` 200 x 100            193.536 x 100.440          cells at 50%
 ``l1d_tag``  25 x 436             58.320 x 434.160           north-south routing
-``l1d``      272 x 436 (1.6:1)    288.576 x 447.120 (1.55:1) width of ``u_tag``
+``l1d``      272 x 436 (1.6:1)    299.376 x 463.860 (1.55:1) width of ``u_tag``
 ============ ==================== ========================== =====================
 
 The bank keeps to its plan. Its core is sized for 50% from the placed cell
@@ -732,15 +732,14 @@ core in projection (22.5% placed), against the 45% target of the base netlist an
 so the target can't be met without fewer nets crossing the partition
 north-south.
 
-The top is ``u_tag``'s 434.160 um plus rows of 5.400 um and pin margins of
-1.080 um at the north and south, 447.120 um in all. Its width is the west
-strip (22.680 um), a bank, the vertical channel, ``u_tag`` and the pin
-margins, 288.576 um. The aspect ratio of 1.55 misses the planned 1.6:1 by the
-33 um that ``u_tag`` gained, although the west strip is 12 um narrower than
-planned. The narrow strip is also open: the top's global route overflows
-there, where the four banks' result buses run north and south to the return
-registers, and a strip of 33.480 um clears most of that overflow but brings
-the ratio to 1.49.
+The top's width is the west strip (33.480 um), a bank, the vertical channel,
+``u_tag`` and the pin margins, 299.376 um. Its height is ``u_tag``'s 434.160
+um plus rows of 13.770 um and pin margins of 1.080 um at the north and south,
+463.860 um in all, which the aspect ratio of 1.55 sets. The strip is 1.2 um
+narrower than planned and carries the four banks' result buses north and
+south to the return registers. A strip of 22.680 um overflowed there. The
+extra height costs about 8,100 um2 of rows that the top's own cells only
+partly use.
 
 Channels
 ~~~~~~~~

@@ -16,8 +16,8 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(addsuffix _slow.lib,$(PARTITIONS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(addsuffix _fast.lib,$(PARTITIONS))
 
 # floorplan, derived in the floorplan document
-export DIE_AREA = 0 0 288.576 447.120
-export CORE_AREA = 1.080 1.080 287.496 446.040
+export DIE_AREA = 0 0 299.376 463.860
+export CORE_AREA = 1.080 1.080 298.296 462.780
 export FOOTPRINT_TCL = $(LEVEL_DIR)/pins.tcl
 export POST_FLOORPLAN_TCL = $(COMMON_DIR)/scan_swap.tcl
 

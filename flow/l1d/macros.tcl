@@ -33,4 +33,19 @@ foreach bank {0 1 2 3} {
   place_partition [dict get $banks $bank] [on_track_grid $bank_x] [expr {$tag_y + [bank_offset $bank]}] R0
 }
 
+# The channels between the banks carry the crossing nets on M2, M4 and M6
+# and, in the final drop, the forwarding buses. Cells there took M2 and
+# the ends of the channels' wires, and the north and middle channels
+# overflowed, so global placement keeps out of the channels. The blockage
+# is soft: legalizing and repair may still put buffers there, and the
+# channels' tap cells stay.
+foreach upper {0 1 2} {
+  set upper_box [[dict get $banks $upper] getBBox]
+  set lower_box [[dict get $banks [expr {$upper + 1}]] getBBox]
+  set blockage [odb::dbBlockage_create [ord::get_db_block] [$upper_box xMin] [$lower_box yMax] \
+    [$upper_box xMax] [$upper_box yMin]]
+  $blockage setSoft
+  puts "top: channel below u_bank$upper kept free of placed cells"
+}
+
 check_macro_overlap

@@ -13,15 +13,19 @@ proc assign {edge from to groups} {
   }
 }
 
-# West: the load/store unit. Requests enter near the north channel, where
-# they cross to the tag partition, line events near the south one, and
-# the returns and the clock in between.
+# West: the load/store unit. Line events and store writes enter in the
+# south quarter, so that the store buffer sits by the south channel, the
+# one channel that no forwarding bus reserves, through which its copy for
+# the banks' east edges crosses. With the store pins north of the middle
+# that copy took the north channel and overflowed it. The returns and the
+# clock lie around the middle, by the return registers, and the requests
+# north of them.
 assign left [expr {$core_y0 + 2}] [expr {$core_y1 - 2}] [list \
   [port_names {ln_*}] \
+  [port_names {st_*}] \
   [port_names {ld1_ret_*}] \
   [port_names {clk rst_n}] \
   [port_names {ld0_ret_*}] \
-  [port_names {st_*}] \
   [port_names {ld1_req_*}] \
   [port_names {ld0_req_*}]]
 
@@ -32,12 +36,12 @@ assign top [expr {$core_x0 + 1}] [expr {$core_x0 + 21}] [list [port_names {pclk 
 assign bottom [expr {$core_x0 + 1}] [expr {$core_x0 + 21}] [list [port_names {scan_en scan_in[*] scan_out[*]}]]
 
 # East: L2, level with the tag partition's own fill and castout pins,
-# which the partition keeps 60 um either side of its middle.
+# which the partition keeps 46 um either side of its middle.
 set column_height [expr {[lindex [bank_span 0] 1] - [lindex [bank_span 3] 0]}]
 set middle [expr {($core_y0 + $core_y1) / 2.0}]
-assign right [expr {$middle - 60}] [expr {$middle - 2}] \
+assign right [expr {$middle - 46}] [expr {$middle - 2}] \
   [list [port_names {fill_valid fill_ready fill_addr[*] fill_half fill_last fill_state[*] fill_poison fill_data[*]}]]
-assign right [expr {$middle + 2}] [expr {$middle + 60}] [list [port_names {co_*}]]
+assign right [expr {$middle + 2}] [expr {$middle + 46}] [list [port_names {co_*}]]
 
 check_all_ports_assigned $assigned
 place_pins -hor_layers {M4 M6} -ver_layers {M5 M7}

@@ -163,10 +163,11 @@ assign left [expr {[lindex $free(1) 0] + 1}] [expr {[lindex $free(1) 1] - 1}] [l
 assign left [expr {[lindex $span(3) 1] + 1}] [expr {[lindex $span(2) 0] - 1}] \
   [list [port_names {ln_* init_done way_disable[*] inj_* lose[*] fill_dropped fill_orphan scan_en scan_in[*] scan_out[*]}]]
 
-# east edge: fill and castout, registered next to their pins
+# east edge: fill and castout, registered next to their pins, which face
+# the gap between the two SRAM stacks
 set middle [expr {($die_y0 + $die_y1) / 2.0}]
-assign right [expr {$middle - 60}] [expr {$middle - 2}] [list [port_names {fill_valid fill_ready fill_addr[*] fill_half fill_last fill_state[*] fill_poison fill_data[*]}]]
-assign right [expr {$middle + 2}] [expr {$middle + 60}] [list [port_names {co_*}]]
+assign right [expr {$middle - 46}] [expr {$middle - 2}] [list [port_names {fill_valid fill_ready fill_addr[*] fill_half fill_last fill_state[*] fill_poison fill_data[*]}]]
+assign right [expr {$middle + 2}] [expr {$middle + 46}] [list [port_names {co_*}]]
 
 check_all_ports_assigned $assigned
 place_pins -hor_layers {M4 M6} -ver_layers {M5}
