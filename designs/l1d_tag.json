@@ -78,11 +78,7 @@
       "+test=way_disable +seed=11",
       "+test=core_reset +seed=10",
       "+test=apb_reset +seed=12",
-      "+test=models +seed=13",
-      "+test=castout_wait +seed=14",
-      "+test=store_order +seed=15",
-      "+test=upgrade +seed=16",
-      "+test=poison_code +seed=17"
+      "+test=models,castout_wait,store_order,upgrade,poison_code +seed=13"
     ]
   },
   "spec": "doc/spec.rst",

@@ -29,7 +29,7 @@ LAYOUT_BLOCKS_l1d = l1d_bank l1d_tag
 LAYOUT_VIEWS ?= final
 layout_block_views = $(if $(filter final,$(LAYOUT_VIEWS)),views-$(1),abstract-$(1))
 layout_view_suffix = $(if $(filter final,$(LAYOUT_VIEWS)),_final)
-layout_block_lef = $(call layout_results,$(1))/$(1)$(layout_view_suffix).lef
+layout_block_lef = $(call layout_results,$(1))/$(if $(filter final,$(LAYOUT_VIEWS)),views/)$(1)$(layout_view_suffix).lef
 
 layout_work = $(LAYOUT_BUILD)/$(1)
 layout_results = $(LAYOUT_BUILD)/$(1)/results/asap7/$(1)/base
@@ -131,7 +131,7 @@ final-$(1): route-$(1)
 views-$(1): final-$(1)
 	@db=$(call layout_results,$(1))/6_final.odb; \
 	for corner in slow typical fast; do \
-	  lib=$(call layout_results,$(1))/$(1)_final_$$$$corner.lib; \
+	  lib=$(call layout_results,$(1))/views/$(1)_final_$$$$corner.lib; \
 	  if [ ! -f $$$$lib ] || [ $$$$db -nt $$$$lib ] || [ $(FLOW_DIR)/common/views.tcl -nt $$$$lib ]; then \
 	    $(call layout_orfs,$(1)) CORNERS=$$$$corner TYPICAL_LIB_FILES='$$$$(TC_NLDM_LIB_FILES) $$$$(ADDITIONAL_LIBS)' \
 	      run RUN_SCRIPT=$(FLOW_DIR)/common/views.tcl RUN_LOG_NAME_STEM=6_9_views_$$$$corner; \

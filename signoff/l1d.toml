@@ -14,14 +14,14 @@ gds = "$layout/6_final.gds"
 
 [[macro]]
 name = "l1d_bank"
-lef = "$bank/l1d_bank_final.lef"
-lib = { slow = "$bank/l1d_bank_final_slow.lib", typical = "$bank/l1d_bank_final_typical.lib", fast = "$bank/l1d_bank_final_fast.lib" }
+lef = "$bank/views/l1d_bank_final.lef"
+lib = { slow = "$bank/views/l1d_bank_final_slow.lib", typical = "$bank/views/l1d_bank_final_typical.lib", fast = "$bank/views/l1d_bank_final_fast.lib" }
 gds = "$bank/6_final.gds"
 
 [[macro]]
 name = "l1d_tag"
-lef = "$tag/l1d_tag_final.lef"
-lib = { slow = "$tag/l1d_tag_final_slow.lib", typical = "$tag/l1d_tag_final_typical.lib", fast = "$tag/l1d_tag_final_fast.lib" }
+lef = "$tag/views/l1d_tag_final.lef"
+lib = { slow = "$tag/views/l1d_tag_final_slow.lib", typical = "$tag/views/l1d_tag_final_typical.lib", fast = "$tag/views/l1d_tag_final_fast.lib" }
 gds = "$tag/6_final.gds"
 
 [[macro]]

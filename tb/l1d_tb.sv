@@ -177,6 +177,7 @@ module l1d_tb;
   real    period_ns;
   real    pclk_half_ns;
   string  test;
+  string  names[$];
   int     seed;
   longint watchdog_cycles;
 
@@ -2901,6 +2902,10 @@ module l1d_tb;
     // the position and dirty-bit sweeps are long
     if (test == "errors" || test == "stores")
       watchdog_cycles = 150000;
+    // a run of several tests gets the bound of each
+    foreach (test[i])
+      if (test[i] == ",")
+        watchdog_cycles += 60000;
     void'($value$plusargs("watchdog_cycles=%d", watchdog_cycles));
     trace = $test$plusargs("trace");
     void'($urandom(seed));
@@ -2921,25 +2926,58 @@ module l1d_tb;
     wait_ready();
     check_sweep_hold();
 
-    case (test)
-      "workload":     test_workload();
-      "latency":      test_latency();
-      "stores":       test_stores();
-      "fills":        test_fills();
-      "notice":       test_notice();
-      "reload_hits":  test_reload_hits();
-      "backpressure": test_backpressure();
-      "errors":       test_errors();
-      "way_disable":  test_way_disable();
-      "core_reset":   test_core_reset();
-      "apb_reset":    test_apb_reset();
-      "models":       test_models();
-      "castout_wait": test_castout_wait();
-      "store_order":  test_store_order();
-      "upgrade":      test_upgrade();
-      "poison_code":  test_poison_code();
-      default:        fail($sformatf("unknown test %s", test));
-    endcase
+    // A run may name several tests, separated by commas, each after a
+    // reset of both domains, so that the directed cases share one run.
+    names = {};
+    begin
+      string rest;
+      int    start;
+      rest = test;
+      start = 0;
+      for (int i = 0; i <= rest.len(); i++) begin
+        if (i == rest.len() || rest[i] == ",") begin
+          names.push_back(rest.substr(start, i - 1));
+          start = i + 1;
+        end
+      end
+    end
+    foreach (names[index]) begin
+      string name;
+      name = names[index];
+      if (index > 0) begin
+        drain(20000);
+        final_check();
+        core_reset_assert();
+        presetn = 1'b0;
+        #(20.0);
+        presetn = 1'b1;
+        mask_change(4'b0000, cycle);
+        #(7.0);
+        core_reset_release();
+        wait_ready();
+        check_sweep_hold();
+      end
+      $display("test part %s", name);
+      case (name)
+        "workload":     test_workload();
+        "latency":      test_latency();
+        "stores":       test_stores();
+        "fills":        test_fills();
+        "notice":       test_notice();
+        "reload_hits":  test_reload_hits();
+        "backpressure": test_backpressure();
+        "errors":       test_errors();
+        "way_disable":  test_way_disable();
+        "core_reset":   test_core_reset();
+        "apb_reset":    test_apb_reset();
+        "models":       test_models();
+        "castout_wait": test_castout_wait();
+        "store_order":  test_store_order();
+        "upgrade":      test_upgrade();
+        "poison_code":  test_poison_code();
+        default:        fail($sformatf("unknown test %s", name));
+      endcase
+    end
     finish_run();
   end
 

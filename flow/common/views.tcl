@@ -28,7 +28,9 @@ set_propagated_clock [all_clocks]
 set_clock_latency -source 0 [all_clocks]
 report_worst_slack -max
 report_worst_slack -min
-write_timing_model -corner $corner -library_name ${design}_$corner $results/${design}_final_$corner.lib
+# the views go to a folder of their own, since the GDS merge reads every LEF beside the layout
+file mkdir $results/views
+write_timing_model -corner $corner -library_name ${design}_$corner $results/views/${design}_final_$corner.lib
 if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $results/${design}_final.lef
+  write_abstract_lef -bloat_occupied_layers $results/views/${design}_final.lef
 }

@@ -1,6 +1,6 @@
 LEVEL_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 COMMON_DIR := $(abspath $(LEVEL_DIR)/../common)
-PARTITIONS := $(foreach level,l1d_bank l1d_tag,$(LAYOUT_BUILD)/$(level)/results/asap7/$(level)/base/$(level)$(if $(filter final,$(LAYOUT_VIEWS)),_final))
+PARTITIONS := $(foreach level,l1d_bank l1d_tag,$(LAYOUT_BUILD)/$(level)/results/asap7/$(level)/base/$(if $(filter final,$(LAYOUT_VIEWS)),views/$(level)_final,$(level)))
 
 export DESIGN_NAME = l1d
 export DESIGN_NICKNAME = l1d
