@@ -5,6 +5,8 @@ SHELL := /bin/bash
 LEVELS := l1d_bank l1d_tag l1d
 PARTITIONS := l1d_bank l1d_tag
 SIGNOFF_CORES := 4
+# --record writes a level's figures to runs/signoff.csv, to be committed after a change that moves them
+SIGNOFF_RECORD ?=
 # mutants repeat the bench runs many times, and CI runs nothing else beside them
 BENCH_CORES := 8
 
@@ -125,7 +127,7 @@ early-$(1): $(or $(early_needs_$(1)),$(early_input_$(1)))
 	signoff run signoff/$(1).toml --early $(early_input_$(1)) --out build/$(1)/signoff-early -j $(SIGNOFF_CORES)
 
 signoff-$(1): build/$(1)/synth/$(1).v $(if $(filter l1d,$(1)),final-$(1),views-$(1))
-	signoff run signoff/$(1).toml -j $(SIGNOFF_CORES)
+	signoff run signoff/$(1).toml $(SIGNOFF_RECORD) -j $(SIGNOFF_CORES)
 endef
 $(foreach level,$(LEVELS),$(eval $(call check_rules,$(level))))
 
@@ -151,6 +153,9 @@ ci:
 
 FORCE:
 
-# the README's picture: the top's latest layout, scaled down
+# the README's pictures, scaled down: the top's latest layout and the routed data bank
 doc/images/l1d_floorplan.png: picture-l1d
 	convert $(call layout_reports,l1d)/l1d.png -resize 300x $@
+
+doc/images/l1d_bank_routed.png: picture-l1d_bank
+	convert $(call layout_reports,l1d_bank)/l1d_bank.png -resize 420x $@

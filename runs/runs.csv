@@ -36,3 +36,13 @@ top_final_rtl,l1d,place,2.50,0,-6.75,114407,,,15877,02aec18,tag with ln_fill_don
 bank_edge_block_flow,l1d_bank,eco,-102.05,-41760.08,11.33,,50,,,7ef470d,repair then reroute of 5475 nets: -5.19 ps by estimate before rerouting; 50 faults left so extraction is unreliable and the finish stage stopped (RCX-0577); l1d_bank_final
 bank_eco_faults_only,l1d_bank,eco,-98.26,,2.38,,1,,,7ef470d,scratch trial: the two nets of the routed short taken off and routed again without repair; one M6 short left at x 63.35 y 0.70; l1d_bank_final
 bank_edge_block_rerun,l1d_bank,route,-104.40,-842.74,2.38,,1,3110.7,25483,7ef470d,whole flow again after the constraints changed; same route and the same M6 short; l1d_bank_final
+bank_taller,l1d_bank,route,8.61,0,10.40,413,0,3053,45866,1903c3d,die 100.440 with the south data row two rows up; sign-off slack +13.5 ps setup +9.7 ps hold; l1d_bank_routed
+tag_sram_west,l1d_tag,route,,,,45,113,,,c38deb1,SRAM column west; detailed route stalled at 113 to 293 faults at the SRAM pin edge; stopped; l1d_tag_routed
+tag_sram_east,l1d_tag,route,-1.98,,12.59,11,6,,,c38deb1,SRAM column east and grants with the hop's budget; six M4 faults at stacked SRAMs; l1d_tag_routed
+tag_stacks_apart,l1d_tag,route,-3.97,,12.36,1502,0,5121,116113,c8a3ea9,stacked SRAMs two rows apart; utilization 25.1%; l1d_tag_routed
+top_strip33,l1d,groute,,,,64257,,,,e89a72f,west strip 33.480 and margins 13.770 with both forwarding reservations; l1d_groute_strip
+top_channel_soft,l1d,groute,,,,72865,,,,e89a72f,soft placement blockages over the channels; l1d_groute_strip
+top_store_south,l1d,groute,,,,15820,,,,e89a72f,store pins in the south quarter; l1d_groute_strip
+top_result_pairs,l1d,groute,-602.70,-7444.55,,14243,,,,c8a3ea9,bank results joined in kept pairs; -663 ps at placement on the store-order compare; l1d_groute_strip
+top_fence_strip,l1d,groute,,,,481476,,,,c38deb1,fence of every top cell in the west strip; dropped; l1d_groute_strip
+top_fence_ports,l1d,groute,,,,577460,,,,c8a3ea9,fence of the load and store ports' registers in the west strip; dropped; l1d_groute_strip

@@ -36,7 +36,7 @@ modes = ["func"]
 input_ns = [0.0, 0.3]
 
 [[timing.port]]
-name = ["rl*"]
+name = ["rl*", "gnt_*"]
 modes = ["func"]
 output_ns = [0.0, 0.65]
 
@@ -46,7 +46,7 @@ modes = ["func"]
 input_ns = [0.0, 0.65]
 
 [[timing.port]]
-name = ["ld*", "st_*", "init_done", "lk*", "gnt_*", "ln_*", "inj_*", "lose*", "fill_dropped", "fill_orphan", "fwd_*"]
+name = ["ld*", "st_*", "init_done", "lk*", "ln_*", "inj_*", "lose*", "fill_dropped", "fill_orphan", "fwd_*"]
 modes = ["func"]
 output_ns = [0.0, 1.0]
 
@@ -79,3 +79,8 @@ reason = "scan flip-flops are swapped in and stitched after placement, so the sy
 what = "constant_output"
 names = ["fwd_valid", "fwd_data"]
 reason = "the forwarding bus of the final drop; its pins are reserved in the base, which drives them low"
+
+[[allow]]
+what = "unread_input"
+names = ["st_addr[14]", "st_addr[15]", "st_addr[16]", "st_addr[17]", "st_addr[18]", "st_addr[19]", "st_addr[20]", "st_addr[21]", "st_addr[22]", "st_addr[23]", "st_addr[24]", "st_addr[25]", "st_addr[26]", "st_addr[27]", "st_addr[28]", "st_addr[29]", "st_addr[30]", "st_addr[31]", "st_addr[32]", "st_addr[33]", "st_addr[34]", "st_addr[35]", "st_addr[36]", "st_addr[37]", "st_addr[38]", "st_addr[39]", "st_addr[40]", "st_addr[41]", "st_addr[42]", "st_addr[43]", "st_addr[44]", "st_addr[45]"]
+reason = "a store names its way and is never compared with a tag, so the partition reads only the set and half-line bits of its address; the upper bits stay on the port as the interface between the levels defines it"

@@ -2,79 +2,85 @@
 
 Entresol-L1D is the 64 KB, eight-bank level-one data cache of a server core,
 in ASAP7 at 800 MHz. It holds 256 sets of four 64-byte lines with SEC-DED
-per 128 bits, serves two 32-byte loads, a store, a line reload and a castout
-read each cycle, and is built as three hardened levels: the data bank
-partition `l1d_bank` (placed four times, 16 SRAMs each), the tag and
-line-buffer partition `l1d_tag` (8 tag SRAMs, arbiter, reload and castout
-buffers) and the top `l1d` (ports, return queues, APB registers). The
-specification is in [doc/spec.rst](doc/spec.rst), the ports and registers in
+per 128 bits (the poison bit of each word inside the code), serves two
+32-byte loads, a store, a line reload and a castout read each cycle, and is
+built as three hardened levels: the data bank partition `l1d_bank` (placed
+four times, 16 SRAMs each), the tag and line-buffer partition `l1d_tag`
+(8 tag SRAMs, arbiter, reload and castout buffers) and the top `l1d` (ports,
+return queues, APB registers). The specification is in
+[doc/spec.rst](doc/spec.rst), the ports and registers in
 [doc/interface.rst](doc/interface.rst).
 
-<img src="doc/images/l1d_floorplan.png" width="220" alt="top floorplan: four banks stacked on the west, the tag partition along the east edge">
+<img src="doc/images/l1d_bank_routed.png" width="420" alt="routed data bank: four data SRAM columns, check-bit SRAMs at the channel ends, logic in two vertical channels">
 
-The picture is the top's floorplan from the run `top_perbank` (made by
-`make doc/images/l1d_floorplan.png`): the four banks stacked north to south,
-the tag partition along the east edge, the west strip with the top's own
-logic.
+The picture is the routed data bank of run `bank_taller`
+(`make doc/images/l1d_bank_routed.png`). The top's floorplan is in
+[doc/images/l1d_floorplan.png](doc/images/l1d_floorplan.png).
 
-**Status: not signed off.** The base design is synthesized and placed at
-full size at every level, with timing at placement within 5% of the period,
-and all twelve bench runs pass; the bank has a clock tree and a detailed
-route with one router violation left. No level has a GDS or a whole
-sign-off run yet. The layout figures below come from the runs named in
-[runs/](runs/) (commit `02aec18` for the tag and the top, `350ba9b` and
-`4481771` for the bank), the bench and mutant figures from commit `162e047`. `make ci` passed on a clean clone of commit `645d098` in 32 minutes.
+**Status: not signed off.** Both partitions are routed to GDS with no router
+violation and have their LEF and Liberty views. The data bank passes every
+check of a whole `signoff run` but the static IR drop. The top is placed and
+globally routed on the partitions' placement abstracts only, with 14,243 of
+overflow left, so it has no route, no GDS and no sign-off run. The layout
+figures come from the runs named in [runs/](runs/) (layout scripts of commit
+`1903c3d` for the bank and `c8a3ea9` for the tag and the top), the bench
+and sign-off figures from commit `560572d`.
 
 ## Targets and results
 
 | target | limit | result | source |
 |---|---|---|---|
-| load throughput, random aligned hits | at least 1.75 loads per cycle | 1.876 | bench `test=workload` |
+| load throughput, random aligned hits | at least 1.75 loads per cycle | 1.876 | bench `test=workload`, sign-off run of `l1d_bank` |
 | load latency without conflicts | at most 7 cycles | 7 | bench `test=latency` |
-| setup at placement, slow corner, 5% OCV, 35 ps | within 5% of 1,250 ps (-62 ps) | bank +5.19 ps, tag -18.24 ps, top +2.50 ps | runs `bank_final`, `tag_final_rtl`, `top_final_rtl` |
-| setup after routing, slow corner | 0 ps | bank -104.40 ps, one router violation (open) | run `bank_final` (route), `l1d_bank_final` |
-| hold at the fast corner | 0 ps | bank +2.38 ps after routing; not measured at sign-off | `l1d_bank_final` |
-| global-route overflow | none | bank 275, tag 21, top 114,407 (open) | runs `bank_final`, `tag_final_rtl`, `top_final_rtl` |
-| clock insertion, flat | at most 595 ps | bank alone 213 to 229 ps; flat not measured | run `bank_final` (cts) |
-| clock skew, flat | at most 100 ps | bank alone 15.4 ps; flat not measured | run `bank_final` (cts) |
-| utilization, data bank | 50% | 45.3% placed, 52% after the tree | `make check-utilization-l1d_bank`, run `bank_final` |
-| utilization, tag partition | about 45% (53% final) | 24.8% projected (open) | run `tag_w58_middle` |
-| top channels | at most 12 um | 10.88 um | `make check-channels` |
-| outline | about 1.6:1 | 1.54 (288.6 x 445.0 um) | run `top_perbank` |
-| SLVT share | at most 25% | 0% | `make check-slvt` |
-| scan chains | at most 1,000 flops | bank 324, tag 757, top 974 | `make check-scan` |
-| cells, bank / tag / top own | estimates 20,000 / 20,000 / 17,000 | 14,806 / 23,452 / 15,872 | `make cells`, commit `645d098` |
-| static IR drop | 0.75% per partition, 1.75% top | not measured | |
-| coverage | 90% of lines and branches | 98.3% and 95.6% (eleven of the twelve runs, commit `5f373c8`) | `signoff run --only coverage` |
-| mutants, all / control | 85% / 70% per level | bank 100% / 90%, tag 93% / 80%, top 80% / 90% (open) | `signoff run --only mutants` |
+| setup, slow corner, 5% OCV, 35 ps, extracted | 0 ps | bank +13.5 ps (sign-off); tag -3.97 ps after its ECO (flow); top not routed | `signoff run signoff/l1d_bank.toml`, run `tag_stacks_apart` |
+| hold, fast corner, extracted | 0 ps | bank +9.7 ps (sign-off); tag +12.36 ps (flow) | as above |
+| detailed-route violations | none | bank 0, tag 0 | runs `bank_taller`, `tag_stacks_apart` |
+| global-route overflow of the top | none | 14,243 in the middle channel (open) | run `top_result_pairs`, [runs/l1d_groute_strip.rst](runs/l1d_groute_strip.rst) |
+| clock insertion, flat | at most 595 ps | bank alone 212.5 to 231.0 ps, tag alone 206.9 to 226.9 ps; flat not measured | runs `bank_taller`, `tag_stacks_apart` (cts) |
+| clock skew, flat | at most 100 ps | bank alone 18.5 ps, tag alone 20.1 ps; flat not measured | as above |
+| static IR drop | 0.75% per partition, 1.75% top | bank 4.11% (VDD) and 4.16% (VSS) (open); tag and top not measured | sign-off run of `l1d_bank` |
+| DRC and LVS | clean | bank clean | sign-off run of `l1d_bank` |
+| utilization, data bank | 50% | 51.2% routed (allowed 45 to 50.5, open) | `make check-utilization-l1d_bank` |
+| utilization, tag partition | about 45% (53% final) | 25.1% routed (open) | `make check-utilization-l1d_tag` |
+| top channels | at most 12 um | 10.92 um | `make check-channels` |
+| outline | about 1.6:1 | 1.55 (299.4 x 463.9 um) | `make check-cells-outline` |
+| SLVT share | at most 25% | 0% at every level | `make check-slvt` |
+| scan chains | at most 1,000 flops | bank 324, tag 822, top 974, every chain shifted | `make check-scan-l1d_bank`, `-l1d_tag`, `-l1d` |
+| no control output unknown after reset | 0 | 0 of 10 (RTL) | `make check-reset` |
+| cells, bank / tag / top own | estimates 20,000 / 20,000 / 17,000 | 14,690 / 24,247 / 17,371 | `make cells` |
+| coverage | 90% of lines and branches | passes in the bank's sign-off run | sign-off run of `l1d_bank` |
+| mutants, all / control | 85% / 70% per level | bank passes; top 76.7% (23 of 30, open) | sign-off runs, `make bench-l1d` |
 
 ## What is closed and what is open
 
-Closed: the specification, the interface and the design review table (R1
-to R16, [doc/design_review.rst](doc/design_review.rst)); the two Murphi models
+Closed: the specification, the interface and the design review tables (R1
+to R16 and the second review's C1 to C5,
+[doc/design_review.rst](doc/design_review.rst)), each case of the second
+review with its directed test; the two Murphi models
 ([doc/models.rst](doc/models.rst), `make model`); the RTL of every level at
 full size; the self-checking testbench with its reference model (twelve
-runs, about 3 s); constraints by mode with the partitions' budgets; the
-floorplans, pins, power grids and scan of every level through placement;
-the project's own checks (`make own-checks`, each seen to fail on a bad
-input with `make own-checks-selftest`).
+runs, the directed cases sharing one); constraints by mode; the floorplans,
+pins, power grids and scan of every level; both partitions to GDS with
+their hand-off views (`make views-l1d_bank`, `make views-l1d_tag`); the
+data bank's whole sign-off run but IR drop; the project's own checks
+(`make own-checks`, each seen to fail on a bad input with
+`make own-checks-selftest`).
 
 Open, each with its figure in [signoff/pending](signoff/pending) or above:
 
-- Mutants of the top: 24 of 30 caught (bar 26). One survivor is real: the
-  bench's addresses never set address bit 43, so tag bit 29 of copy 0 is
-  never exercised.
-- The top's global route overflows by 114,407 in the west strip and the
-  middle channel, where the four banks' 512-bit result buses run to the
-  return registers. A west strip of 33.5 um brings it to 15,063 but the
-  aspect ratio to 1.49.
-- The tag partition is 58.3 um wide because of its vertical routing (each
-  bank's reload copy and castout-read bus), so its utilization is 24.8%
-  against 45%; its reload copy to the farthest bank misses by 313 ps at
-  global route.
-- The bank's last router violation, its setup after routing and an ECO that
-  reroutes only what it touches; then GDS, hand-off views, and every whole
-  sign-off run; flat timing, flat clock insertion and skew, and IR drop.
+- The top's middle channel overflows by 14,243 at global route, where the
+  requests to the tag partition and the load ports' store-order compare
+  share what port 1's forwarding reservation leaves. The top has no route,
+  GDS or sign-off run, so flat timing, flat clock insertion and skew, the
+  netlist reset check and the top's IR drop are not measured.
+- The data bank's IR drop of 4.1%: the SRAMs are fed over the 0.12 um M5
+  straps from the M6 band between their rows.
+- The tag partition's utilization of 25.1% at 58.3 um wide, and its setup of
+  -3.97 ps at `st_granted` after the ECO.
+- Mutants of the top: 23 of 30 caught (bar 26).
+- The data bank's utilization of 51.2%, 0.7 points over the check's bound.
+- The RTL freeze is not stated, because the top's layout may still call for
+  RTL changes.
 - The layout stages are redone when a hook script is newer than their
   database (the flow's own date rule); synthesis and the checks use content
   hashes.
@@ -85,8 +91,10 @@ The test command is `make ci`, which `.ci/run` calls: the sign-off command's
 lock, design, bench and mutant checks at every level; synthesis and the cell
 report; the data bank's flow through global placement with its equivalence
 check against the RTL; the early constraint checks of every level; and the
-floorplan check of the placed bank. `make signoff` is meant to take every
-level to GDS and run the whole sign-off; it is not complete yet.
+floorplan check of the placed bank. `make signoff` takes every level to GDS,
+runs the sign-off command on each and then the project's own checks, and
+writes `build/signoff-summary.txt`; it stops short at the top today.
+`SIGNOFF_RECORD=--record` writes a level's figures to `runs/signoff.csv`.
 
 The project needs the machine's `signoff` command (version 1.6d), which is
 the sign-off of record, OpenROAD-flow-scripts with the ASAP7 platform
