@@ -37,4 +37,17 @@ define_pdn_grid -name sram -voltage_domains CORE -macro -default -halo {1.08 0.5
 add_pdn_connect -grid sram -layers {M4 M5}
 
 # the flow's pdngen runs next; POST_PDN_TCL takes the blockages away
-block_layer_over_columns M6 $columns [list $band_y0 $band_y1]
+# Over the columns every second pair of M6 straps stays, 10.8 um apart, so
+# that no SRAM pin is fed over more than a few microns of M5; fed from the
+# band alone, the data SRAMs saw a static drop of 4.1%.
+lassign [core_box] core_x0 core_y0 core_x1 core_y1
+set pair [expr {2 * $m6_width + $m6_spacing}]
+set kept {}
+set band_pair [expr {($band_y0 + $band_y1 - $pair) / 2.0}]
+for {set y [expr {$band_pair - 2 * $m6_pitch}]} {$y > $core_y0} {set y [expr {$y - 2 * $m6_pitch}]} {
+  lappend kept [list [expr {$y - 0.4}] [expr {$y + $pair + 0.4}]]
+}
+for {set y [expr {$band_pair + 2 * $m6_pitch}]} {$y + $pair < $core_y1} {set y [expr {$y + 2 * $m6_pitch}]} {
+  lappend kept [list [expr {$y - 0.4}] [expr {$y + $pair + 0.4}]]
+}
+block_layer_over_columns M6 $columns [list $band_y0 $band_y1] $kept

@@ -66,20 +66,25 @@ proc strap_offset_for_band {band_y0 band_y1 width spacing pitch} {
 
 # Routing blockages on layer over each column but for the band; pdngen
 # leaves its straps out of them, and pdn_check.tcl removes them again.
-proc block_layer_over_columns {layer_name columns band} {
+# Windows in kept (lists of y0 y1) stay open over the columns too.
+proc block_layer_over_columns {layer_name columns band {kept {}}} {
   set block [ord::get_db_block]
   set layer [[[ord::get_db] getTech] findLayer $layer_name]
   lassign $band band_y0 band_y1
+  set open [lsort -real -index 0 [concat [list [list $band_y0 $band_y1]] $kept]]
   set ::pdn_blockages {}
   foreach column $columns {
     lassign $column x0 x1 y0 y1
-    foreach {from to} [list $y0 $band_y0 $band_y1 $y1] {
-      if {$to <= $from} {
-        continue
+    set from $y0
+    foreach window [concat $open [list [list $y1 $y1]]] {
+      lassign $window window_y0 window_y1
+      set to [expr {min($window_y0, $y1)}]
+      if {$to > $from} {
+        lappend ::pdn_blockages [odb::dbObstruction_create $block $layer \
+          [ord::microns_to_dbu $x0] [ord::microns_to_dbu $from] \
+          [ord::microns_to_dbu $x1] [ord::microns_to_dbu $to]]
       }
-      lappend ::pdn_blockages [odb::dbObstruction_create $block $layer \
-        [ord::microns_to_dbu $x0] [ord::microns_to_dbu $from] \
-        [ord::microns_to_dbu $x1] [ord::microns_to_dbu $to]]
+      set from [expr {max($from, $window_y1)}]
     }
   }
 }
