@@ -69,3 +69,43 @@ updated for the RTL of the same commit.
 Commands: ``make final-l1d_bank LAYOUT_THREADS=6``, ``make views-l1d_bank``,
 ``signoff run signoff/l1d_bank.toml --only slack,electrical --out
 build/l1d_bank/signoff-timing``, ``make check-utilization-l1d_bank``.
+
+IR drop
+-------
+
+The whole sign-off run of this layout passed every check but the static
+IR drop:
+
+.. code-block:: text
+
+   FAIL  ir           0 of 2 items passed, 1200 s
+           fail drop/VDD: 4.1069 % (at most 0.75), 28.7 mV at u_sub1.u_data1.u_ram (113.393, 24.168)
+           fail drop/VSS: 4.1601 % (at most 0.75), 29.1 mV at u_sub1.u_data0.u_ram (113.393, 76.416)
+
+The data SRAMs' M4 supply pins were fed over the 0.12 um M5 straps from the
+single M6 pair in the band between the rows, up to 47 um away. A wider M5
+strap set in the SRAMs' own grid cut the grid off at the check-bit SRAMs
+(PSM-0069) and was dropped. Keeping every second M6 pair over the columns
+(10.8 um apart, 6% of the M6 tracks there) was tried in a scratch folder
+with the sign-off command's power and IR checks alone. Its first version
+kept only the VDD straps, because the windows left in the blockage were
+narrower than the pair:
+
+.. code-block:: text
+
+   fail drop/VDD: 1.0969 % (at most 0.75), 7.68 mV at u_sub1.u_check0.u_ram (141.317, 94.368)
+   fail drop/VSS: 4.1656 % (at most 0.75), 29.2 mV at u_sub1.u_data0.u_ram (113.393, 76.416)
+
+With both straps of each pair:
+
+.. code-block:: text
+
+   fail drop/VDD: 1.0967 % (at most 0.75), 7.68 mV at u_sub1.u_check0.u_ram (141.317, 94.368)
+   fail drop/VSS: 0.98557 % (at most 0.75), 6.9 mV at u_sub1.u_check0.u_ram (141.317, 94.368)
+
+The worst point is now a check-bit SRAM at the north end of sub-bank 1's
+channel, which is still 0.35 points over the partition's share. The bank
+was laid out again with the grid change (run ``bank_m6_pairs``): the
+detailed route converged to no violation in ten iterations, the routed
+layout met setup (+7.74 ps) and hold (+9.87 ps) after extraction, and the
+project's utilization check reads 49.7%, within its bound.

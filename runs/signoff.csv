@@ -2,15 +2,15 @@ name,figure,value
 l1d_bank,bench_cycles,15703
 l1d_bank,bench_load_latency_cycles,7
 l1d_bank,bench_loads_per_cycle,1.876
-l1d_bank,cell_area_um2,2990.69
+l1d_bank,cell_area_um2,2901.58
 l1d_bank,core_area_um2,18902.7
 l1d_bank,die_area_um2,19438.8
 l1d_bank,excepted_endpoints,16
 l1d_bank,exceptions,3
-l1d_bank,hold_slack_ns,0.009746
+l1d_bank,hold_slack_ns,0.009569
 l1d_bank,period_ns,1.25
-l1d_bank,power_mw,57.3804
-l1d_bank,setup_slack_ns,0.013507
+l1d_bank,power_mw,57.3812
+l1d_bank,setup_slack_ns,0.010836
 l1d_bank,synth_cells,14690
 l1d_bank,timed_endpoints,19243
-l1d_bank,wire_length_um,499029
+l1d_bank,wire_length_um,499073

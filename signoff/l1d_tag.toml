@@ -84,3 +84,7 @@ reason = "the forwarding bus of the final drop; its pins are reserved in the bas
 what = "unread_input"
 names = ["st_addr[14]", "st_addr[15]", "st_addr[16]", "st_addr[17]", "st_addr[18]", "st_addr[19]", "st_addr[20]", "st_addr[21]", "st_addr[22]", "st_addr[23]", "st_addr[24]", "st_addr[25]", "st_addr[26]", "st_addr[27]", "st_addr[28]", "st_addr[29]", "st_addr[30]", "st_addr[31]", "st_addr[32]", "st_addr[33]", "st_addr[34]", "st_addr[35]", "st_addr[36]", "st_addr[37]", "st_addr[38]", "st_addr[39]", "st_addr[40]", "st_addr[41]", "st_addr[42]", "st_addr[43]", "st_addr[44]", "st_addr[45]"]
 reason = "a store names its way and is never compared with a tag, so the partition reads only the set and half-line bits of its address; the upper bits stay on the port as the interface between the levels defines it"
+
+[[retimed]]
+registers = ["u_reload_data.*", "u_line_ctl.*", "u_grant.*", "u_ld0_queue.*", "u_ld1_queue.*", "u_st_queue.*", "u_lookup0.*", "u_lookup1.*", "u_arbiter.*", "u_castout.*", "u_tag_ops.*", "u_fill_port.*", "rl_age*", "co_age*", "gnt_inject*"]
+reason = "the rtl check pairs none of these registers with the RTL's, most of them in generate blocks and arrays (3,002 unmatched, 174 only in the netlist); eqcheck proves the synthesized netlist equal to the RTL (make equiv-l1d_tag, EQUIVALENT) and the equiv check the final netlist equal to the synthesized one"
