@@ -47,3 +47,4 @@ top_result_pairs,l1d,groute,-602.70,-7444.55,,14243,,,,c8a3ea9,bank results join
 top_fence_strip,l1d,groute,,,,481476,,,,c38deb1,fence of every top cell in the west strip; dropped; l1d_groute_strip
 top_fence_ports,l1d,groute,,,,577460,,,,c8a3ea9,fence of the load and store ports' registers in the west strip; dropped; l1d_groute_strip
 bank_m6_pairs,l1d_bank,route,7.74,0,9.87,726,0,2964,45553,34be6a0,every second M6 pair over the SRAM columns; IR 1.10% VDD 0.99% VSS in the scratch trial; l1d_bank_routed
+tag_m6_pairs,l1d_tag,route,-23.55,,11.26,2162,0,5131,116409,34be6a0,every second M6 pair over the SRAM column; IR 0.49% VDD 0.51% VSS at sign-off, whose slack check passed; l1d_tag_routed

@@ -18,13 +18,17 @@ The picture is the routed data bank of run `bank_taller`
 [doc/images/l1d_floorplan.png](doc/images/l1d_floorplan.png).
 
 **Status: not signed off.** Both partitions are routed to GDS with no router
-violation and have their LEF and Liberty views. The data bank passes every
-check of a whole `signoff run` but the static IR drop. The top is placed and
-globally routed on the partitions' placement abstracts only, with 14,243 of
-overflow left, so it has no route, no GDS and no sign-off run. The layout
-figures come from the runs named in [runs/](runs/) (layout scripts of commit
-`1903c3d` for the bank and `c8a3ea9` for the tag and the top), the bench
-and sign-off figures from commit `560572d`.
+violation and have their LEF and Liberty views. The data bank passes 26
+checks of its whole `signoff run` and stays open on the static IR drop
+alone (1.10% against 0.75%). The tag partition's whole run passed 26 checks
+and failed only on a pending row for its IR drop that the same run showed
+to be met (0.49%); the row is removed, and the run has not been repeated. The top is placed and globally routed on the
+partitions' placement abstracts only, with 14,243 of overflow left, so it
+has no route, no GDS and no sign-off run. The partitions' layout and
+sign-off figures come from commit `34be6a0` (runs `bank_m6_pairs` and
+`tag_m6_pairs` in [runs/](runs/), whose figures the sign-off command
+recorded in [runs/signoff.csv](runs/signoff.csv)), the top's from commit
+`c8a3ea9` (run `top_result_pairs`).
 
 ## Targets and results
 
@@ -32,15 +36,15 @@ and sign-off figures from commit `560572d`.
 |---|---|---|---|
 | load throughput, random aligned hits | at least 1.75 loads per cycle | 1.876 | bench `test=workload`, sign-off run of `l1d_bank` |
 | load latency without conflicts | at most 7 cycles | 7 | bench `test=latency` |
-| setup, slow corner, 5% OCV, 35 ps, extracted | 0 ps | bank +13.5 ps (sign-off); tag -3.97 ps after its ECO (flow); top not routed | `signoff run signoff/l1d_bank.toml`, run `tag_stacks_apart` |
-| hold, fast corner, extracted | 0 ps | bank +9.7 ps (sign-off); tag +12.36 ps (flow) | as above |
-| detailed-route violations | none | bank 0, tag 0 | runs `bank_taller`, `tag_stacks_apart` |
+| setup, slow corner, 5% OCV, 35 ps, extracted | 0 ps | bank +10.8 ps, tag +6.4 ps (sign-off); top not routed | `make signoff-l1d_bank`, `make signoff-l1d_tag` |
+| hold, fast corner, extracted | 0 ps | bank +9.6 ps, tag +9.7 ps (sign-off) | as above |
+| detailed-route violations | none | bank 0, tag 0 | runs `bank_m6_pairs`, `tag_m6_pairs` |
 | global-route overflow of the top | none | 14,243 in the middle channel (open) | run `top_result_pairs`, [runs/l1d_groute_strip.rst](runs/l1d_groute_strip.rst) |
-| clock insertion, flat | at most 595 ps | bank alone 212.5 to 231.0 ps, tag alone 206.9 to 226.9 ps; flat not measured | runs `bank_taller`, `tag_stacks_apart` (cts) |
-| clock skew, flat | at most 100 ps | bank alone 18.5 ps, tag alone 20.1 ps; flat not measured | as above |
-| static IR drop | 0.75% per partition, 1.75% top | bank 4.11% (VDD) and 4.16% (VSS) (open); tag and top not measured | sign-off run of `l1d_bank` |
-| DRC and LVS | clean | bank clean | sign-off run of `l1d_bank` |
-| utilization, data bank | 50% | 51.2% routed (allowed 45 to 50.5, open) | `make check-utilization-l1d_bank` |
+| clock insertion, flat | at most 595 ps | bank alone 221.5 to 237.7 ps, tag alone 206.3 to 223.4 ps; flat not measured | runs `bank_m6_pairs`, `tag_m6_pairs` (cts) |
+| clock skew, flat | at most 100 ps | bank alone 16.2 ps, tag alone 17.1 ps; flat not measured | as above |
+| static IR drop | 0.75% per partition, 1.75% top | bank 1.10% (VDD) and 0.99% (VSS) (open), tag 0.49% and 0.51%; top not measured | sign-off runs of `l1d_bank` and `l1d_tag` |
+| DRC and LVS | clean | bank and tag clean | sign-off runs |
+| utilization, data bank | 50% | 49.7% routed | `make check-utilization-l1d_bank` |
 | utilization, tag partition | about 45% (53% final) | 25.1% routed (open) | `make check-utilization-l1d_tag` |
 | top channels | at most 12 um | 10.92 um | `make check-channels` |
 | outline | about 1.6:1 | 1.55 (299.4 x 463.9 um) | `make check-cells-outline` |
@@ -48,8 +52,8 @@ and sign-off figures from commit `560572d`.
 | scan chains | at most 1,000 flops | bank 324, tag 822, top 974, every chain shifted | `make check-scan-l1d_bank`, `-l1d_tag`, `-l1d` |
 | no control output unknown after reset | 0 | 0 of 10 (RTL) | `make check-reset` |
 | cells, bank / tag / top own | estimates 20,000 / 20,000 / 17,000 | 14,690 / 24,247 / 17,371 | `make cells` |
-| coverage | 90% of lines and branches | passes in the bank's sign-off run | sign-off run of `l1d_bank` |
-| mutants, all / control | 85% / 70% per level | bank passes; top 76.7% (23 of 30, open) | sign-off runs, `make bench-l1d` |
+| coverage | 90% of lines and branches | passes in both partitions' sign-off runs | sign-off runs |
+| mutants, all / control | 85% / 70% per level | bank and tag pass; top 76.7% (23 of 30, open) | sign-off runs, `make bench-l1d` |
 
 ## What is closed and what is open
 
@@ -62,7 +66,7 @@ full size; the self-checking testbench with its reference model (twelve
 runs, the directed cases sharing one); constraints by mode; the floorplans,
 pins, power grids and scan of every level; both partitions to GDS with
 their hand-off views (`make views-l1d_bank`, `make views-l1d_tag`); the
-data bank's whole sign-off run but IR drop; the project's own checks
+both partitions' whole sign-off runs but IR drop; the project's own checks
 (`make own-checks`, each seen to fail on a bad input with
 `make own-checks-selftest`).
 
@@ -73,12 +77,11 @@ Open, each with its figure in [signoff/pending](signoff/pending) or above:
   share what port 1's forwarding reservation leaves. The top has no route,
   GDS or sign-off run, so flat timing, flat clock insertion and skew, the
   netlist reset check and the top's IR drop are not measured.
-- The data bank's IR drop of 4.1%: the SRAMs are fed over the 0.12 um M5
-  straps from the M6 band between their rows.
-- The tag partition's utilization of 25.1% at 58.3 um wide, and its setup of
-  -3.97 ps at `st_granted` after the ECO.
+- The data bank's IR drop of 1.10%, worst at a check-bit SRAM.
+- The tag partition's utilization of 25.1% at 58.3 um wide.
 - Mutants of the top: 23 of 30 caught (bar 26).
-- The data bank's utilization of 51.2%, 0.7 points over the check's bound.
+- The Murphi message model does not include the state upgrade of a shared
+  line, which the bench covers.
 - The RTL freeze is not stated, because the top's layout may still call for
   RTL changes.
 - The layout stages are redone when a hook script is newer than their
