@@ -104,8 +104,8 @@ dict for {pattern orient} [dict get $target macros] {
 }
 
 # Keep-outs: no row within a macro's halo, so that no cell can be placed
-# there, and no supply M6 over the SRAM columns outside the band between
-# their rows.
+# there, and supply M6 over the SRAM columns no denser than one pair every
+# 10.8 um, with one pair in the band between their rows.
 set halo_x [ord::microns_to_dbu $::env(MACRO_ROWS_HALO_X)]
 set halo_y [ord::microns_to_dbu $::env(MACRO_ROWS_HALO_Y)]
 foreach row [$block getRows] {
@@ -124,10 +124,14 @@ if {[dict exists $target m6_free]} {
   source $flow_common/pdn_util.tcl
   set columns [sram_columns [dict values [find_macros_by_name [dict get $target m6_free] 8]]]
   lassign [band_between_rows $columns] band_y0 band_y1
+  # over a column each supply net keeps the pair in the band and at most one
+  # strap every 10.8 um, so that M6 stays free for the signals that cross
+  set min_gap 10.79
   foreach net [$block getNets] {
     if {[$net getSigType] ni {POWER GROUND}} {
       continue
     }
+    set over {}
     foreach swire [$net getSWires] {
       foreach box [$swire getWires] {
         if {[$box isVia] || [[$box getTechLayer] getName] ne "M6"} {
@@ -135,13 +139,29 @@ if {[dict exists $target m6_free]} {
         }
         set x0 [microns [$box xMin]]
         set x1 [microns [$box xMax]]
-        set y0 [microns [$box yMin]]
-        set y1 [microns [$box yMax]]
+        set y [expr {([microns [$box yMin]] + [microns [$box yMax]]) / 2.0}]
         foreach column $columns {
           lassign $column column_x0 column_x1 column_y0 column_y1
-          if {$x0 < $column_x1 && $x1 > $column_x0 && ($y0 < $band_y0 || $y1 > $band_y1)} {
-            check_fail "[$net getName] strap on M6 over the SRAM column at x $column_x0 outside the band"
+          if {$x0 < $column_x1 && $x1 > $column_x0 && $y > $column_y0 && $y < $column_y1} {
+            dict lappend over $column_x0 $y
           }
+        }
+      }
+    }
+    dict for {column_x0 ys} $over {
+      set ys [lsort -real -unique $ys]
+      set in_band 0
+      foreach y $ys {
+        if {$y > $band_y0 && $y < $band_y1} {
+          set in_band 1
+        }
+      }
+      if {!$in_band} {
+        check_fail "[$net getName] has no M6 strap in the band over the SRAM column at x $column_x0"
+      }
+      foreach lower [lrange $ys 0 end-1] upper [lrange $ys 1 end] {
+        if {$upper - $lower < $min_gap} {
+          check_fail "[$net getName] straps on M6 over the SRAM column at x $column_x0 lie [format %.3f [expr {$upper - $lower}]] um apart at y $lower"
         }
       }
     }
