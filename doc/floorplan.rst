@@ -384,13 +384,17 @@ whose M6 shapes are the partition's supply pins. The SRAMs' supply pins
 are horizontal M4 stripes across each macro, and the M5 straps that cross
 them are joined to them.
 
-No M6 strap runs over the columns of the large SRAMs, which leaves M6 to
-the signals that cross them. Over each column only the band between the
-north and south rows carries M6, with one pair of straps (power and
-ground) whose offset is computed from the band so that the pair sits in
-its middle. These straps cross the M5 straps over the SRAMs and feed them.
-The script marks the columns with temporary routing blockages on M6, which
-pdngen leaves its straps out of, and removes them once the grid is built.
+Over the columns of the large SRAMs only every second pair of M6 straps
+runs, 10.800 apart, which leaves 94% of the M6 tracks there to the
+signals that cross them. One pair (power and ground) lies in the middle of
+the band between the north and south rows, its offset computed from the
+band, and the others at multiples of 10.800 from it. These straps cross
+the M5 straps over the SRAMs and feed them, so that no SRAM pin is more
+than about 5.4 of M5 from an M6 strap. With the band's pair alone the data
+SRAMs saw a static drop of 4.1% and the tag partition's far SRAMs 86%.
+The script marks the rest of each column with temporary routing blockages
+on M6, which pdngen leaves its straps out of, and removes them once the
+grid is built.
 
 The top has the same rails and M5 and M6 straps in its own rows, M7
 straps (0.288 wide, pitch 10.800) over everything, and M8 and M9 straps

@@ -781,7 +781,7 @@ poison), the castout-read buses (258 each) and the grants (26 per bank) only
 cross it, each on a hop between pins at the same height.
 
 Inside a bank, only M6 runs east-west over the SRAM columns, 93.6 / 0.064 =
-1,462 tracks with no M6 straps over the columns. The plan counted about 800
+1,462 tracks, of which every second pair of M6 straps takes 6%. The plan counted about 800
 nets crossing a sub-bank's SRAMs (the other sub-bank's result, reload half and
 castout data), 55% of those tracks. The bank's first trial global route put
 about 1,200 nets across each of the two middle columns and used the gcells

@@ -20,15 +20,16 @@ The picture is the routed data bank of run `bank_taller`
 **Status: not signed off.** Both partitions are routed to GDS with no router
 violation and have their LEF and Liberty views. The data bank passes 26
 checks of its whole `signoff run` and stays open on the static IR drop
-alone (1.10% against 0.75%). The tag partition's whole run passed 26 checks
-and failed only on a pending row for its IR drop that the same run showed
-to be met (0.49%); the row is removed, and the run has not been repeated. The top is placed and globally routed on the
+alone (1.10% against 0.75%). The tag partition is signed off: its whole run
+at commit `240c023` ends in SIGNOFF PASS with 28 checks passed, its IR drop
+0.49% and 0.51%. The top is placed and globally routed on the
 partitions' placement abstracts only, with 14,243 of overflow left, so it
 has no route, no GDS and no sign-off run. The partitions' layout and
 sign-off figures come from commit `34be6a0` (runs `bank_m6_pairs` and
 `tag_m6_pairs` in [runs/](runs/), whose figures the sign-off command
 recorded in [runs/signoff.csv](runs/signoff.csv)), the top's from commit
-`c8a3ea9` (run `top_result_pairs`).
+`c8a3ea9` (run `top_result_pairs`). `make ci` passed on a clean clone of
+commit `240c023` in 34 minutes.
 
 ## Targets and results
 
@@ -78,7 +79,8 @@ Open, each with its figure in [signoff/pending](signoff/pending) or above:
   GDS or sign-off run, so flat timing, flat clock insertion and skew, the
   netlist reset check and the top's IR drop are not measured.
 - The data bank's IR drop of 1.10%, worst at a check-bit SRAM.
-- The tag partition's utilization of 25.1% at 58.3 um wide.
+- The tag partition's utilization of 25.1% at 58.3 um wide, a target of
+  the project's own check that the sign-off command does not judge.
 - Mutants of the top: 23 of 30 caught (bar 26).
 - The Murphi message model does not include the state upgrade of a shared
   line, which the bench covers.
