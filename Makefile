@@ -5,6 +5,11 @@ SHELL := /bin/bash
 LEVELS := l1d_bank l1d_tag l1d
 PARTITIONS := l1d_bank l1d_tag
 SIGNOFF_CORES := 4
+# cores of each level's whole sign-off run: the top's DRC reads 292 windows,
+# one core each, about 3.4 minutes a window
+SIGNOFF_RUN_CORES_l1d_bank := 8
+SIGNOFF_RUN_CORES_l1d_tag := 10
+SIGNOFF_RUN_CORES_l1d := 12
 # --record writes a level's figures to runs/signoff.csv, to be committed after a change that moves them
 SIGNOFF_RECORD ?=
 # mutants repeat the bench runs many times, and CI runs nothing else beside them
@@ -121,13 +126,13 @@ early_needs_l1d_bank := place-l1d_bank
 
 define check_rules
 bench-$(1):
-	signoff run signoff/$(1).toml --only lock,design,bench,mutants --out build/$(1)/signoff-bench -j $(BENCH_CORES)
+	signoff run signoff/$(1).toml --only lock,design,bench,coverage,mutants --out build/$(1)/signoff-bench -j $(BENCH_CORES)
 
 early-$(1): $(or $(early_needs_$(1)),$(early_input_$(1)))
 	signoff run signoff/$(1).toml --early $(early_input_$(1)) --out build/$(1)/signoff-early -j $(SIGNOFF_CORES)
 
 signoff-$(1): build/$(1)/synth/$(1).v $(if $(filter l1d,$(1)),final-$(1),views-$(1))
-	signoff run signoff/$(1).toml $(SIGNOFF_RECORD) -j $(SIGNOFF_CORES)
+	signoff run signoff/$(1).toml $(SIGNOFF_RECORD) -j $(SIGNOFF_RUN_CORES_$(1))
 endef
 $(foreach level,$(LEVELS),$(eval $(call check_rules,$(level))))
 
@@ -138,9 +143,10 @@ early: $(foreach level,$(LEVELS),early-$(level))
 # own checks, with a line each in build/signoff-summary.txt. The bank's layout
 # comes before the tag partition's, which takes its pins from the bank's
 # abstract. A sign-off run takes 10 to 16 GB, and two beside the flat checks
-# and a layout ran out of memory, so the runs go one after the other;
-# targets joined by '+' would run side by side.
-SIGNOFF_TARGETS := views-l1d_bank views-l1d_tag signoff-l1d_bank signoff-l1d_tag signoff-l1d \
+# and a layout ran out of memory, so the runs go one after the other, but for
+# the top's layout, which runs beside the bank's sign-off (targets joined by
+# '+' run side by side).
+SIGNOFF_TARGETS := views-l1d_bank views-l1d_tag final-l1d+signoff-l1d_bank signoff-l1d_tag signoff-l1d \
   check-scan check-reset check-reset-netlist check-utilization check-channels check-slvt check-clock-tree \
   check-flat-timing check-cells-outline
 signoff:

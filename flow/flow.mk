@@ -7,7 +7,11 @@ endif
 
 FLOW_HOME ?= /opt/orfs/flow
 LAYOUT_BUILD ?= $(REPO_DIR)/build
-LAYOUT_THREADS ?= 4
+# Each level's layout runs with a fixed thread count, which its recorded
+# layouts were made with: the placer's and router's results follow it.
+LAYOUT_THREADS_l1d_bank := 6
+LAYOUT_THREADS_l1d_tag := 8
+LAYOUT_THREADS_l1d := 8
 PICTURE_OPENROAD ?= openroad
 
 # The platform's own list, plus DFFHQx4, which has no scan twin. It must
@@ -43,7 +47,7 @@ layout_orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(FLOW_DIR)/$(1)/config.mk \
   WORK_HOME=$(call layout_work,$(1)) \
   OPENROAD_EXE=$(LAYOUT_OPENROAD) \
-  NUM_CORES=$(LAYOUT_THREADS) \
+  NUM_CORES=$(LAYOUT_THREADS_$(1)) \
   DONT_USE_CELLS='$(LAYOUT_DONT_USE)' \
   SYNTH_NETLIST_FILES=$(abspath $(LAYOUT_NETLIST_$(1))) \
   LAYOUT_BUILD=$(LAYOUT_BUILD) \
