@@ -67,7 +67,7 @@ layout_hooks_2_2_floorplan_macro = $(FLOW_DIR)/common/macro_util.tcl $(FLOW_DIR)
 layout_hooks_2_4_floorplan_pdn = $(FLOW_DIR)/$(1)/pdn.tcl $(addprefix $(FLOW_DIR)/common/, \
   pdn_partition.tcl pdn_util.tcl pdn_check.tcl)
 layout_hooks_3_3_place_gp = $(FLOW_DIR)/common/scan_stitch.tcl $(FLOW_DIR)/common/scan_util.tcl
-layout_hooks_3_4_place_resized = $(FLOW_DIR)/common/place_repair.tcl
+layout_hooks_3_4_place_resized = $(FLOW_DIR)/common/place_repair.tcl $(FLOW_DIR)/common/port_drivers.tcl
 layout_hooks_4_1_cts = $(FLOW_DIR)/common/cts_setup.tcl $(FLOW_DIR)/common/cts_finish.tcl $(wildcard $(FLOW_DIR)/$(1)/cts_*.tcl)
 layout_hooks_5_1_grt = $(FLOW_DIR)/common/fastroute.tcl $(FLOW_DIR)/common/route_unblock.tcl \
   $(wildcard $(FLOW_DIR)/$(1)/route_blockage.tcl) $(wildcard $(FLOW_DIR)/$(1)/fastroute.tcl)

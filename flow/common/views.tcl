@@ -26,13 +26,20 @@ load_design 6_final.odb 6_9_views.sdc
 read_spef -corner $corner $results/6_final.spef
 set_propagated_clock [all_clocks]
 set_clock_latency -source 0 [all_clocks]
+# The model holds the nominal delays of its corner. The level above
+# applies its own derates to the model's arcs, early for hold and late for
+# setup; a model written with the late derate in it made the top read a
+# bank's clock-to-output 10% late at the fast corner (194 ps against 166
+# in the flat analysis), so that its hold repair left 30 ps misses.
+unset_timing_derate
 report_worst_slack -max
 report_worst_slack -min
 # the views go to a folder of their own, since the GDS merge reads every LEF beside the layout
 file mkdir $results/views
 write_timing_model -corner $corner -library_name ${design}_$corner $results/views/${design}_final_$corner.lib
 # The clock's arrival at the level's registers and SRAMs behind its clk
-# pin, which the top's tree balances its own registers against.
+# pin, nominal like the model, which the top's tree balances its own
+# registers against.
 set arrivals {}
 foreach pin [all_registers -clock_pins] {
   set arrival [get_property $pin arrival_max_rise]

@@ -100,6 +100,92 @@ proc eco_delay {loads} {
 # arrivals as the flat check reads them, without the constraints' derates,
 # which the partitions' recorded arrivals do not carry
 unset_timing_derate
+
+# The top's own register tree, branch by branch. Routing can make one
+# branch much slower than the tree builder's estimate: a 127 um hop in the
+# west strip (clkbuf_1_1_0_clk to clkbuf_2_2_0_clk and clkbuf_2_3_0_clk)
+# was routed over 260 um, and the 1,900 registers behind it came 65 ps after
+# the rest, which alone spread the top's registers over 106 ps. A branch
+# that carries at least 50 of the top's registers, and whose latest
+# register comes more than 12 ps before the latest of a sibling branch,
+# gets a small delay buffer at its input, one a round; the sides are then
+# balanced against each other below.
+proc eco_clock_input {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+proc eco_branches {} {
+  set latest {}
+  set count {}
+  foreach pin [all_registers -clock clk -clock_pins] {
+    set cell [get_cells -of_objects $pin]
+    if {[get_property $cell ref_name] in {l1d_bank l1d_tag}} {
+      continue
+    }
+    set arrival [get_property $pin arrival_max_rise]
+    if {![string is double -strict $arrival]} {
+      continue
+    }
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    while {$net ne "NULL" && $net ne $::eco_root} {
+      set driver [eco_driver $net]
+      if {$driver eq "NULL"} {
+        break
+      }
+      set inst [$driver getInst]
+      set name [$inst getName]
+      if {![dict exists $latest $name] || [dict get $latest $name] < $arrival} {
+        dict set latest $name $arrival
+      }
+      dict incr count $name
+      set input [eco_clock_input $inst]
+      if {$input eq "NULL"} {
+        break
+      }
+      set net [$input getNet]
+    }
+  }
+  return [list $latest $count]
+}
+
+set branch_buffers 0
+for {set round 0} {$round < 10} {incr round} {
+  lassign [eco_branches] latest count
+  set late {}
+  dict for {name arrival} $latest {
+    if {[dict get $count $name] < 50} {
+      continue
+    }
+    set inst [$block findInst $name]
+    set net [[eco_clock_input $inst] getNet]
+    dict lappend late [$net getName] [list $name $arrival]
+  }
+  set added 0
+  dict for {net children} $late {
+    if {[llength $children] < 2} {
+      continue
+    }
+    set target [tcl::mathfunc::max {*}[lmap child $children {lindex $child 1}]]
+    foreach child $children {
+      lassign $child name arrival
+      if {$arrival < $target - 12} {
+        puts [format "eco: branch %s latest %.1f ps, its sibling's %.1f" $name $arrival $target]
+        eco_delay [list [eco_clock_input [$block findInst $name]]]
+        incr added
+      }
+    }
+  }
+  incr branch_buffers $added
+  if {!$added} {
+    break
+  }
+}
+puts "eco: $branch_buffers delay buffers in the top's register tree after $round rounds"
 set means [eco_means $eco_sides]
 set latest [tcl::mathfunc::max {*}[dict values $means]]
 dict for {name mean} $means {

@@ -36,6 +36,9 @@ export POST_PDN_TCL = $(COMMON_DIR)/pdn_check.tcl
 export PLACE_DENSITY = 0.52
 export POST_GLOBAL_PLACE_TCL = $(COMMON_DIR)/scan_stitch.tcl
 export POST_RESIZE_TCL = $(COMMON_DIR)/place_repair.tcl
+# an output whose driver lies further than this from its pin gets a driver beside the pin (um)
+export PORT_DRIVER_DISTANCE = 50
+export PORT_DRIVER_SLACK = 100
 
 # clock tree and its repair
 export PRE_CTS_TCL = $(COMMON_DIR)/cts_setup.tcl
