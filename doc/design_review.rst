@@ -289,8 +289,8 @@ directed bench run, named in the last column.
      - A fill in state E or M of a line held in state S writes the new state
        into both tag copies, keeps the line's data, dirty bit and way, and is
        followed by a fill notice (specification, State upgrade).
-     - test=upgrade, and random upgrades in test=backpressure; the Murphi
-       message model does not include the upgrade yet
+     - test=upgrade, and random upgrades in test=backpressure; message
+       model
    * - C4
      - One forwarding bus for both load ports makes two forwarded loads in
        one cycle return one after the other, a loss that the requirements

@@ -21,30 +21,49 @@ Message model
 The model holds one set of two ways with three line addresses, so that two
 fills always compete for a victim. Its parts are:
 
-* the ways (line, dirty bit, data of each half),
+* the ways (line, state, dirty bit, data of each half),
 * three reload entries that go from the first beat through the victim lookup,
   evict notice, store drain, castout, reload write, tag write and fill notice,
+  or from the lookup of a state upgrade straight to the tag write,
 * a castout buffer of one entry that sends two beats in either order,
 * a store port of depth one between the load/store unit and the array,
 * one load port with one load in flight between grant and return,
-* a load/store unit that stores only into a way learned from a hit, asks L2
-  for a line after a miss and keeps one request per line,
+* a load/store unit that stores only into a way learned from a hit in E or
+  M, asks L2 for a line after a miss and for write permission after a hit in
+  S, and keeps one request per line,
 * L2, which sends the two halves of a requested line in either order with
   ``fill_last`` on the second, interleaves at most three lines and holds a
-  presented beat until it is taken,
+  presented beat until it is taken. It answers a miss in S or E and a
+  request for write permission in E or M,
 * one core reset, allowed while a reload entry holds half a line.
 
 The victim is any invalid way, else any way. That covers every pseudo-LRU
 state and way-disable setting except all four ways disabled, which the
-registers refuse. Data is one bit per half. Each store writes the inverse of
-the latest value of half 0, so that a lost store always shows, and the latest
-value of every half is kept beside the model as the reference.
+registers refuse. A victim in M is cast out like a dirty one. Data is one
+bit per half. Each store writes the inverse of the latest value of half 0, so
+that a lost store always shows, and the latest value of every half is kept
+beside the model as the reference.
+
+A fill in E or M of a line held in S is a state upgrade. Its lookup takes
+the line's way and writes the fill's state there, which every later load
+sees, and the entry goes on to its tag write and fill notice with no victim,
+castout or reload write. The fill's data is dropped. Loads in flight at the
+lookup hold the fill notice as they would at a reload write (decision 10).
+A line that was
+evicted while its request for write permission was open is installed as
+an ordinary fill, since the lookup no longer finds it.
+
+L2 sends at most one fill in S in a run (``SHARED_FILLS``), so at most one
+line is ever upgraded from S. Without the bound the model reached 12.9
+million states in 195 s, and its liveness check had not finished seven
+minutes later.
 
 Messages that a state doesn't expect are errors: a beat that repeats an open
 half, a first beat with no free entry, a last beat that matches no entry, a
-duplicate fill and a fill notice for a line that was not requested. The last
-three are allowed after the core reset, where they are the expected result of
-the reset.
+duplicate fill (a fill of a present line that is not an upgrade, or of a line
+held in another entry) and a fill notice for a line that was not requested.
+The last three are allowed after the core reset, where they are the expected
+result of the reset.
 
 =============================== ============================================
 check                           how it is expressed
@@ -60,6 +79,11 @@ data                            every valid way holds the latest data of its
                                 latest data in L2
 order                           no miss returns after the fill notice of its
                                 line
+state upgrade                   from its lookup to its fill notice, an
+                                upgraded line stays valid in the way that its
+                                fill notice names, in the fill's state, and
+                                is never a victim or in the castout buffer;
+                                its data is covered by the data check
 deadlock                        from every state the model can reach a state
                                 with the fill bus idle, every entry free, the
                                 castout buffer empty and no line awaited
@@ -123,15 +147,24 @@ tag copies                      a tag copy is never read and written in one
 Results
 -------
 
-Both models pass with every rule on. Runs use four threads on the project's
-machine, with the C compiled at ``-O2 -mcx16``.
+Both models pass with every rule on. The figures are from a ``make model``
+run with four threads on the project's machine, with the C compiled at
+``-O2 -mcx16``.
 
 ========== ============== =============== ==========
 model      states         rules fired     time
 ========== ============== =============== ==========
-messages   395,692        1,681,432       21 s
-pipeline   534,924        7,728,424       89 s
+messages   3,412,336      14,666,282      192 s
+pipeline   534,924        7,728,424       84 s
 ========== ============== =============== ==========
+
+The state upgrade made the message model about nine times larger. It had
+395,692 states and 1,681,432 rules fired in 21 s without it. About 50 s of its
+time is the search and the rest the liveness check, and repeated runs took
+between 179 s and 202 s. The counterexample of ``READY_WHEN_ALL_OPEN``, a
+liveness failure, needs the whole search as well and took 183 s. That leaves
+about a third of the five-minute limit, so a further extension of this model
+needs a bound of its own or a higher limit.
 
 What the models leave out
 -------------------------
@@ -144,11 +177,27 @@ fifteen minutes, so the following are left out:
 * more than one load in flight and the second load port; returns are in order
   per port, so one port covers the order of a return against line events,
 * stores to half 1 and the data of half 1 apart from fills and castouts,
-* the ``modified`` fill state, which leads to the same castout as a dirty bit,
+* a miss answered in state M, which leads to the same castout as a dirty
+  bit. M is reached only through an upgrade,
+* more than one fill in S per run, as described above,
+* the pseudo-LRU state, because the victim is any way. That the upgrade keeps
+  it is not checked,
 * error poison and the error log, way disable apart from victim choice,
 * more than one set; R1 and the fill-notice order are questions of one set,
 * the timing of the store port and the top's store buffer, which is reduced to
   one store between its handshake and its write.
+
+Some properties of the upgrade can't show in the message model. A line in S
+is always clean, because stores need E or M, and L2 holds its latest data.
+An upgrade that cleared the dirty bit, or wrote the fill's data over the
+line, would therefore leave the same state, so the kept dirty bit and the
+dropped data are checked only by the testbench's ``upgrade`` test. The
+model's L2 keeps the interface rules and the core reset cancels every
+request, so no run reaches the drop of a duplicate fill, with or without a
+reset. The drop of a fill of a present line that is not an upgrade is left to
+the same test. The message model changes the state at the lookup in one
+step, and the pipeline model holds no line state, so the compare stage taking
+the new state for loads granted after the lookup is not modelled.
 
 The pipeline model leaves out the other three banks (sets of other banks share
 no sub-bank or tag row), a second reload entry (the message model serializes
@@ -217,11 +266,22 @@ models showed to be wrong or incomplete. The specification takes them over.
    entry's data write request is made in the cycle its lookup ends and ties
    with the requests that arrive in that cycle, which it precedes by the tie
    order.
+#. **The fill notice of an upgrade waits for loads granted before its
+   lookup.** The rule of the fill notice holds with the lookup in place of the
+   reload write. Otherwise a load granted just before the lookup returns a
+   hit in S after the fill notice, the load/store unit asks for write
+   permission again, and L2's fill in E of a line already held in E is
+   dropped as a protocol error.
 
 The plan rules R1 (serial lookup), R7 (the fill notice waits for loads), the
 store drain before the victim read, the idle-cycle tag writes forced after a
 bound, and the pending tag in the compare were each turned off and each gave
-an error, so each is needed.
+an error, so each is needed. The same holds for the upgrade in place
+(``UPGRADE_IN_PLACE``). With it off, the cache takes an upgrade down the
+victim path and reports ``invariant "an upgraded line stays in its way in the
+fill's state" failed``. When the victim is the line's own way, that path is
+an evict notice and a reload write of a clean line, which passes every other
+check of the model. Only the two upgrade invariants catch it.
 
 Directed tests
 --------------
@@ -293,6 +353,20 @@ M8, core reset between two beats (R2, decision 5)
   tag sweep. Expected: the beat is taken, dropped, and ``fill_orphan``
   pulses. No line event follows for A, and the next miss of A is filled
   normally.
+
+M9, state upgrade (decision 10)
+  Line X is filled in S into way w. A load of X returns a hit with state S,
+  and the load/store unit asks L2 for X with write permission. A load of X is
+  granted one cycle before the upgrade's lookup, with ``ldN_ret_ready`` low
+  for 20 cycles. L2 sends X in E with data that differs from X's. Expected: no
+  evict notice and no castout, the held load returns a hit in S with way w,
+  then the fill notice of X names way w. Later loads return state E, way w
+  and X's own data. A store to X then makes it dirty, and X is cast out when
+  it is replaced. With M instead of E and no store, X is cast out as well.
+  The testbench's ``upgrade`` test makes these checks. With the rule off, the
+  lookup chose the invalid way as the victim and X would have been put into
+  a second way. With the hold left out for the upgrade, the held load
+  returned state S after the fill notice, and the next fill of X was dropped.
 
 P1, idle sub-bank behind a reload (decision 7)
   In cycle 1 a castout read of bank b sub-bank 0 and a load on port 1 to the

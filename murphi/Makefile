@@ -5,7 +5,7 @@ MODELS := messages pipeline
 
 # plan rules that each model can turn off, one counterexample per rule
 messages_RULES := SERIAL_LOOKUP SERIAL_TO_NOTICE READY_WHEN_ALL_OPEN DRAIN_STORES \
-                  WAIT_CASTOUT HOLD_FILL_NOTICE STALE_HIT_NO_STORE
+                  WAIT_CASTOUT HOLD_FILL_NOTICE STALE_HIT_NO_STORE UPGRADE_IN_PLACE
 pipeline_RULES := LOSER_RESERVES OVERRIDE_THROUGH_WRITE FORCE_STALLS_LOAD
 
 .PHONY: model counterexamples tool always

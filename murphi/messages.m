@@ -4,6 +4,7 @@ const
   ENTRY_COUNT: 3;
   LOAD_DEPTH: 1;
   OPEN_LIMIT: 3;
+  SHARED_FILLS: 1;
   SERIAL_LOOKUP: true;
   SERIAL_TO_NOTICE: true;
   READY_WHEN_ALL_OPEN: true;
@@ -11,6 +12,7 @@ const
   WAIT_CASTOUT: true;
   HOLD_FILL_NOTICE: true;
   STALE_HIT_NO_STORE: true;
+  UPGRADE_IN_PLACE: true;
 
 type
   line_t: scalarset(LINE_COUNT);
@@ -22,6 +24,7 @@ type
   load_count_t: 0..LOAD_DEPTH;
   half_data_t: array[half_t] of bit_t;
   half_flags_t: array[half_t] of boolean;
+  line_state_t: enum {S, E, M};
 
   phase_t: enum {
     FREE,
@@ -41,6 +44,7 @@ type
   way_rec: record
     valid: boolean;
     line: line_t;
+    state: line_state_t;
     dirty: boolean;
     data: half_data_t;
   end;
@@ -50,9 +54,11 @@ type
     line: line_t;
     got: half_flags_t;
     data: half_data_t;
+    state: line_state_t;
     way: way_t;
     victim_valid: boolean;
     victim: line_t;
+    upgrade: boolean;
   end;
 
   castout_rec: record
@@ -75,6 +81,7 @@ type
     line: line_t;
     hit: boolean;
     way: way_t;
+    state: line_state_t;
     before_write: array[entry_t] of boolean;
     noticed: boolean;
   end;
@@ -88,7 +95,9 @@ type
 
   l2_rec: record
     requested: boolean;
+    exclusive: boolean;
     sending: boolean;
+    state: line_state_t;
     sent: half_flags_t;
     memory: half_data_t;
   end;
@@ -98,6 +107,7 @@ type
     line: line_t;
     half: half_t;
     last: boolean;
+    state: line_state_t;
     value: bit_t;
   end;
 
@@ -112,6 +122,7 @@ var
   l2: array[line_t] of l2_rec;
   beat: beat_rec;
   latest: array[line_t] of half_data_t;
+  shared_fills: 0..SHARED_FILLS;
   reset_seen: boolean;
 
 -- functions
@@ -123,6 +134,44 @@ begin
        & entries[e].phase != COMPLETE
        & (SERIAL_TO_NOTICE
           | (entries[e].phase != FILL_WAIT & entries[e].phase != FILL_OUT));
+end;
+
+function looked_up(e: entry_t): boolean;
+begin
+  return entries[e].phase != FREE
+       & entries[e].phase != OPEN
+       & entries[e].phase != COMPLETE;
+end;
+
+function evicting(e: entry_t): boolean;
+begin
+  return entries[e].phase = CHOSEN
+       | entries[e].phase = EVICT_OUT
+       | entries[e].phase = EVICT_WAIT
+       | entries[e].phase = CASTOUT_WAIT
+       | entries[e].phase = CASTOUT_DRAIN;
+end;
+
+function present(e: entry_t): boolean;
+begin
+  return exists w: way_t do ways[w].valid & ways[w].line = entries[e].line end;
+end;
+
+function held_elsewhere(e: entry_t): boolean;
+begin
+  return exists o: entry_t do
+    o != e & entries[o].phase != FREE & entries[o].phase != OPEN
+    & entries[o].line = entries[e].line
+  end;
+end;
+
+-- a fill in E or M of a line held in S
+function upgrades(e: entry_t): boolean;
+begin
+  return entries[e].state != S
+       & exists w: way_t do
+           ways[w].valid & ways[w].line = entries[e].line & ways[w].state = S
+         end;
 end;
 
 function line_event_busy(): boolean;
@@ -180,9 +229,11 @@ begin
   undefine entries[e].line;
   undefine entries[e].got;
   undefine entries[e].data;
+  undefine entries[e].state;
   undefine entries[e].way;
   undefine entries[e].victim_valid;
   undefine entries[e].victim;
+  undefine entries[e].upgrade;
   for i: load_index_t do
     if i < load_count then
       loads[i].before_write[e] := false;
@@ -214,6 +265,7 @@ begin
   undefine beat.line;
   undefine beat.half;
   undefine beat.last;
+  undefine beat.state;
   undefine beat.value;
 end;
 
@@ -221,6 +273,7 @@ procedure clear_way(w: way_t);
 begin
   ways[w].valid := false;
   undefine ways[w].line;
+  undefine ways[w].state;
   undefine ways[w].dirty;
   undefine ways[w].data;
 end;
@@ -255,7 +308,9 @@ begin
   reset_core();
   for x: line_t do
     l2[x].requested := false;
+    l2[x].exclusive := false;
     l2[x].sending := false;
+    undefine l2[x].state;
     undefine l2[x].sent;
     for h: half_t do
       l2[x].memory[h] := 0;
@@ -263,23 +318,33 @@ begin
     end;
   end;
   clear_beat();
+  shared_fills := 0;
   reset_seen := false;
 end;
 
 -- fill bus, l2 side
 
-ruleset x: line_t; h: half_t do
+-- a request for write permission is answered in E or M, a miss in S or E.
+-- fills in S are bounded to keep the state space within the time limit.
+
+ruleset x: line_t; h: half_t; s: line_state_t do
   rule "l2 presents first beat"
     !beat.valid & l2[x].requested & !l2[x].sending & open_at_l2() < OPEN_LIMIT
+    & (l2[x].exclusive -> s != S)
+    & (!l2[x].exclusive -> s != M)
+    & (s = S -> shared_fills < SHARED_FILLS)
   ==>
   begin
     beat.valid := true;
     beat.line := x;
     beat.half := h;
     beat.last := false;
+    beat.state := s;
     beat.value := l2[x].memory[h];
   end;
+end;
 
+ruleset x: line_t; h: half_t do
   rule "l2 presents last beat"
     !beat.valid & l2[x].sending & !l2[x].sent[h]
   ==>
@@ -288,6 +353,7 @@ ruleset x: line_t; h: half_t do
     beat.line := x;
     beat.half := h;
     beat.last := true;
+    beat.state := l2[x].state;
     beat.value := l2[x].memory[h];
   end;
 end;
@@ -335,6 +401,7 @@ begin
           entries[e].got[h] := true;
           entries[e].got[1 - h] := false;
           entries[e].data[h] := beat.value;
+          entries[e].state := beat.state;
         end;
       end;
     end;
@@ -342,10 +409,16 @@ begin
 
   if beat.last then
     l2[x].sending := false;
+    undefine l2[x].state;
     undefine l2[x].sent;
   else
     l2[x].requested := false;
+    l2[x].exclusive := false;
     l2[x].sending := true;
+    l2[x].state := beat.state;
+    if beat.state = S then
+      shared_fills := shared_fills + 1;
+    end;
     l2[x].sent[h] := true;
     l2[x].sent[1 - h] := false;
   end;
@@ -358,11 +431,7 @@ ruleset e: entry_t do
   rule "duplicate line dropped"
     entries[e].phase = COMPLETE
     & (!SERIAL_LOOKUP | !exists o: entry_t do o != e & in_victim_path(o) end)
-    & ((exists w: way_t do ways[w].valid & ways[w].line = entries[e].line end)
-       | (exists o: entry_t do
-            o != e & entries[o].phase != FREE & entries[o].phase != OPEN
-            & entries[o].line = entries[e].line
-          end))
+    & ((present(e) & !upgrades(e)) | held_elsewhere(e))
   ==>
   begin
     if !reset_seen then
@@ -376,14 +445,14 @@ ruleset e: entry_t; w: way_t do
   rule "victim lookup"
     entries[e].phase = COMPLETE
     & (!SERIAL_LOOKUP | !exists o: entry_t do o != e & in_victim_path(o) end)
-    & !(exists v: way_t do ways[v].valid & ways[v].line = entries[e].line end)
-    & !(exists o: entry_t do
-          o != e & entries[o].phase != FREE & entries[o].phase != OPEN
-          & entries[o].line = entries[e].line
-        end)
+    & (!present(e) | (!UPGRADE_IN_PLACE & upgrades(e)))
+    & !held_elsewhere(e)
     & (!sram_valid(w) | forall v: way_t do sram_valid(v) end)
   ==>
   begin
+    -- true only when UPGRADE_IN_PLACE is off, so that the upgrade checks
+    -- still see an upgrade that is taken down the victim path
+    entries[e].upgrade := upgrades(e);
     entries[e].way := w;
     entries[e].victim_valid := sram_valid(w);
     if sram_valid(w) then
@@ -392,6 +461,35 @@ ruleset e: entry_t; w: way_t do
     else
       entries[e].phase := WRITE_WAIT;
     end;
+  end;
+end;
+
+-- state upgrade
+
+ruleset e: entry_t; w: way_t do
+  rule "state upgrade"
+    UPGRADE_IN_PLACE
+    & entries[e].phase = COMPLETE
+    & (!SERIAL_LOOKUP | !exists o: entry_t do o != e & in_victim_path(o) end)
+    & upgrades(e)
+    & !held_elsewhere(e)
+    & ways[w].valid & ways[w].line = entries[e].line
+  ==>
+  begin
+    entries[e].upgrade := true;
+    entries[e].way := w;
+    ways[w].state := entries[e].state;
+
+    -- the tag array keeps the same line until the tag write
+    entries[e].victim_valid := true;
+    entries[e].victim := entries[e].line;
+
+    for i: load_index_t do
+      if i < load_count then
+        loads[i].before_write[e] := true;
+      end;
+    end;
+    entries[e].phase := TAG_PENDING;
   end;
 end;
 
@@ -430,7 +528,7 @@ ruleset e: entry_t do
     if !ways[w].valid | ways[w].line != entries[e].victim then
       error "victim way no longer holds the victim";
     end;
-    if ways[w].dirty then
+    if ways[w].dirty | ways[w].state = M then
       entries[e].phase := CASTOUT_WAIT;
     else
       entries[e].phase := WRITE_WAIT;
@@ -508,6 +606,7 @@ ruleset e: entry_t do
     end;
     ways[w].valid := true;
     ways[w].line := x;
+    ways[w].state := entries[e].state;
     ways[w].dirty := false;
     ways[w].data := entries[e].data;
     for i: load_index_t do
@@ -575,6 +674,7 @@ ruleset x: line_t do
       if ways[w].valid & ways[w].line = x then
         loads[i].hit := true;
         loads[i].way := w;
+        loads[i].state := ways[w].state;
         if ways[w].data != latest[x] then
           error "load returns stale data";
         end;
@@ -591,7 +691,13 @@ var x: line_t;
 begin
   x := loads[0].line;
   if loads[0].hit then
-    if !STALE_HIT_NO_STORE | !lsu[x].evicting then
+    if loads[0].state = S then
+      if !lsu[x].evicting & !lsu[x].waiting then
+        lsu[x].waiting := true;
+        l2[x].requested := true;
+        l2[x].exclusive := true;
+      end;
+    elsif !STALE_HIT_NO_STORE | !lsu[x].evicting then
       lsu[x].known := true;
       lsu[x].way := loads[0].way;
     end;
@@ -664,6 +770,7 @@ begin
   end;
   for x: line_t do
     l2[x].requested := false;
+    l2[x].exclusive := false;
     latest[x] := l2[x].memory;
   end;
   reset_seen := true;
@@ -686,6 +793,26 @@ invariant "no store lost"
     ((!exists w: way_t do ways[w].valid & ways[w].line = x & ways[w].dirty end)
      & !(castout.valid & castout.line = x))
     -> l2[x].memory = latest[x]
+  end;
+
+invariant "an upgraded line stays in its way in the fill's state"
+  forall e: entry_t do
+    (looked_up(e) & entries[e].upgrade)
+    -> (ways[entries[e].way].valid
+        & ways[entries[e].way].line = entries[e].line
+        & ways[entries[e].way].state = entries[e].state)
+  end;
+
+invariant "an upgraded line is neither evicted nor cast out"
+  forall e: entry_t do
+    (looked_up(e) & entries[e].upgrade)
+    -> ((entries[e].phase = TAG_PENDING
+         | entries[e].phase = FILL_WAIT
+         | entries[e].phase = FILL_OUT)
+        & !(castout.valid & castout.line = entries[e].line)
+        & forall o: entry_t do
+            !(evicting(o) & entries[o].victim = entries[e].line)
+          end)
   end;
 
 liveness "the fill bus and the line buffers drain"
