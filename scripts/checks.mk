@@ -9,7 +9,6 @@ CHECK_LIB_DIR = $(CHECK_PLATFORM)/lib/NLDM
 CHECK_LEF_DIR = $(CHECK_PLATFORM)/lef
 CHECK_RAMS := fakeram7_64x256 fakeram7_64x21 fakeram7_256x34
 CHECK_OPENROAD := openroad -exit -no_splash -no_init
-CHECK_STA := sta -no_init -no_splash -exit
 
 # every Vt at a corner (SS or FF)
 check_libs = $(foreach vt,LVT RVT SLVT,$(foreach group,AO INVBUF OA SIMPLE, \
