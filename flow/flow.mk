@@ -128,7 +128,11 @@ route-$(1): cts-$(1)
 	$(call layout_orfs,$(1)) $(call layout_results,$(1))/5_2_route.odb
 	$$(call layout_after,$(1),5_2_route,route_trial)
 
-# timing ECO with filler cells in place of the flow's filler stage, then database, DEF and GDS
+# Timing ECO with filler cells in place of the flow's filler stage, then
+# database, DEF and GDS. The flow's GDS merge is always out of date, and
+# each merge stamps a new date into the file, so a finished level is left
+# alone: a top built after a partition's sign-off had given the partition
+# a GDS that no run of its own had judged.
 final-$(1): route-$(1)
 	@db=$(call layout_results,$(1))/5_2_route.odb; eco=$(call layout_results,$(1))/5_3_fillcell.odb; \
 	digest=$$$$(cat $(FLOW_DIR)/common/eco_route.tcl $(wildcard $(FLOW_DIR)/$(1)/eco_*.tcl) | sha256sum | cut -d' ' -f1); \
@@ -138,7 +142,10 @@ final-$(1): route-$(1)
 	  $(call layout_orfs,$(1)) run RUN_SCRIPT=$(FLOW_DIR)/common/eco_route.tcl RUN_LOG_NAME_STEM=5_3_eco; \
 	  [ -f $$$$eco ] || { echo "eco: no $$$$eco"; exit 1; }; \
 	fi
-	$(call layout_orfs,$(1)) finish
+	@gds=$(call layout_results,$(1))/6_final.gds; eco=$(call layout_results,$(1))/5_3_fillcell.odb; \
+	if [ ! -f $$$$gds ] || [ $$$$eco -nt $$$$gds ] $(foreach block,$(LAYOUT_BLOCKS_$(1)),|| [ $(call layout_results,$(block))/6_final.gds -nt $$$$gds ]); then \
+	  $(call layout_orfs,$(1)) finish; \
+	fi
 
 # LEF and one Liberty view a corner of the final layout, each in a session of its own
 views-$(1): final-$(1)
