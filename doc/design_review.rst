@@ -80,8 +80,8 @@ and the Murphi models are described in :doc:`models`.
        with ``scan_en`` at 0 justifies. The scan budget applies in ``shift``
        only.
      - ``signoff run --early`` in both modes at every level, the whole
-       sign-off runs of every level in both modes (runs ``bank_check_grid``,
-       ``tag_port_buffers``, ``top_routed``), and the scan shift simulation
+       sign-off runs of every level in both modes (``make signoff``, run
+       ``l1d_balanced``), and the scan shift simulation
        through every chain of the routed top and its partitions
        (``make check-scan-l1d``)
    * - R7
@@ -133,7 +133,7 @@ and the Murphi models are described in :doc:`models`.
        set of ``u_tag`` pins at mid-height.
      - superseded by R16, which gives each bank its own reload and
        castout-read hop across the vertical channel; the routed top of run
-       ``top_routed`` (global route within free tracks, no router fault) and
+       ``l1d_balanced`` (global route within free tracks, no router fault) and
        the channel-width check (10.920 um at most)
    * - R12
      - Two 256-bit forwarding buses in the final drop added 516 nets to the
@@ -143,10 +143,11 @@ and the Murphi models are described in :doc:`models`.
      - One forwarding bus for both ports, granted by the arbiter, in the
        middle channel, with its ``u_tag`` pins and its tracks reserved in the
        base.
-     - the routed base top of run ``top_routed``, whose global route keeps
+     - the routed base top of run ``l1d_balanced``, whose global route keeps
        257 tracks free in the north and middle channels
-       (``flow/l1d/fastroute.tcl``) and has no congested gcell in either
-       channel; the final top's route is still to come
+       (``flow/l1d/fastroute.tcl``) and has no horizontal gcell edge over
+       that capacity in either channel; the final top's route is still to
+       come
    * - R13
      - About 1,080 nets crossed a bank east to west over 66.5 um of SRAM,
        where only M6 runs, about 89% of its 1,462 tracks after stock straps.
@@ -156,7 +157,7 @@ and the Murphi models are described in :doc:`models`.
        first global route confirms it, or the floorplan is redesigned.
      - the bank's trial global route (overflow and M6 use over the SRAM
        columns, run record under ``runs/``), and the routed bank of run
-       ``bank_check_grid`` (no router fault, whole sign-off run passed)
+       ``l1d_balanced`` (no router fault, whole sign-off run passed)
    * - R14
      - The size check passes up to 1.5 times the locked cell count, which is
        twice the estimate, so a bank of 60,000 cells would pass but could not
@@ -174,9 +175,10 @@ and the Murphi models are described in :doc:`models`.
      - Fill and castout are registered inside ``u_tag`` at its east edge, and
        its constraints carry the top's budgets for them, as derived in
        :doc:`spec` (Partition budgets).
-     - ``u_tag``'s whole sign-off run (run ``tag_port_buffers``), and the
-       top's port budgets in its whole sign-off run (run ``top_routed``,
-       setup met at every mode and corner)
+     - ``u_tag``'s whole sign-off run (run ``l1d_balanced``, setup met,
+       hold 0.98 ps short at the ``fill_last`` input), and the top's port
+       budgets in its whole sign-off run (same run, setup and hold met at
+       every mode and corner)
 
 Changes after the first layout
 ------------------------------

@@ -57,3 +57,7 @@ top_grt_repair,l1d,groute,,,,16076,,,,9860faa,"repair on global routes, crosstal
 bank_check_grid,l1d_bank,route,3.47,0,10.57,1131,0,3120,47124,08fdc6e,grid of the next commit on this base; two M5 pairs over each check-bit SRAM; IR 0.61% VDD 0.56% VSS at sign-off; ECO after -9.80 ps at routing; utilization 52.3%; l1d_bank_ir
 tag_port_buffers,l1d_tag,route,-10.69,,6.44,1745,0,,116912,2157950,"fill and castout hold paid inside, port buffers kept; SIGNOFF PASS with setup +0.77 ps and hold +7.9 ps; l1d_tag_ports"
 top_routed,l1d,route,-7.64,-7.64,5.05,64,0,,174104,2157950,first top to GDS and whole sign-off: electrical slew at 109 pins and hold -1.2 ps at 2 endpoints; flat skew 105.8 ps; l1d_routed
+tag_narrow,l1d_tag,groute,,,,173963,,,,d60a790,"die 38.286 um wide, the utilization target's outline; stopped after 7 rip-up passes with 20,595 edges short of tracks; l1d_tag_narrow"
+top_balanced,l1d,route,17.90,,6.86,50,0,,174808,78d2f84,"branch balance on the routed tree, nominal views, partition outputs at their pins; sign-off slack +29.0/+6.9 ps and electrical pass; flat skew 84.0 ps; l1d_balanced"
+bank_port_drivers,l1d_bank,route,3.14,,10.74,884,0,3074,45883,78d2f84,"8 outputs driven beside their pins; SIGNOFF PASS, setup +5.2 ps, hold +10.4 ps; l1d_balanced"
+tag_port_drivers,l1d_tag,route,8.97,,1.41,1400,0,5487,119732,78d2f84,"1,051 outputs driven beside their pins; sign-off hold -0.98 ps at fill_last; l1d_balanced"
