@@ -28,3 +28,9 @@ uncertainty_ns = [0.008, 0.035]
 name = "*"
 period_ns = 1.25
 uncertainty_ns = [0.008, 0.035]
+
+# outline at the specification's 50% utilization: 195.426 x 100.440 um, within 1%
+[[goal]]
+figure = "die_area_um2"
+min = 19430
+max = 19830

@@ -28,3 +28,10 @@ uncertainty_ns = [0.008, 0.035]
 name = "*"
 period_ns = 1.25
 uncertainty_ns = [0.008, 0.035]
+
+# outline at the specification's 53% utilization with the final netlist (about 45% in the base):
+# 17,068 um2, for example 39.312 x 434.160 um; at most 1% larger, and at most 5% smaller
+[[goal]]
+figure = "die_area_um2"
+min = 16200
+max = 17250
