@@ -12,7 +12,8 @@ SIGNOFF_RUN_CORES_l1d_tag := 10
 SIGNOFF_RUN_CORES_l1d := 12
 # --record writes a level's figures to runs/signoff.csv, to be committed after a change that moves them
 SIGNOFF_RECORD ?=
-# mutants repeat the bench runs many times, and CI runs nothing else beside them
+# mutants repeat the bench runs many times; in CI the three levels' bench runs
+# go side by side, with cores in proportion to their run times
 BENCH_CORES := 8
 
 include tools/tools.mk
@@ -117,16 +118,19 @@ equiv-place-$(1): place-$(1) build/$(1)/equiv-scan/ref.v
 endef
 $(foreach level,$(LEVELS),$(eval $(call equiv_rules,$(level))))
 
-# sign-off's checks of the sources, bench and constraints; CI places the data bank, and the
-# other levels' constraints are judged on their synthesized netlists
+# sign-off's checks of the sources, bench and constraints; CI places both
+# partitions, whose scan chains are stitched after global placement, so that
+# the false paths on their scan ports match paths, and the top's constraints
+# are judged on its synthesized netlist
 early_input_l1d_bank = $(call placed,l1d_bank).def
-early_input_l1d_tag := build/l1d_tag/synth/l1d_tag.v
+early_input_l1d_tag = $(call placed,l1d_tag).def
 early_input_l1d := build/l1d/synth/l1d.v
 early_needs_l1d_bank := place-l1d_bank
+early_needs_l1d_tag := place-l1d_tag
 
 define check_rules
 bench-$(1):
-	signoff run signoff/$(1).toml --only lock,design,bench,coverage,mutants --out build/$(1)/signoff-bench -j $(BENCH_CORES)
+	signoff run signoff/$(1).toml --only lock,design,bench,coverage,mutants --out build/$(1)/signoff-bench -j $(or $(BENCH_CORES_$(1)),$(BENCH_CORES))
 
 early-$(1): $(or $(early_needs_$(1)),$(early_input_$(1)))
 	signoff run signoff/$(1).toml --early $(early_input_$(1)) --out build/$(1)/signoff-early -j $(SIGNOFF_CORES)
@@ -155,10 +159,24 @@ signoff:
 model:
 	$(MAKE) -C murphi model
 
-# CI: every target runs, and any failure fails the whole
-CI_TARGETS := bench synth cells place-l1d_bank equiv-place-l1d_bank early check-floorplan-l1d_bank
+# CI: every target runs, and any failure fails the whole. The three bench
+# runs and the layout checks go side by side, each on its share of the cores,
+# and each one's output is printed when it ends.
+CI_CORES ?= $(shell nproc)
+ci_share = $(shell echo $$(( $(CI_CORES) * $(1) / 100 > 1 ? $(CI_CORES) * $(1) / 100 : 1 )))
+CI_LAYOUT_TARGETS := synth cells place-l1d_bank equiv-place-l1d_bank check-floorplan-l1d_bank early
+.PHONY: ci-layout $(foreach level,$(LEVELS),ci-bench-$(level))
 ci:
-	$(MAKE) -k $(CI_TARGETS)
+	$(MAKE) -k -j 4 --output-sync=recurse ci-bench-l1d ci-bench-l1d_tag ci-bench-l1d_bank ci-layout
+
+ci-bench-l1d:
+	$(MAKE) bench-l1d BENCH_CORES=$(call ci_share,40)
+ci-bench-l1d_tag:
+	$(MAKE) bench-l1d_tag BENCH_CORES=$(call ci_share,27)
+ci-bench-l1d_bank:
+	$(MAKE) bench-l1d_bank BENCH_CORES=$(call ci_share,20)
+ci-layout:
+	$(MAKE) -k $(CI_LAYOUT_TARGETS) SIGNOFF_CORES=$(call ci_share,14)
 
 FORCE:
 
