@@ -124,7 +124,8 @@ SPEF             the extracted parasitics
 SDC              the constraints, one file per mode (``func``, ``shift``)
 ================ ===============================================================
 
-A pin comparison between the two revisions shows that no pin has moved.
+The pins of the two revisions are compared level by level as described in
+`Pin comparison`_.
 
 Revisions
 ---------
@@ -146,6 +147,69 @@ rebuilds only the tag partition and the top, so its partitions' views differ
 from the base only for ``u_tag``. A load/store unit that is to work with both
 revisions must treat a hit with state 0 as data that no store may use, and
 must still wait for the fill notice before it counts the line as present.
+
+Pin comparison
+--------------
+
+The final revision must keep every pin of every level where the base has it,
+with the same direction, on the same layers and with the same rectangles.
+Ports may be added for the forwarding path only, and the base already
+reserves its pins on ``u_tag`` (:doc:`partitions`, Reserved pins). The pins
+are read from each level's routed DEF, with every rectangle of a pin placed
+at its pin's location and turned by its orientation, and each level of the
+base is compared with the same level of the final revision. A level's pins
+are also checked against its LEF abstract where one is given, so that the
+views read by the level above and by the chip agree with the layout.
+
+The status of each pin is one or more of the following.
+
+=========== =================================================== ========
+status      meaning                                             outcome
+=========== =================================================== ========
+same        direction, layers and rectangles unchanged          pass
+added       the pin exists in the final revision alone          listed
+moved       the centre of the pin's shapes is elsewhere         fail
+resized     a shape is wider, narrower, taller or shorter       fail
+layer       a shape is on another layer                         fail
+direction   the pin's direction has changed                     fail
+reshaped    the shapes are arranged otherwise about one centre  fail
+removed     the pin exists in the base alone                    fail
+=========== =================================================== ========
+
+An added pin is listed but does not fail the comparison, so whether it
+belongs to the forwarding path must be judged from its name. The comparison
+also fails when the die area of a level differs between the revisions, when
+a LEF abstract differs from its DEF in any pin or in its size, and when it
+can't read its inputs. A missing DEF or LEF, a DEF that
+does not end with ``END DESIGN``, a PINS section whose pin count is wrong and
+a line of a pin that can't be parsed each fail the check rather than let it
+pass on what was read.
+
+``make check-pins`` compares the base DEF of each level
+(``PINS_BASE_DEF_<level>``, the level's ``6_final.def``) with its final DEF
+(``PINS_FINAL_DEF_<level>``), and checks the partitions' base pins against
+their abstracts (``PINS_BASE_LEF_<level>``). The final DEFs and their
+abstracts (``PINS_FINAL_LEF_<level>``) are given on make's command line once
+the final revision is built, for example::
+
+   make check-pins PINS_FINAL_DEF_l1d_tag=<final tag DEF> \
+     PINS_FINAL_LEF_l1d_tag=<final tag LEF> PINS_FINAL_DEF_l1d=<final top DEF>
+
+Until then each level's final DEF is its base DEF, and the report states that
+the base was compared against itself. The data bank is shared by both
+revisions, so its final DEF stays the base one. The sign-off run does not
+write the top's abstract, so the top's pins are checked against it only when
+the build holds one (``make views-l1d``). The table of every pin (level,
+pin, status, and the layer and corners of the pin in each revision, in um) is
+written to ``build/checks/pins.rst`` and the messages to
+``build/checks/logs/pins.log``.
+
+``make check-pins-selftest`` changes one pin (``fill_valid``, or
+``PINS_FAULT_PIN``) in copies of the tag partition's routed DEF. The
+comparison must fail on the pin moved by one M4 track along its edge, on the
+moved pin against the unchanged abstract, on the pin removed, on a rectangle
+with a coordinate cut off and on a DEF that does not exist. It must pass on a
+copy of the pin under a new name and list that pin as added.
 
 What the neighbours must do
 ---------------------------

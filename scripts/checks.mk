@@ -43,7 +43,7 @@ logged = @mkdir -p $(CHECKS_DIR)/logs; echo "$(1): log in $(call check_log,$(1))
 CHECK_VARIANT ?= base
 
 .PHONY: own-checks own-checks-selftest check-scan check-reset check-reset-netlist check-utilization check-channels \
-  check-slvt check-clock-tree check-flat-timing check-cells-outline
+  check-slvt check-clock-tree check-flat-timing check-cells-outline check-pins check-pins-selftest
 
 define own_level_checks
 .PHONY: check-scan-$(1) check-utilization-$(1)
@@ -107,8 +107,24 @@ check-cells-outline: $(foreach level,$(LEVELS),build/$(level)/synth/$(level).v)
 	$(call logged,outline,outline,CHECK_DEF=$(call check_def,l1d) CHECK_LEFS="$(check_lefs) $(check_block_lefs)" \
 	  timeout $(CHECK_TIMEOUT) $(CHECK_OPENROAD) scripts/outline_aspect.tcl)
 
+# every level's routed pins, base against final, each checked against its abstract where one is given
+$(foreach level,$(LEVELS),$(eval PINS_BASE_DEF_$(level) ?= $(call layout_results,$(level))/6_final.def))
+$(foreach block,$(PARTITIONS),$(eval PINS_BASE_LEF_$(block) ?= $(call layout_results,$(block))/views/$(block)_final.lef))
+# the sign-off run writes no abstract of the top, so it is read only when built
+PINS_BASE_LEF_l1d ?= $(wildcard $(call layout_results,l1d)/views/l1d_final.lef)
+# Until the final drop is built, each level's final DEF is its base DEF, and the
+# report says that the base was compared against itself. The data bank keeps its
+# base DEF in both revisions.
+$(foreach level,$(LEVELS),$(eval PINS_FINAL_DEF_$(level) ?= $(PINS_BASE_DEF_$(level))))
+pins_files = base=$(PINS_BASE_DEF_$(1)) final=$(PINS_FINAL_DEF_$(1)) \
+  $(addprefix base-lef=,$(PINS_BASE_LEF_$(1))) $(addprefix final-lef=,$(PINS_FINAL_LEF_$(1)))
+
+check-pins:
+	$(call logged,pins,pins,python3 scripts/pin_compare.py --report $(CHECKS_DIR)/pins.rst \
+	  $(foreach level,$(LEVELS),--level $(level) $(call pins_files,$(level))))
+
 own-checks: check-scan check-reset check-reset-netlist check-utilization check-channels check-slvt check-clock-tree \
-  check-flat-timing check-cells-outline
+  check-flat-timing check-cells-outline check-pins
 
 # each check on its bad input in tests/cases must fail, with the reason given
 selftest_dir := $(CHECKS_DIR)/selftest
@@ -138,3 +154,26 @@ own-checks-selftest:
 	@$(call expect_failure,$(selftest_flat) FLAT_MODE=func FLAT_CORNER=SS $(CHECK_STA) scripts/flat_timing.tcl,flat-timing,flat_hold_slack_func_SS_ps -)
 	@$(call expect_failure,CHECK_DEF=tests/cases/outline_square.def CHECK_LEFS="$(CHECK_LEF_DIR)/asap7_tech_1x_201209.lef" \
 	  $(CHECK_OPENROAD) scripts/outline_aspect.tcl,outline,aspect ratio is off)
+
+# faults in copies of the tag partition's routed DEF: a pin moved by one track, a pin
+# removed, a cut line and a missing file must fail, and an added pin must be listed
+PINS_FAULT_DEF ?= $(PINS_BASE_DEF_l1d_tag)
+PINS_FAULT_LEF ?= $(PINS_BASE_LEF_l1d_tag)
+PINS_FAULT_PIN ?= fill_valid
+pins_faults = $(selftest_dir)/pins
+pins_fault = python3 tests/pin_fault.py $(PINS_FAULT_DEF) $(pins_faults)/$(1).def --$(1) $(PINS_FAULT_PIN) \
+  > $(pins_faults)/$(1).txt || { cat $(pins_faults)/$(1).txt; exit 1; }
+pins_against = python3 scripts/pin_compare.py --report $(pins_faults)/$(1).rst --level l1d_tag base=$(PINS_FAULT_DEF) final=$(2)
+
+check-pins-selftest:
+	@rm -rf $(pins_faults) && mkdir -p $(pins_faults)
+	@$(call pins_fault,move) && $(call expect_failure,$(call pins_against,moved,$(pins_faults)/move.def),pins-moved,$(PINS_FAULT_PIN) moved)
+	@$(call expect_failure,python3 scripts/pin_compare.py --report $(pins_faults)/lef.rst \
+	  --level l1d_tag base=$(pins_faults)/move.def final=$(pins_faults)/move.def base-lef=$(PINS_FAULT_LEF),pins-lef,base LEF against its DEF)
+	@$(call pins_fault,remove) && $(call expect_failure,$(call pins_against,removed,$(pins_faults)/remove.def),pins-removed,$(PINS_FAULT_PIN) removed)
+	@$(call pins_fault,garble) && $(call expect_failure,$(call pins_against,garbled,$(pins_faults)/garble.def),pins-garbled,integer expected)
+	@$(call expect_failure,$(call pins_against,missing,$(pins_faults)/absent.def),pins-missing,no such file)
+	@$(call pins_fault,add) && if $(call pins_against,added,$(pins_faults)/add.def) > $(selftest_dir)/pins-added.log 2>&1 \
+	  && grep -q "$(PINS_FAULT_PIN)_added added" $(selftest_dir)/pins-added.log; then \
+	  echo "selftest pins-added: passed and listed: $$(grep -m1 "$(PINS_FAULT_PIN)_added added" $(selftest_dir)/pins-added.log)"; \
+	  else echo "selftest pins-added: failed or did not list $(PINS_FAULT_PIN)_added"; tail -5 $(selftest_dir)/pins-added.log; exit 1; fi
