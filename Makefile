@@ -50,6 +50,7 @@ LAYOUT_SDC_l1d_tag := $(CURDIR)/$(sdc_l1d_tag)
 LAYOUT_SDC_l1d := $(CURDIR)/$(sdc_l1d)
 -include flow/flow.mk
 include scripts/checks.mk
+include scripts/handoff.mk
 
 # the layout after global placement, as CI checks it
 placed = $(call layout_results,$(1))/3_3_place_gp

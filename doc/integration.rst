@@ -2,20 +2,26 @@ Integration notes
 =================
 
 Entresol-L1D is delivered as one hardened macro, ``l1d``, for each core. It
-contains four copies of the data bank partition and one tag partition, all
-hardened inside it, so the chip sees a single block with one outline, one set
-of pins and one set of timing views. This document lists what the chip team
-needs to place and connect it. The port list and protocols are in
-:doc:`interface`, and the derivation of every figure quoted here is in
-:doc:`spec`.
+contains four copies of the data bank partition ``l1d_bank`` and one tag
+partition ``l1d_tag``, all hardened inside it, so the chip sees a single
+block with one outline, one set of pins and one set of timing views. The
+partitions' own views are delivered as well, for analyses that descend into
+the block. The port list and protocols are in :doc:`interface`, and the
+derivation of the budgets and limits quoted here is in :doc:`spec`.
+
+Unless a table names another run, the measured figures below come from the
+sign-off of commit ``d60a790`` (``make signoff`` from a clean checkout),
+whose layouts are those of runs ``top_balanced``, ``bank_port_drivers`` and
+``tag_port_drivers``. Which of them are estimates is listed in `Figures and
+estimates`_.
 
 Outline and pins
 ----------------
 
-The block is a rectangle 463.860 um tall and 302.616 um wide (1.53:1), with
-the coordinates of its pins given in :doc:`floorplan`. The pins are grouped by
-the unit that they face, so the block is meant to sit with its west edge
-toward the load/store unit and its east edge toward L2.
+The block is a rectangle 463.860 um tall and 302.616 um wide (1.53:1). Its
+pins lie on M4 to M7 and are grouped by the unit that they face, so the
+block is meant to sit with its west edge toward the load/store unit and its
+east edge toward L2. Their coordinates are derived in :doc:`floorplan`.
 
 ========= ================================================================ =====
 edge      interfaces                                                       pins
@@ -27,126 +33,317 @@ north     ``pclk``, ``presetn``, APB                                       83
 south     ``scan_en``, ``scan_in``, ``scan_out``                           97
 ========= ================================================================ =====
 
-Signals inside the block route up to M7, and M8 and M9 carry its power grid.
-Chip-level signal wiring must not cross the block on any layer up to M9. The
-outline, every pin and the placement of the tag SRAMs are the same in both
-revisions.
+Signals inside the block route up to M7, and M8 and M9 carry its power
+grid. The abstract blocks every layer from M1 to M9 over the whole outline,
+so chip-level signal wiring must not cross the block.
 
-Clocks and resets
+Ports and budgets
 -----------------
 
-``clk`` is the core clock at 800 MHz and enters on the west edge. ``pclk`` is
-the APB clock at 100 MHz, asynchronous to ``clk``, and enters on the north
-edge. Both run at 10 ns in scan shift. The insertion delay from the ``clk``
-pin to every register and SRAM inside the block is at most 595 ps, with a
-skew of at most 100 ps, and the chip's clock tree should balance the
-load/store unit and L2 control against that latency. The block's Liberty view
-gives the latency at each corner.
+Every port is registered inside the block next to its pin, so each
+interface leaves the neighbouring unit most of a cycle. The budget is the
+external delay that the block was closed against. It counts from the mean
+clock arrival at the block's port registers, for inputs and outputs alike,
+so the chip must launch and capture these signals with registers balanced
+to the block's insertion delay (see `Clocks`_).
 
-``rst_n`` and ``presetn`` are active low. Each may be asserted asynchronously
-at any time, alone or together, and is released inside the block through its
-own synchronizer. The chip's reset sequence must respect the following:
+====================================== ===== ==== ======== ============= ==============
+interface                              edge  pins clock    ``func`` (ps) ``shift`` (ps)
+====================================== ===== ==== ======== ============= ==============
+load request, both ports               west  86   ``clk``  500           4,000
+load return, both ports                west  528  ``clk``  625           4,000
+store write                            west  333  ``clk``  440           4,000
+line event                             west  45   ``clk``  625           4,000
+fill                                   east  303  ``clk``  680           4,000
+castout                                east  300  ``clk``  680           4,000
+APB                                    north 81   ``pclk`` 4,000         4,000
+``scan_en``                            south 1    ``clk``  held at 0     4,000
+``scan_in``, ``scan_out`` bits 0 to 46 south 94   ``clk``  not timed     4,000
+``scan_in``, ``scan_out`` bit 47       south 2    ``pclk`` not timed     4,000
+====================================== ===== ==== ======== ============= ==============
 
-* The load/store unit and the store queue are reset with ``rst_n``, because a
-  core reset abandons every transfer on their ports.
+Inputs are assumed to be driven by a ``BUFx4_ASAP7_75t_L`` and outputs to
+see a load of 5 fF. ``rst_n`` and ``presetn`` are not timed to a clock,
+because their synchronizers bound the release to one core period. The
+block's timing views hold the arcs of every port, and the chip's analysis
+must use them with its own wire to each pin.
+
+Clocks
+------
+
+``clk`` is the core clock at 800 MHz and enters on the west edge. ``pclk``
+is the APB clock at 100 MHz, asynchronous to ``clk``, and enters on the
+north edge. Both run at 10 ns in scan shift, with their rising edges
+together.
+
+The insertion delay from the ``clk`` pin to every register and SRAM inside
+the block must not exceed 595 ps, so that the chip can balance the
+load/store unit and L2 against it. The measured figures are from the flat
+analysis of the routed hierarchy (``make check-clock-tree``), at the slow
+corner and without derates.
+
+=========================== ======== =========================================
+figure                      value    sink
+=========================== ======== =========================================
+insertion delay, latest     537.2 ps ``u_bank2/u_sub1.u_data0.u_ram/clk``
+insertion delay, earliest   453.2 ps ``u_load1.tag_addr[42]`` in the top
+skew                        84.0 ps  limit 100 ps
+=========================== ======== =========================================
+
+The block's Liberty views carry the clock tree's delays at each corner,
+nominal like the rest of the model, so the chip's analysis balances
+against them at the typical and fast corners.
+
+Resets
+------
+
+``rst_n`` and ``presetn`` are active low. Each may be asserted
+asynchronously at any time, alone or together, and each is released inside
+the block through its own synchronizer. The partitions are reset from the
+top's synchronized core reset and never see ``rst_n`` directly.
+
+====== ======== ============= =========================================== ==========================================
+domain clock    reset         while asserted                              after release
+====== ======== ============= =========================================== ==========================================
+core   ``clk``  ``rst_n``     every ready and valid output of the load,   released two ``clk`` edges after
+                              store, line-event, fill and castout ports   ``rst_n`` rises, then the APB side sends
+                              is low, without waiting for a clock edge,   the configuration and ``u_tag`` clears
+                              and transfers in flight are lost            the tags in 256 cycles, so the ports are
+                                                                          ready about 290 ``clk`` cycles after
+                                                                          ``rst_n`` rises
+APB    ``pclk`` ``presetn``   ``apb_pready`` and ``apb_pslverr`` are low, released two ``pclk`` edges after
+                              an access in progress is abandoned, and     ``presetn`` rises, then the APB side
+                              the core runs on                            sends its reset values to the core
+====== ======== ============= =========================================== ==========================================
+
+The core leaves reset only after the APB configuration has arrived, so
+``pclk`` must run and ``presetn`` be released before the ports can become
+ready. Each step and its timing is specified in :doc:`registers` (Resets).
+The chip's reset sequence must respect the following:
+
+* The load/store unit and the store queue are reset with ``rst_n``, because
+  a core reset abandons every transfer on their ports.
 * L2 must be told of every core reset, because it must then drop a
   half-received castout of this cache, withdraw a first fill beat that it is
-  presenting and cancel the lines requested before the reset that it has not
-  started (:doc:`interface`, Resets in mid-transfer).
-* The cache leaves core reset only after the APB configuration has been sent
-  to it, so ``pclk`` must run and ``presetn`` be released for the ports to
-  become ready.
-
-The behaviour of each reset alone, and the start-up sequence with its timing,
-are specified in :doc:`registers` (Resets).
-
-Port budgets
-------------
-
-Every port is registered inside the block next to its pin, so each interface
-leaves the neighbouring unit most of a cycle. The external delays that the
-block has been closed against are the following, counted from the mean clock
-arrival at the block's port registers, for inputs and outputs alike.
-
-==================================== =====================
-interface                            external delay (ps)
-==================================== =====================
-load request                         500
-load return, line event              625
-store write                          440
-fill, castout                        680
-APB (on ``pclk``)                    4,000
-every port in scan shift (10 ns)     4,000
-==================================== =====================
-
-Inputs are assumed to be driven by a ``BUFx4_ASAP7_75t_L`` and outputs to see
-a load of 5 fF. The block's timing views hold the arcs for every port, and
-the chip's timing must use them with the chip's own wire to the pin.
+  presenting and cancel the lines requested before the reset that it has
+  not started (:doc:`interface`, Resets in mid-transfer).
+* ``rst_n`` and ``presetn`` are held high while the chains shift, because
+  the reset synchronizers are not on the chains.
 
 Scan
 ----
 
 Scan is full and mux-D, shifted at 100 MHz with ``scan_en`` high in both
-clock domains. The block has 48 chains, each of at most 1,000 flip-flops and
-each in one clock domain. Chain 47 is clocked by ``pclk`` and the others by
-``clk`` (the chain map is in :doc:`interface`, Scan). The block is timed for
-shift with both clocks at 10 ns and their rising edges together, so the
-tester must drive ``clk`` and ``pclk`` that way. Every stage is an SDFH
-flip-flop that inverts, so a chain of odd length delivers the complement of
-what it was given. In functional operation ``scan_en`` must be held at 0.
+clock domains. The block has 48 chains, each in one clock domain and none
+longer than 1,000 flip-flops. In functional operation ``scan_en`` must be
+held at 0. All 48 chains of the routed top were shifted through the
+partitions' netlists (``make check-scan``), 23,881 flip-flops in all.
+
+======== ================================ ======== ===========================
+chains   registers                        clock    length (flip-flops)
+======== ================================ ======== ===========================
+0 to 31  ``u_bank0`` to ``u_bank3``, 8    ``clk``  at most 324
+         each
+32 to 39 ``u_tag``                        ``clk``  at most 822
+40 to 46 the top's own ``clk`` registers  ``clk``  at most 974
+47       the top's own ``pclk`` registers ``pclk`` 134
+======== ================================ ======== ===========================
+
+Every stage is an SDFH flip-flop that inverts, so a chain of odd length
+delivers the complement of what it was given. The tester must drive
+``clk`` and ``pclk`` together, as the shift mode is timed that way.
 
 Power
 -----
 
-The supply nets are ``VDD`` and ``VSS``. The top level carries them on M8 and
-M9 straps, which reach each partition's M6 pins through M7, and the block's
-supply pins are its M9 straps. The chip's grid must connect to those straps
-along their length. The static IR-drop limit of 2.5% per rail is measured
-from the block's supply pins, and the chip's own drop comes on top of it. At
-full activity the 72 SRAMs draw 78.4 mW. The block's total power at the
-workload is given with the sign-off results.
+The supply nets are ``VDD`` and ``VSS``. The block's supply pins are its
+M9 straps, 14 of each net, 1.600 um wide at a pitch of 21.600 um and
+running the full height of the block (the first ``VSS`` strap at
+x = 4.280 um and the first ``VDD`` strap at x = 6.880 um). The chip's grid
+must connect to those straps along their length. Inside the block the M9
+straps feed M8 and M7, which reach each partition's M6 supply pins.
+
+The static IR-drop limit is 2.5% of the supply on each rail, measured from
+the block's supply pins, and the chip's own drop comes on top of it. It is
+divided as 1.75% for the top's grid and 0.75% for each partition's grid,
+because a cell inside a partition sees the drop of both.
+
+============ ======== ======== ========
+level        share    ``VDD``  ``VSS``
+============ ======== ======== ========
+``l1d``      1.75%    0.45%    0.51%
+``l1d_bank`` 0.75%    0.61%    0.56%
+``l1d_tag``  0.75%    0.49%    0.51%
+============ ======== ======== ========
+
+Added up, the top's and a bank's figures come to 1.06% on ``VDD`` and
+1.07% on ``VSS``. The worst points of the bank are its check-bit SRAMs.
+
+What the neighbours must do
+---------------------------
+
+The cache relies on these rules at its ports, which are part of the
+interface and are checked by the testbench's models of the load/store unit
+and L2.
+
+Load/store unit:
+
+* hold ``valid`` and the payload of every request until its handshake,
+* send a store only to a way that a load return showed in state E or M,
+  never to a line after accepting its evict notice, and never to a way
+  learned from a return between a line's evict notice and its next fill
+  notice,
+* forward its own store data only to loads of the same half-line that it
+  sends before the store's handshake (a load accepted at or after that
+  handshake sees the store),
+* accept line events without waiting for any other port of the cache, and
+  load returns without waiting for a fill beat or a line event.
+
+L2:
+
+* send at most three lines partly at any time, with ``fill_state`` not 0
+  and the same on both beats of a line,
+* never make a last beat or ``co_ready`` wait for the fill port,
+* order a castout that it has taken ahead of any later fill of that line,
+* follow the core-reset rules above.
 
 Hand-off views
 --------------
 
-Each level (``l1d``, ``l1d_tag`` and ``l1d_bank``) is delivered in each
-revision with the following views, built from a clean checkout by the
-repository's Makefile and each signed off.
+Every level of a revision is delivered with the views below, in
+``build/handoff/REVISION/LEVEL/`` of the build folder, with a
+``manifest.txt`` that lists each file with its size and SHA-256. The views
+are never committed.
 
-================ ===============================================================
-view             contents
-================ ===============================================================
-GDS              the layout, with the partitions merged into the top
-LEF              the abstract, with pins, obstructions and supply pins
-Liberty          one view per corner (SS, TT and FF), each written on its own
-netlist          the routed Verilog netlist
-SPEF             the extracted parasitics
-SDC              the constraints, one file per mode (``func``, ``shift``)
-================ ===============================================================
+============ ================================ ==============================================
+view         files                            contents
+============ ================================ ==============================================
+GDS          ``LEVEL.gds``                    the layout, the top's with the partitions in it
+LEF          ``LEVEL.lef``                    the abstract, with pins, supply pins and
+                                              obstructions over every layer in use
+Liberty      ``LEVEL_slow.lib``,              one timing model per corner, each written in
+             ``LEVEL_typical.lib``,           a session of its own
+             ``LEVEL_fast.lib``
+netlist      ``LEVEL.v``                      the routed netlist, without physical-only cells
+SPEF         ``LEVEL_slow.spef``,             the extracted parasitics of each corner
+             ``LEVEL_typical.spef``,
+             ``LEVEL_fast.spef``
+SDC          ``LEVEL_func.sdc``,              the constraints of each mode
+             ``LEVEL_shift.sdc``
+============ ================================ ==============================================
 
-The pins of the two revisions are compared level by level as described in
-`Pin comparison`_.
+``make handoff`` builds the views of the base revision and ``make handoff
+REVISION=final`` those of the final one. The levels must be laid out and
+signed off first (``make signoff``), because the hand-off takes each level
+as it was finished and never lays one out again, so it delivers the files
+that sign-off judged. From the final databases it writes the top's abstract
+and timing model and every level's parasitics and mode constraints, then
+copies every view into place. It fails, and writes no manifest, when a view
+is missing or empty, or when a view is older than its level's database,
+since such a view was written from an earlier layout.
+
+The abstract and timing models are written the same way at every level.
+Each corner's model is timed on the final database with the flow's
+extraction and with the constraints less their ``set_driving_cell`` lines,
+which would otherwise be counted into every arc. The models are nominal,
+without derates, because the level above applies its own. The top's models
+read the partitions' models of the same corner. A top's model keeps no
+exception with a ``-through`` or ``-to`` point, such as the false path from
+the tag partition's reset to ``fill_ready`` and ``co_valid``, so its arcs
+there are pessimistic.
+
+The parasitics are extracted from the final database with the platform's
+extraction rules, in a session for each corner. The ASAP7 rules hold a
+single model, so the three files, each named for its corner, carry the
+same parasitics, and they give every net the total capacitance of the flow's
+own extraction, from which the Liberty models were timed.
+
+Each mode's constraints are read on the final database with the routed
+parasitics at all three corners and written out whole, so they need none of
+the helpers that the source constraints call. The port budgets are then
+given against the register whose clock arrival lies nearest the mean, and
+the partitions' constraints keep the doubled derate of their SRAMs.
+
+Figures and estimates
+---------------------
+
+The SRAMs have only a typical Liberty view (0.7 V, 25 C), which sign-off
+reads at every corner with a derate of 10%. Every figure that rests on it,
+such as an SRAM's clock-to-output time and setup at the slow and fast
+corners and its power, is an estimate. So is every timing, power and
+IR-drop figure of the top's own sign-off, which sees the partitions through
+their abstracts and timing models. The partitions' timing models carry no
+power, so the top's power counts its own cells alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 22 20 28
+
+   * - figure
+     - value
+     - run
+     - estimate because of
+   * - flat insertion delay and skew
+     - 537.2 ps, 84.0 ps
+     - ``top_balanced``, flat analysis
+     -
+   * - flat setup at the slow corner
+     - +10.2 ps
+     - ``top_balanced``, flat analysis
+     - SRAM timing
+   * - flat hold at the slow and fast corners
+     - +20.9 ps, -0.9 ps (open)
+     - ``top_balanced``, flat analysis
+     - SRAM timing
+   * - sign-off setup and hold, top
+     - +29.0 ps, +6.9 ps
+     - ``top_balanced``
+     - the partitions' abstracts
+   * - sign-off setup and hold, data bank
+     - +5.2 ps, +10.4 ps
+     - ``bank_port_drivers``
+     - SRAM timing
+   * - sign-off setup and hold, tag partition
+     - +12.7 ps, -0.98 ps (open)
+     - ``tag_port_drivers``
+     - SRAM timing
+   * - static IR drop of every level
+     - see `Power`_
+     - the three runs
+     - SRAM power, and at the top the partitions' abstracts
+   * - sign-off power of the bank, the tag partition and the top
+     - 57.4, 28.9 and 7.5 mW
+     - the three runs
+     - SRAM power, and the top's own cells only
+   * - power of one data SRAM and of one check-bit SRAM
+     - 4.30 and 2.59 mW
+     - ``bank_check_grid``
+     - SRAM power
+   * - power of all 72 SRAMs at full activity
+     - 78.4 mW
+     - none, planned in :doc:`spec`
+     - SRAM power
+
+The flat analysis reads every level's netlist and parasitics, not the
+abstracts. Its hold miss at the fast corner is at the store port's inputs,
+whose budget counts from a register of the tag partition in that analysis,
+and the tag partition's own hold miss is at ``fill_last``. Both are open.
 
 Revisions
 ---------
 
-Two revisions are delivered from the same outline and pins.
-
-========== =================================================================
-revision   contents
-========== =================================================================
-base       the A0 stepping, in which a load that misses returns a miss and
-           the load/store unit retries it after the line's fill notice
-final      the base with fill forwarding, in which a load that misses, but
-           whose half-line has arrived from L2, returns as a hit with
-           ``ldN_ret_state`` 0 within the same seven cycles
-========== =================================================================
-
-The final revision reuses the signed-off data bank database unchanged and
-rebuilds only the tag partition and the top, so its partitions' views differ
-from the base only for ``u_tag``. A load/store unit that is to work with both
+Two revisions are delivered. The base revision is the A0 stepping. The
+final revision adds fill forwarding, in which a load that misses, but whose
+half-line has arrived from L2, returns as a hit with ``ldN_ret_state`` 0
+within the same seven cycles. A load/store unit that is to work with both
 revisions must treat a hit with state 0 as data that no store may use, and
 must still wait for the fill notice before it counts the line as present.
+
+The final revision's levels are ``l1d_bank``, ``l1d_tag_final`` and
+``l1d_final``, laid out in the base outline. Its views follow the same
+layout under ``build/handoff/final/``, and the data bank's views are the
+same files in both revisions, since the final revision reuses the data
+bank's layout unchanged.
 
 Pin comparison
 --------------
@@ -211,28 +408,3 @@ moved pin against the unchanged abstract, on the pin removed, on a rectangle
 with a coordinate cut off and on a DEF that does not exist. It must pass on a
 copy of the pin under a new name and list that pin as added.
 
-What the neighbours must do
----------------------------
-
-The cache relies on these rules at its ports, which are part of the interface
-and are checked by the testbench's models of the load/store unit and L2.
-
-Load/store unit:
-
-* hold ``valid`` and the payload of every request until its handshake,
-* send a store only to a way that a load return showed in state E or M, never
-  to a line after accepting its evict notice, and never to a way learned from
-  a return between a line's evict notice and its next fill notice,
-* forward its own store data only to loads of the same half-line that it
-  sends before the store's handshake (a load accepted at or after that
-  handshake sees the store),
-* accept line events without waiting for any other port of the cache, and
-  load returns without waiting for a fill beat or a line event.
-
-L2:
-
-* send at most three lines partly at any time, with ``fill_state`` not 0 and
-  the same on both beats of a line,
-* never make a last beat or ``co_ready`` wait for the fill port,
-* order a castout that it has taken ahead of any later fill of that line,
-* follow the core-reset rules above.

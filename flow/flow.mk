@@ -92,6 +92,25 @@ define layout_after
 	fi
 endef
 
+# A level's settings list no typical libraries, so the typical corner takes
+# the platform's typical cells, and a top its blocks' typical models in
+# place of the slow ones.
+layout_typical_libs = TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(subst _slow.lib,_typical.lib,$$(ADDITIONAL_LIBS))'
+
+# LEF and one Liberty view a corner of the final layout, each in a session of its own
+define layout_views
+	@db=$(call layout_results,$(1))/6_final.odb; \
+	[ -f $$db ] || { echo "views: no $$db"; exit 1; }; \
+	for corner in slow typical fast; do \
+	  lib=$(call layout_results,$(1))/views/$(1)_final_$$corner.lib; \
+	  if [ ! -f $$lib ] || [ $$db -nt $$lib ] || [ $(FLOW_DIR)/common/views.tcl -nt $$lib ]; then \
+	    $(call layout_orfs,$(1)) $(2) CORNERS=$$corner $(layout_typical_libs) \
+	      run RUN_SCRIPT=$(FLOW_DIR)/common/views.tcl RUN_LOG_NAME_STEM=6_9_views_$$corner; \
+	    [ $$lib -nt $$db ] || { echo "views: no new $$lib"; exit 1; }; \
+	  fi; \
+	done
+endef
+
 define layout_level
 $(call layout_results,$(1))/1_2_yosys.v: $(LAYOUT_NETLIST_$(1))
 	mkdir -p $$(@D)
@@ -147,17 +166,8 @@ final-$(1): route-$(1)
 	  $(call layout_orfs,$(1)) finish; \
 	fi
 
-# LEF and one Liberty view a corner of the final layout, each in a session of its own
 views-$(1): final-$(1)
-	@db=$(call layout_results,$(1))/6_final.odb; \
-	for corner in slow typical fast; do \
-	  lib=$(call layout_results,$(1))/views/$(1)_final_$$$$corner.lib; \
-	  if [ ! -f $$$$lib ] || [ $$$$db -nt $$$$lib ] || [ $(FLOW_DIR)/common/views.tcl -nt $$$$lib ]; then \
-	    $(call layout_orfs,$(1)) CORNERS=$$$$corner TYPICAL_LIB_FILES='$$$$(TC_NLDM_LIB_FILES) $$$$(ADDITIONAL_LIBS)' \
-	      run RUN_SCRIPT=$(FLOW_DIR)/common/views.tcl RUN_LOG_NAME_STEM=6_9_views_$$$$corner; \
-	    [ $$$$lib -nt $$$$db ] || { echo "views: no new $$$$lib"; exit 1; }; \
-	  fi; \
-	done
+	$$(call layout_views,$(1))
 
 check-floorplan-$(1): place-$(1)
 	$(call layout_orfs,$(1)) run RUN_SCRIPT=$(REPO_DIR)/scripts/check_floorplan.tcl \
