@@ -260,7 +260,7 @@ own extraction, from which the Liberty models were timed.
 
 Each mode's constraints are read on the final database with the routed
 parasitics at all three corners and written out whole, so they need none of
-the helpers that the source constraints call. The port budgets are then
+the procedures that the source constraints call. The port budgets are then
 given against the register whose clock arrival lies nearest the mean, and
 the partitions' constraints keep the doubled derate of their SRAMs.
 

@@ -1,5 +1,5 @@
 # One mode's constraints on the final layout, written out whole so that
-# they read without the helpers that the source constraints call. The port
+# they read without the procedures that the source constraints call. The port
 # budgets count from the tree's mean arrival, which is taken from the
 # routed parasitics at every corner.
 source $::env(SCRIPTS_DIR)/load.tcl
