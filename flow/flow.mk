@@ -86,9 +86,11 @@ endef
 # a script of our own on a stage's database, run again only when it changed
 define layout_after
 	@db=$(call layout_results,$(1))/$(2).odb; done=$(call layout_results,$(1))/$(2).$(3).done; \
-	if [ ! -f $$done ] || [ $$db -nt $$done ] || [ $(FLOW_DIR)/common/$(3).tcl -nt $$done ]; then \
+	digest=$$(sha256sum $(FLOW_DIR)/common/$(3).tcl | cut -d' ' -f1); \
+	[ ! -f $$done ] || [ -s $$done ] || echo $$digest > $$done; \
+	if [ ! -f $$done ] || [ $$db -nt $$done ] || [ "$$(cat $$done)" != "$$digest" ]; then \
 	  $(call layout_orfs,$(1)) run RUN_SCRIPT=$(FLOW_DIR)/common/$(3).tcl \
-	    RUN_LOG_NAME_STEM=$(2)_$(3) && touch $$done; \
+	    RUN_LOG_NAME_STEM=$(2)_$(3) && echo $$digest > $$done; \
 	fi
 endef
 
@@ -101,26 +103,33 @@ layout_typical_libs = TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(subst _slow.li
 define layout_views
 	@db=$(call layout_results,$(1))/6_final.odb; \
 	[ -f $$db ] || { echo "views: no $$db"; exit 1; }; \
+	digest=$$(sha256sum $(FLOW_DIR)/common/views.tcl | cut -d' ' -f1); \
 	for corner in slow typical fast; do \
 	  lib=$(call layout_results,$(1))/views/$(1)_final_$$corner.lib; \
-	  if [ ! -f $$lib ] || [ $$db -nt $$lib ] || [ $(FLOW_DIR)/common/views.tcl -nt $$lib ]; then \
+	  [ ! -f $$lib ] || [ -f $$lib.hooks ] || echo $$digest > $$lib.hooks; \
+	  if [ ! -f $$lib ] || [ $$db -nt $$lib ] || [ "$$(cat $$lib.hooks)" != "$$digest" ]; then \
 	    $(call layout_orfs,$(1)) $(2) CORNERS=$$corner $(layout_typical_libs) \
 	      run RUN_SCRIPT=$(FLOW_DIR)/common/views.tcl RUN_LOG_NAME_STEM=6_9_views_$$corner; \
 	    [ $$lib -nt $$db ] || { echo "views: no new $$lib"; exit 1; }; \
+	    echo $$digest > $$lib.hooks; \
 	  fi; \
 	done
 endef
 
 define layout_level
 $(call layout_results,$(1))/1_2_yosys.v: $(LAYOUT_NETLIST_$(1))
-	mkdir -p $$(@D)
-	cp $$< $$@
-	rm -f $$(@D)/1_synth.* $$(@D)/[2-6]_*
+	@mkdir -p $$(@D)
+	@if cmp -s $$< $$@; then touch $$@; else \
+	  echo "layout of $(1): new netlist, laid out again from the start"; \
+	  cp $$< $$@; rm -f $$(@D)/1_synth.* $$(@D)/[2-6]_*; \
+	fi
 
 $(call layout_results,$(1))/1_2_yosys.sdc: $(LAYOUT_SDC_$(1))
-	mkdir -p $$(@D)
-	cp $$< $$@
-	rm -f $$(@D)/1_synth.* $$(@D)/[2-6]_*
+	@mkdir -p $$(@D)
+	@if cmp -s $$< $$@; then touch $$@; else \
+	  echo "layout of $(1): new constraints, laid out again from the start"; \
+	  cp $$< $$@; rm -f $$(@D)/1_synth.* $$(@D)/[2-6]_*; \
+	fi
 
 layout-inputs-$(1): $(call layout_results,$(1))/1_2_yosys.v $(call layout_results,$(1))/1_2_yosys.sdc
 	$$(call layout_restart,$(1))
