@@ -2,12 +2,15 @@ Protocol models
 ===============
 
 The line-event, reload and castout protocol and the arbiter of ``l1d_tag``
-are checked by two Murphi models before the tag partition's RTL is written.
-The message model (``murphi/messages.m``) follows lines between the load/store
+are checked by two Murphi models before the tag partition's RTL is written,
+and fill forwarding by a third before the final drop's RTL is written. The
+message model (``murphi/messages.m``) follows lines between the load/store
 unit, the cache and L2 one message at a time. The pipeline model
-(``murphi/pipeline.m``) follows the arbiter and its tables cycle by cycle.
-Both are explicit-state models for the Rumur checker, and ``make model`` runs
-them. It is not part of CI.
+(``murphi/pipeline.m``) follows the arbiter and its tables cycle by cycle. The
+forwarding model (``murphi/forwarding.m``) follows the load pipeline, one
+reload entry and the forwarding buses cycle by cycle. All three are
+explicit-state models for the Rumur checker, and ``make model`` runs them. It
+is not part of CI.
 
 Each plan rule that a model depends on is a boolean constant at the top of the
 model. ``make -C murphi counterexamples`` turns each one off in turn, expects
@@ -144,18 +147,100 @@ tag copies                      a tag copy is never read and written in one
                                 cycle
 =============================== ============================================
 
+Forwarding model
+----------------
+
+The model holds one set of one bank with a single enabled way and two lines,
+A and B (lines 0 and 1 of the model). B is in the way at the start, so every
+fill replaces the other line, and A and B take turns as the buffered line and
+the victim. There is one reload entry and one castout entry. Each step of
+the model is one clock cycle, in which the load/store unit and L2 act at the
+clock edge, the grants of two cycles earlier compare and use the SRAMs, the
+grants of the previous cycle read their tag copy, and new loads and stores
+are granted. Its parts are:
+
+* the load pipeline of each port from the grant to the return register, and
+  the port's return queue,
+* the forwarding register of each port, loaded from the reload entry in cycle
+  5 of a forwarded load and taken by the return OR in cycle 6,
+* the reload entry with its half-valid bits, which goes from the first beat
+  through the victim lookup, evict notice, store drain, castout read, reload
+  write request and grant, data write two cycles after the grant, the pending
+  tag of each copy, and the fill notice,
+* the way (line, dirty bit and data of each half), the two tag copies and the
+  castout buffer,
+* a store path, in which a store is granted in the cycle of its handshake and
+  written two cycles later,
+* a load/store unit that loads either line on port 0 with up to two loads in
+  flight and line A on port 1 with one, takes a store way from a hit in E,
+  stops storing to a line when it takes the line's evict notice, asks L2 for
+  a line after a miss, and takes returns and line events while its ready is
+  high,
+* L2, which sends the two halves of a requested line in either order, takes
+  the castout beats at a clock edge of its choice and orders them ahead of
+  later fills,
+* one core reset at any cycle in which the reload entry is in use. L2 then
+  cancels the lines that it has not started and finishes the one that it has.
+
+Port N loads half N, so the two ports never meet on a sub-bank and can both
+forward in one cycle. Stores write half 0 only, each with the inverse of its
+latest value, and the latest value of each half is kept beside the model as
+the reference. Half 1 is never stored, so its data only identifies the line.
+No load or store is granted in a cycle with a reload write or a castout read.
+A tag copy is written in the cycle after one in which its port had no grant.
+
+=============================== ============================================
+check                           how it is expressed
+=============================== ============================================
+forwarding                      a load granted before the reload write,
+                                whose half has arrived by its compare, does
+                                not miss
+data                            a hit or a forwarded load returns the latest
+                                value of its half at its grant; a reload
+                                write carries every store to its line
+                                granted before it and never covers dirty
+                                data; a castout carries the latest data; no
+                                store is written into a way that holds
+                                another line
+order                           forwarded data reaches the return OR in the
+                                cycle of its own load; no miss returns after
+                                the fill notice of its line
+entry                           no load granted after the reload write
+                                forwards; forwarding never reads a freed
+                                entry or one that holds another line
+=============================== ============================================
+
+Each run must reach the scenarios below, which the model counts with cover
+properties. The counts are those of the run in `Results`_.
+
+=============================================================== ==============
+scenario                                                        times reached
+=============================================================== ==============
+both ports forward in one cycle                                 6,900
+forwarding from a half line                                     71,907
+forwarding while the victim's castout waits                     47,424
+a forwarded load in flight when the reload write is granted     17,836
+a forwarded load holds the fill notice                          38,508
+a forwarded load returns a store written before a castout       120,869
+core reset with a forwarded load in flight                      271,063
+orphan last beat dropped after the reset                        72,768
+=============================================================== ==============
+
 Results
 -------
 
-Both models pass with every rule on. The figures are from a ``make model``
-run with four threads on the project's machine, with the C compiled at
-``-O2 -mcx16``.
+All three models pass with every rule on. The figures are from one
+``make model`` run with four threads on the project's machine, with the C
+compiled at ``-O2 -mcx16``. Other jobs held the machine's load average
+between 12 and 20 during that run, so its times are longer than those of an
+earlier run of the first two models on a quieter machine (192 s and 84 s).
 
 ========== ============== =============== ==========
 model      states         rules fired     time
 ========== ============== =============== ==========
-messages   3,412,336      14,666,282      192 s
-pipeline   534,924        7,728,424       84 s
+messages   3,412,336      14,666,282      224 s
+pipeline   534,924        7,728,424       98 s
+forwarding 3,927,973      22,909,081      115 s
 ========== ============== =============== ==========
 
 The state upgrade made the message model about nine times larger. It had
@@ -164,15 +249,44 @@ time is the search and the rest the liveness check, and repeated runs took
 between 179 s and 202 s. The counterexample of ``READY_WHEN_ALL_OPEN``, a
 liveness failure, needs the whole search as well and took 183 s. That leaves
 about a third of the five-minute limit, so a further extension of this model
-needs a bound of its own or a higher limit.
+needs a bound of its own or a higher limit. On the loaded machine it left a
+quarter.
+
+The forwarding model gave the errors below with each rule turned off, each
+within 10 s, in one run of ``make -C murphi counterexamples
+MODELS=forwarding``. The trace length counts the clock cycles and castout
+handshakes of the trace, and the F tests below come from these traces. The
+search runs on four threads, so its order varies between runs. In a second
+run every rule again gave an error, with other state counts, and the store
+drain gave ``reload write overwrites dirty data``. There the store accepted at
+the evict notice handshake was written after B had been judged clean, and
+the reload write covered it.
+
+========================= ==================================== ======== =====
+rule turned off           error                                states   trace
+========================= ==================================== ======== =====
+``FORWARD_TO_DATA_WRITE`` a load of a complete half misses     20,006   15
+``FORWARD_WITHOUT_WAY``   reload write misses a store to its   46,242   15
+                          line
+``FORWARD_IN_OWN_SLOT``   forwarded data arrives outside its   6,093    12
+                          load's return cycle
+``DRAIN_STORES``          castout carries stale data           11,733   14
+``WAIT_CASTOUT``          a forwarded load returns stale data  467,290  27
+``HOLD_FILL_NOTICE``      a miss returns after the fill notice 52,957   17
+                          of its line
+========================= ==================================== ======== =====
+
+With the fill notice held only for loads that had not forwarded, the
+forwarding model passed with 3,990,265 states and 23,282,357 rules fired in
+102 s.
 
 What the models leave out
 -------------------------
 
-Both models were cut down to finish within five minutes. The message model at
-two loads in flight and with stores of either half and either value reached
-15 million states in 216 s before its liveness check, which then ran past
-fifteen minutes, so the following are left out:
+All three models were cut down to finish within five minutes. The message
+model at two loads in flight and with stores of either half and either value
+reached 15 million states in 216 s before its liveness check, which then ran
+past fifteen minutes, so the following are left out:
 
 * more than one load in flight and the second load port; returns are in order
   per port, so one port covers the order of a return against line events,
@@ -203,7 +317,28 @@ The pipeline model leaves out the other three banks (sets of other banks share
 no sub-bank or tag row), a second reload entry (the message model serializes
 entries of one set), castout reads of row 0, load 1 to row 1, the return queue
 and ``ldN_ret_ready``, the store data path and the forwarding bus of the final
-drop. ``FORCE_AFTER`` is 1 instead of 16, which makes forced cycles frequent.
+drop, which the forwarding model covers. ``FORCE_AFTER`` is 1 instead of 16,
+which makes forced cycles frequent.
+
+The forwarding model's first version loaded either line on both ports, with
+two loads in flight on each, and stored to either half. It had reached 3.25
+million states after ten minutes without finishing, so the version described
+above leaves out:
+
+* loads of line B on port 1 and a second load in flight on port 1. Port 0
+  carries the order of a forwarded load against the port's other loads,
+* stores to half 1,
+* more ways, lines and reload entries. Victim choice and the serial lookup
+  of one set are checked by the message model, and forwarding does not
+  change them,
+* the arbiter's age order, the force bound of tag writes and victim lookups,
+  and partial stores, which the pipeline model checks. A reload write,
+  castout read or store here simply blocks the loads of its cycle, and a tag
+  copy is written at the first idle cycle of its port,
+* the two castout beats as separate handshakes, which L2 takes at one edge,
+* the state upgrade, fills in S or M, poison and the error log,
+* the tag sweep after the core reset. Loads may follow the reset in the next
+  cycle, which is earlier than the cache allows.
 
 Decisions
 ---------
@@ -272,6 +407,22 @@ models showed to be wrong or incomplete. The specification takes them over.
    hit in S after the fill notice, the load/store unit asks for write
    permission again, and L2's fill in E of a line already held in E is
    dropped as a protocol error.
+#. **Forwarding ends at the data write, in grant order.** The earlier
+   wording "reload write not yet granted" is read in the order of grants. A
+   reload entry forwards until the cycle of its data write, two cycles after
+   its grant, in which the compare starts to take its pending tag. A load
+   granted one cycle before the reload write compares one cycle after the
+   grant, and an entry that stopped forwarding at the grant returned it a
+   miss although its half had arrived (counterexample F1).
+#. **Forwarded data meets its own load.** The entry is read in cycle 5 of the
+   forwarded load into the port's forwarding register, which the return OR
+   takes in cycle 6 beside the banks' zero result for that load. A register
+   loaded one cycle early put the data in the return cycle of the load
+   granted one cycle earlier (counterexample F3).
+#. **No store reaches a reload entry.** Stores need a way from a hit in E or
+   M, which a line gives only after its reload write, so they are always
+   written into the data array. The forwarded return's state 0 is what keeps
+   this true (counterexample F2).
 
 The plan rules R1 (serial lookup), R7 (the fill notice waits for loads), the
 store drain before the victim read, the idle-cycle tag writes forced after a
@@ -282,6 +433,26 @@ victim path and reports ``invariant "an upgraded line stays in its way in the
 fill's state" failed``. When the victim is the line's own way, that path is
 an evict notice and a reload write of a clean line, which passes every other
 check of the model. Only the two upgrade invariants catch it.
+
+The forwarding model turns off its three rules above and three plan rules
+that forwarding depends on, the store drain before the victim read, the
+castout before the reload write and the fill-notice hold. Each gave an error,
+so each is needed with forwarding as well. A seventh run held the fill notice
+only for loads that had not forwarded, and it passed (see `Results`_). A
+forwarded load reads its entry at most three cycles after the reload write's
+grant, and the entry can be freed four cycles after the grant at the
+earliest, so the forwarded data does not depend on the hold. The
+specification keeps the hold for every load granted before the reload write.
+
+No rule of the forwarding model reaches its entry checks, because forwarding
+stops at the data write and the compare takes the pending tag from then on.
+Two altered copies of the model showed that the checks work. In one, the tags
+were written at the data write and the fill notice waited for no load, and a
+forwarded load read its entry after the notice had freed it (``forwarding
+reads a freed entry``, 5,483 states). In the other, the compare had no pending
+tag and entries forwarded until they were freed, and a load granted after the
+reload write forwarded (``a load granted after the reload write forwards``,
+25,645 states).
 
 Directed tests
 --------------
@@ -397,6 +568,91 @@ P4, forced victim lookup and tag write
   one cycle to the forced tag write of its copy. Every load after the data
   write hits the new line. With the force off, the lookup never took place.
 
+The F tests apply to the final drop and come from the forwarding model. After
+reset, way disable is 0b1110 and B is filled into set S, so B sits in way 0
+and every later fill of S replaces the line in way 0. Cycle *n* is step *n* of
+the model's trace. A load or store listed in cycle *n* is granted in that
+cycle, so its request handshake is at the end of cycle *n* - 1, and a beat or
+line event listed in cycle *n* is taken at the edge that ends cycle *n*. Loads
+of half 0 use port 0 and loads of half 1 port 1. In every F test a load of A
+on port 1 is granted in cycle 1 and misses, and the load/store unit asks L2
+for A when the miss returns, in cycle 7 or 8.
+
+F1, load granted one cycle before the reload write (decision 11)
+  Beats A half 0 and A half 1 come in cycles 9 and 10. The evict notice of B
+  is presented in cycle 11 and taken in cycle 12. A load of A half 0 is
+  granted in cycle 13, the cycle in which A's reload write is requested, and
+  the reload write is granted in cycle 14. Expected: the load compares in
+  cycle 15 against the old tags and returns a forwarded hit with A's data in
+  cycle 19. Loads of A sent in every cycle from 10 until the fill notice all
+  return hits, with state 0 up to cycle 13 and E from cycle 15 on. With
+  forwarding ended at the grant, the load of cycle 13 returned a miss.
+
+F2, forwarded hit and a store to the buffered line (decision 13)
+  A load of A half 0 is granted in cycle 7, beat A half 0 comes in cycle 8,
+  and the load forwards at its compare in cycle 9. Beat A half 1 comes in
+  cycle 11, and the evict notice of B is presented in cycle 12 and taken in
+  cycle 13, at the edge of the forwarded return. Expected: the return shows
+  state 0 and way 0, and the load/store unit sends no store to A before A's
+  fill notice. With the return showing state E and way 0, it sent a store to
+  A half 0 with ``st_way`` 0 in cycle 14. The reload write was granted in
+  cycle 15 without the store, the store was written into B's way in cycle 16,
+  and the reload write covered it in cycle 17.
+
+F3, forwarded data in its own return cycle (decision 12)
+  Loads of B on port 0 are granted in cycles 4 and 5 and hit. A load of A half
+  1 is granted in cycle 8, beat A half 1 comes in cycle 9, and the load
+  forwards at its compare in cycle 10. Expected: the load returns a hit with
+  A's half 1 in cycle 14. The bench version also sends loads of B on port 1
+  granted in cycles 7 and 9, which return B's data in cycles 13 and 15. With
+  the forwarding register loaded one cycle early, A's data reached port 1's
+  return OR in cycle 12, the return cycle of the load granted in cycle 7.
+
+F4, store at the evict handshake (store drain)
+  A load of B on port 0 is granted in cycle 2, and its return in cycle 8
+  gives the load/store unit B's way. Beats of A come in cycles 8 and 9, and a
+  store to B half 0 is sent in cycle 9. The evict notice of B is presented in
+  cycle 10, and a second store to B half 0 is accepted in cycle 11, at the
+  edge at which the notice is taken. Expected: the castout of B carries the
+  second store's data, and a later load of B, forwarded from its refetch,
+  returns it. With the drain off, the castout read in cycle 13 came before
+  the second store was written, and the castout carried the first store's
+  value.
+
+F5, forwarding from the refetch of a victim (decision 2)
+  A load of B on port 0 is granted in cycle 4, and its return in cycle 10
+  gives B's way. Beats of A come in cycles 9 and 10. A store to B half 0 is
+  sent in cycle 11, when the evict notice of B is presented, and the notice is
+  taken in cycle 12. B is read for its castout in cycle 15, and ``co_ready``
+  stays low from then on. A load of B is granted in cycle 17. Expected: A's
+  reload write waits for both castout beats, so the load of cycle 17 hits with
+  the store's data. Once L2 takes the castout and A is written, B misses, is
+  refetched, and its forwarded loads return the store's data. With the reload
+  write granted in cycle 16, ahead of the castout, the load of cycle 17 missed
+  and B was requested at its return in cycle 23. A's fill notice was taken in
+  cycle 23, a load of B was granted in that cycle, L2 sent B half 0 from its
+  old copy in cycle 24 while the castout waited, and the load forwarded the
+  old value.
+
+F6, miss held behind the fill notice (R7)
+  A load of A half 0 is granted in cycle 7. Beat A half 1 comes in cycle 8
+  and beat A half 0 in cycle 9, one cycle too late for the load's compare,
+  which misses. The evict notice of B is presented in cycle 10 and taken in
+  cycle 11. ``ld0_ret_ready`` and ``ln_ready`` are low from cycle 12 to 16. A
+  load of A half 1 granted in cycle 12 is forwarded, and the reload write is
+  granted in cycle 13. Expected: the miss returns at the edge of cycle 17,
+  and the fill notice of A follows it. With the hold off, the notice was
+  taken at the same edge, ahead of the miss.
+
+F7, core reset with a forwarded load in flight
+  L2 sends A half 0, and a load of A half 0 is granted one cycle later.
+  ``rst_n`` is asserted two cycles after the grant, before the return. L2
+  finishes A after the reset. Expected: no return for the load, A's last beat
+  is taken after the tag sweep and dropped as an orphan, the next load of A
+  misses, and A is refetched and forwarded normally. This case is not a
+  counterexample. The forwarding model reaches it in every run without an
+  error.
+
 Running the models
 ------------------
 
@@ -404,3 +660,7 @@ Running the models
 C of each model in ``build/murphi``, compiles it and runs it with a limit of
 five minutes. It fails when Rumur is missing, when a model reports an error or
 when the limit is reached. Rumur is the Debian package ``rumur``.
+
+``make -C murphi counterexamples`` turns off each rule of each model in turn
+and fails unless every run reports an error. ``MODELS=forwarding`` limits it
+to one model, and ``BUILD`` moves the generated files and logs.

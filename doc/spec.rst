@@ -368,26 +368,98 @@ Fill forwarding
 ---------------
 
 The final drop adds fill forwarding. A load that misses the tags, but whose
-half-line is complete in a reload entry whose reload write has not yet been
-granted, returns that data as a hit within the same seven cycles. It returns
-with ``ldN_ret_hit`` high and ``ldN_ret_state`` invalid, so that the
-load/store unit never uses its way for a store. The data comes from ``u_tag``
-on a 256-bit forwarding bus of the load's own port and joins that port's
-return OR in the west strip. Each port has its own bus, so two forwarded loads
-in one cycle, one per port, both return in seven cycles, and the buses are not
-an arbitrated resource. A single shared bus would make one of them lose to a
-request for another resource, which the requirements allow only for a request
-to the same sub-bank. The base reserves the pins of both buses on ``u_tag``
-(``fwd_data[1:0][255:0]``) and their tracks, port 0's bus in the north
-channel between the banks and port 1's in the middle one, because the
-outlines and pins are frozen before the drop.
-The test plan of the drop includes two forwarded loads, one per port, to the
-two halves of one buffered line in the same cycle, each returning in seven
-cycles with the entry's data.
+half-line has arrived in a reload entry before that entry's reload write,
+returns the half-line as a hit within the same seven cycles. It returns with
+``ldN_ret_hit`` high and with ``ldN_ret_state`` and ``ldN_ret_way`` zero, so
+that the load/store unit never uses its way for a store. The data comes from
+``u_tag`` on a 256-bit forwarding bus of the load's own port and joins that
+port's return OR in the west strip. Each port has its own bus, so two
+forwarded loads in one cycle, one per port, both return in seven cycles, and
+the buses are not an arbitrated resource. A single shared bus would make one
+of them lose to a request for another resource, which the requirements allow
+only for a request to the same sub-bank. The base reserves the pins of both
+buses on ``u_tag`` (``fwd_data[1:0][255:0]``) and their tracks, port 0's bus
+in the north channel between the banks and port 1's in the middle one,
+because the outlines and pins are frozen before the drop.
+
+The rules below order loads, stores and line events against a buffered line.
+They were checked by the forwarding model (:doc:`models`), whose
+counterexamples F1 to F6 are directed tests of the drop. The test plan of the
+drop also includes two forwarded loads, one per port, to the two halves of one
+buffered line in the same cycle, each returning in seven cycles with the
+entry's data.
 
 In the base, such a load reports a miss, and the load/store unit retries it
 after the fill notice. The drop is applied as a patch to a copy of the RTL and
 testbench, so the base RTL and scripts rebuild unchanged.
+
+Forwarding window
+~~~~~~~~~~~~~~~~~
+
+Forwarding is decided in the compare stage (cycle 3), together with the tag
+compare. The load's address is compared with the line address and the
+half-valid bits of every reload entry, and a match forwards only when no way
+hits. A half-line is a forwarding source from the cycle after its beat is
+accepted until the cycle in which the entry's reload write is done in the
+SRAMs, two cycles after its grant. From that cycle on, the compare takes the
+entry's pending tag, so a load granted before the reload write misses the tags
+and forwards, and a load granted after it hits the new line. Once a half-line
+has arrived, no load of it returns a miss until the line is replaced again or
+the core is reset.
+
+Whether the reload write has been granted is judged in grant order, not at
+the compare. A load granted one cycle before the reload write compares one cycle
+after its grant, and an entry that stopped forwarding at the grant would
+return that load a miss (F1).
+
+A fill of a line that the tags already hold, such as a state upgrade, is never
+forwarded, because its loads hit.
+
+Return slot
+~~~~~~~~~~~
+
+The entry's half-line is read in cycle 5 of the load into the port's
+forwarding register, which drives the forwarding bus in cycle 6. In that cycle
+the banks drive zero for the load, because the compare registered no hit way,
+and the return OR takes the forwarded data in the load's own slot. A forwarded
+load therefore returns in request order with the port's other loads. Data
+placed on the bus one cycle early would join the return of the port's
+previous load (F3).
+
+Stores and buffered lines
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+No store is written into a reload entry. The load/store unit can store to a
+line only through a way learned from a hit in state E or M, and a line gives
+such a hit only from its reload write on. Every store to the line is then
+written into its way in the data array, and every load granted after the
+reload write reads it there. The state 0 of a forwarded return keeps this
+true. A forwarded return that showed the fill's state and the victim's way
+would let a store be written into the victim's line before the reload write,
+which then covers it (F2).
+
+A forwarded load returns the newest data of its half-line in the order of its
+port's requests. Stores written to a line before its eviction leave with its
+castout, because every store accepted up to the evict notice handshake is
+written before the victim is read (F4). The reload write over that victim
+waits until L2 has taken the castout, the line can miss only after that
+write, and L2 orders the castout ahead of the later fill. The copy of the line
+that a refetch places in the reload buffer therefore contains those stores
+(F5).
+
+Fill notice and reset
+~~~~~~~~~~~~~~~~~~~~~
+
+The fill notice waits for every load granted before the reload write,
+forwarded loads included, as in `Fill notice`_ (F6). The forwarded data does
+not depend on this hold. A forwarded load reads its entry at most three cycles
+after the reload write's grant, and the entry is freed four cycles after the
+grant at the earliest.
+
+A core reset drops forwarded loads with every other load in flight and clears
+the reload entries. No load after the reset can forward a half-line that
+arrived before it, and the last beat of a line that L2 finishes after the
+reset is dropped as an orphan.
 
 Clocks and crossings
 --------------------

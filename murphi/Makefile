@@ -1,12 +1,14 @@
 BUILD ?= ../build/murphi
 THREADS ?= 4
 TIME_LIMIT ?= 300
-MODELS := messages pipeline
+MODELS := messages pipeline forwarding
 
 # plan rules that each model can turn off, one counterexample per rule
 messages_RULES := SERIAL_LOOKUP SERIAL_TO_NOTICE READY_WHEN_ALL_OPEN DRAIN_STORES \
                   WAIT_CASTOUT HOLD_FILL_NOTICE STALE_HIT_NO_STORE UPGRADE_IN_PLACE
 pipeline_RULES := LOSER_RESERVES OVERRIDE_THROUGH_WRITE FORCE_STALLS_LOAD
+forwarding_RULES := FORWARD_TO_DATA_WRITE FORWARD_WITHOUT_WAY FORWARD_IN_OWN_SLOT \
+                    DRAIN_STORES WAIT_CASTOUT HOLD_FILL_NOTICE
 
 .PHONY: model counterexamples tool always
 .DELETE_ON_ERROR:
@@ -37,7 +39,11 @@ $(BUILD)/%.log: $(BUILD)/%.bin always
 # each rule turned off must give an error; the traces are in the logs
 counterexamples: | tool $(BUILD)
 	@for model in $(MODELS); do \
-	  rules="$(messages_RULES)"; test $$model = pipeline && rules="$(pipeline_RULES)"; \
+	  case $$model in \
+	    messages) rules="$(messages_RULES)";; \
+	    pipeline) rules="$(pipeline_RULES)";; \
+	    forwarding) rules="$(forwarding_RULES)";; \
+	  esac; \
 	  for rule in $$rules; do \
 	    name=$(BUILD)/$${model}_without_$$rule; \
 	    sed "s/^  $$rule: true;/  $$rule: false;/" $$model.m > $$name.m; \
