@@ -6,3 +6,7 @@ LAYOUT_OPENROAD ?= /usr/local/bin/laypnr
 # floorplan hook sources (LAYOUT_SETTINGS)
 layout_settings_l1d = $(REPO_DIR)/tools/layout_top.tcl
 layout_settings_l1d_tag = $(REPO_DIR)/tools/layout_partition.tcl
+
+# settings of the router's own for the timing ECO of the routed layout,
+# which eco_route.tcl sources (LAYOUT_ECO_SETTINGS)
+layout_eco_settings = $(REPO_DIR)/tools/layout_eco.tcl
