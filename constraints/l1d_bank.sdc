@@ -55,9 +55,15 @@ set core [at_mean_arrival clk]
 # four banks' result buses, and the destination keeps the rest. A partition input is therefore due 650 ps
 # after the clock, and a partition output leaves 1,000 ps to the wires and the destination. The reload and
 # castout-read buses cross only the vertical channel to the tag partition, which takes the top's share of
-# them for its own wiring; the bank keeps the same 650 ps and 1,000 ps for them.
+# them for its own wiring; the bank keeps the same 650 ps for the reload data.
 set input_ps 650
 set output_ps 1000
+# The error reports and the castout read data leave registers whose clock
+# comes up to 50 ps after the mean arrival, and 250 ps left the widened bank
+# 17 ps short after routing. Each goes a short way, to the top's error log
+# beside the bank's west edge or across the vertical channel to the tag
+# partition, so they get 100 ps of the other side's share.
+set near_output_ps 900
 
 # partition interfaces
 if {$sdc_mode eq "shift"} {
@@ -65,10 +71,10 @@ if {$sdc_mode eq "shift"} {
 } else {
   # synchronized reset, grants, reload data and hit ways from the tag partition, store data and injection from the top
   budget {rst_n gnt_* st_* rl_* lk* inj_*} $input_ps $core
-  # load results to the top's OR, castout-read data to the tag partition
-  budget {res* cr_*} $output_ps $core
-  # error reports to the top
-  budget err_* $output_ps $core
+  # load results to the top's OR
+  budget res* $output_ps $core
+  # castout-read data to the tag partition, error reports to the top
+  budget {cr_* err_*} $near_output_ps $core
 }
 
 # scan

@@ -64,14 +64,14 @@ if {$sdc_mode eq "shift"} {
   budget {ld0_ready ld1_ready st_ready st_granted init_done lk* ln_valid ln_kind ln_addr* ln_way*} $output_ps $core
   # the reload copies and castout-read buses cross only the vertical channel, about 11 um, so this
   # partition takes the top's share of those crossings for its own vertical wiring: 600 ps from the
-  # reload register to the farthest bank's pins, 50 ps for the hop, 600 ps in the bank; and 300 ps
-  # from a bank's castout-read register to these pins, 950 ps to the OR and the capture register
+  # reload register to the farthest bank's pins, 50 ps for the hop, 600 ps in the bank; and 400 ps
+  # from a bank's castout-read register to these pins, 850 ps to the ORs and the capture register
   budget rl* [expr {50 + 600}] $core
   # the sub-bank grants face their bank's pins across the same channel, so they get the same split; from
   # the arbiter near the middle to bank 0's pins they missed the 215 ps of a far crossing by 63 ps
   budget gnt_* [expr {50 + 600}] $core
   budget {inj_taken lose* fill_dropped fill_orphan} $output_ps $core
-  budget cr* [expr {250 + 50}] $core
+  budget cr* [expr {350 + 50}] $core
   # forwarding bus to the return OR of the final drop, driven low in the base
   budget fwd_* $output_ps $core
   # fill and castout are registered here at the east edge. Both levels count port delays from the mean clock

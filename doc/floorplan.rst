@@ -92,30 +92,31 @@ rails stay inside it, and is 100.440 tall.
 Width
 ~~~~~
 
-The sixteen SRAMs cover 8 x 1,556.10 + 8 x 61.71 = 12,942.5. After global
-placement the bank's netlist takes A = 2,648 of standard cells (21,093
-instances, 2,121 of them taps). At 50% utilization the finished layout
-needs
+The sixteen SRAMs cover 8 x 1,556.10 + 8 x 61.71 = 12,942.5. The routed
+bank of the first full pass (run ``bank_port_drivers``) takes A = 3,074 of
+standard cells, taps, tree and repair buffers included, so at 50%
+utilization the finished layout needs
 
-  free area = g x A / 0.50 = 1.10 x 2,648 / 0.50 = 5,826
+  free area = A / 0.50 = 6,148
 
-so the core is (5,826 + 12,942.5) / 99.36 = 188.9 wide, taken as 3,504
-sites, 189.216. Each sub-bank is half of that, 94.608, and its channel is
-94.608 - 2 x 33.250 = 28.108 wide. The projected utilization is 1.10 x
-2,648 / (189.216 x 99.900 - 12,942.5) = 49.5%.
+and the core is (6,148 + 12,942.5) / 99.900 = 191.1 wide, taken as 3,539
+sites, 191.106. Each sub-bank is half of that, 95.553, and its channel is
+95.553 - 2 x 33.250 = 29.053 wide. The first floorplan was sized from the
+placed netlist alone with an allowance of 10% for the tree and repairs
+(189.216), and the routed bank came out at 51.6%.
 
 A margin of 2.160 on the west and east sides of the core holds no rows.
 Pins sit on the die edge on M4 and M6, and the M4 pins need that room to
 reach M5 before the SRAM, which blocks M1 to M4, begins. The die is
-189.216 + 2 x 2.160 = 193.536 wide.
+191.106 + 2 x 2.160 = 195.426 wide, 19,628 in area.
 
 ======== ======================= =====================
 item     box                     size
 ======== ======================= =====================
-die      0 0 193.536 100.440     193.536 x 100.440
-core     2.160 0.270 191.376     189.216 x 99.900
+die      0 0 195.426 100.440     195.426 x 100.440
+core     2.160 0.270 193.266     191.106 x 99.900
          100.170
-channel  two, one per sub-bank   28.108 wide
+channel  two, one per sub-bank   29.053 wide
 band     between the SRAM rows   5.688 after snapping
 ======== ======================= =====================
 
@@ -178,127 +179,130 @@ track.
 Tag partition
 -------------
 
-The eight ``fakeram7_256x34`` form one column on the east side of the
+The eight ``fakeram7_256x34`` form one column along the east side of the
 partition, with their pins facing the logic to the west. Copy 0 is
 stacked down from the north edge and copy 1 up from the south edge, way 0
-of each copy nearest the middle. The gap between the two copies holds the
-arbiter and the line buffers and faces the fill and castout pins on the
-east edge, which are registered beside them. With the column on the west
-side, the 3,200 or so nets from the banks' pins crossed it on M6 and came
-down at its pin edge, where the detailed route stopped at 113 M6 spacing
-and V5 cut faults.
+of each copy nearest the middle, where the arbiter's neighbours, the line
+buffers and the castout buffer lie. With the column on the west side, the
+3,200 or so nets from the banks' pins crossed it on M6 and came down at
+its pin edge, where the detailed route stopped at 113 M6 spacing and V5
+cut faults.
 
-Height
-~~~~~~
+Outline
+~~~~~~~
 
-The partition is as tall as the bank column: four banks and three
-channels of 10.800 (see `Top`_),
+The die area follows from the utilization target, 53% with the final
+netlist. The routed base netlist takes 5,487 of standard cells, and the
+final drop adds about 17.5%, so the free core is 5,487 x 1.175 / 0.53 =
+12,165, and with the SRAMs (3,000.5) the core is about 15,165 and the die
+about 17,068.
 
-  4 x 100.440 + 3 x 10.800 = 434.160
+As a strip beside the whole bank column (434.160 tall) that area is 39.3
+wide, and such a strip did not route: its logic area beside the SRAM
+column is 25 wide, and nearly all of the partition's long wires run north
+and south in it on M3 and M5 (runs/l1d_tag_outline.rst). The same area
+as a shorter, wider rectangle gives each cut through it about 31% more
+vertical tracks, and the logic spreads over less height:
 
-The core is 0.270 inside the die at the north and south edges, 433.620
-tall. The SRAM column takes 8 x 42.000 + 6 x 0.540 = 339.240, since
-neighbours in a stack stand two rows apart, which leaves 94.38 in the
-middle. Abutted, the wire to each SRAM's lowest pin broke the M4 spacing to
-the SRAM below.
+  height = 8 x 42.000 + 6 x 0.540 + 5.280 + 2 x 0.270 = 345.060 (1,278 rows)
 
-Width
-~~~~~
+  width = 17,068 / 345.060 = 49.5, taken as 836 sites of core, 45.144,
+  plus 2 x 2.160 = 49.464
 
-The partition drives one copy of the reload bus to each bank and takes
-each bank's castout-read bus on its own inputs, from pins facing that
-bank, while the reload buffer, the castout OR and the arbiter lie near
-the middle. Every reload bit is one net to four pins about 110 apart,
-and each castout-read bus runs from its bank to the OR. After placement
-about 1,750 nets span each horizontal cut between y = 150 and y = 230
-(bounding boxes of the placed nets at a die width of 56.160), against
-the M3 and M5 tracks across the width. Only M5 crosses the SRAM column.
-The width is therefore set by the vertical wiring and not by the cells,
-and it was found from the trial global route (``make groute-l1d_tag``)
-at a placement density of 0.62, with the pins below.
-
-============ ========= ================= ================
-die width    core      overflow          setup at
-                       (global route)    placement (ps)
-============ ========= ================= ================
-50.760       46.440    24,648            +5.16
-53.460       49.140    8,828             -3.77
-56.160       51.840    1,907             -65.84
-57.240       52.920    52 (173)          -91.19 (-24.64)
-58.320       54.000    9 (96)            -104.74 (-31.50)
-59.400       55.080    (9)               (-34.82)
-============ ========= ================= ================
-
-Figures in parentheses are with the request pins of the table below, the
-others with the requests in the north channel. Up to 56.160 the overflow
-fills a band across the whole width at y = 81 to 189, where the vertical
-nets exceed the tracks. From 57.240 on, it is scattered, at most three
-tracks on a gcell edge, which detailed routing is expected to absorb.
-The die is 58.320 wide (1,000 sites of core), one step above the
-narrowest width with scattered overflow, because the partition's
-detailed routing has not been tried yet and 57.240 left almost twice as
-much.
-
-After placement and its repair the base netlist takes A = 4,577 of
-standard cells (34,307 instances with taps, port buffers and repeaters,
-so the reload drivers and the castout OR of the review are included).
-Over the core less the SRAMs, 54.000 x 431.460 - 3,000.5 = 20,298, that
-is 22.5% placed and 1.10 x 22.5 = 24.8% projected for the finished
-layout, well under the 45% of the base netlist and the 53% of the final
-one. The final netlist's growth of 1.175 would bring it to about 29%.
-Routing, not the cells, sets this width, so the partition's utilization
-target can't be met without fewer nets crossing it vertically.
+The SRAM column leaves 5.280 between the two stacks. The partition lies
+across the middle of the bank column, 33.600 above the column's origin
+(``tag_offset``), where it faces 66.8 of bank 3, banks 2 and 1 in full
+and 45.0 of bank 0, and the number of the end banks' pins beyond its
+ends is about the same at both.
 
 ======== ======================= =====================
 item     box                     size
 ======== ======================= =====================
-die      0 0 58.320 434.160      58.320 x 434.160
-core     2.160 0.270 56.160      54.000 x 433.620
-         433.890
+die      0 0 49.464 345.060      49.464 x 345.060
+core     2.160 0.270 47.304      45.144 x 344.520
+         344.790
 ======== ======================= =====================
+
+The castout read buses of banks 0 and 1 and of banks 2 and 3 are ORed in
+kept modules, whose gates sit beside the inner bank's pins, so that one
+256-bit bus from each half of the column reaches the castout buffer. Left
+to synthesis, the four buses ran to one OR beside the buffer. The reload
+data and its poison bits have a register for each half of the column.
 
 Pins
 ~~~~
 
-The partition's y coordinates equal those of the bank column, so the
-positions below are named after the banks and the channels beside them.
-The reload copy, castout-read bus and grant bits of bank *b* are placed
-from the bank's abstract (``BANK_ABSTRACT`` in the level's settings):
-each pin takes the layer and the y of the bank pin that it joins, plus
-the bank's offset above the partition (see `Top`_), so that every hop
+Positions are the partition's own, tag_offset below the column's. The
+reload copy, castout-read bus and grant bits of bank *b* are placed from
+the bank's abstract (``BANK_ABSTRACT`` in the level's settings): each pin
+takes the layer and the y of the bank pin that it joins, plus the bank's
+offset above the column's origin, less tag_offset, so that every hop
 across the vertical channel is a straight wire. The bank's abstract must
 therefore exist before the partition's floorplan, and a change of the
 bank's east pins needs a new floorplan of this partition.
 
-==== ================================== ====================================
-edge where                              ports
-==== ================================== ====================================
-west level with bank *b*'s own pins     ``rlb_data``, ``rlb_poison``,
-                                        ``crb_data``, ``crb_poison``, and
-                                        the grant bits of bank *b*
-                                        (``gnt_valid[2b+1:2b]`` and so on)
-west north channel, 14.8 on its centre  ``fwd_valid[0]``, ``fwd_data[0]``
-west middle channel, 14.8 on its centre ``fwd_valid[1]``, ``fwd_data[1]``
-west between bank 2's pins and the      ``lk0_*``, ``lk1_*``, ``rst_n``
-     forwarding pins
-west between the forwarding pins and    ``clk``
-     bank 1's pins
-west facing bank 2's store pins         ``ld0_*``, ``ld1_*``
-west facing bank 1's store pins         ``st_*``
-west between banks 3 and 2              ``ln_*``, ``init_done``,
-                                        ``way_disable``, ``inj_*``,
-                                        ``lose``, ``fill_dropped``,
-                                        ``fill_orphan``, ``scan_*``
-east 46 below the middle                ``fill_*`` of the fill port
-east 46 above the middle                ``co_*``
-==== ================================== ====================================
+The pins of bank 0 and bank 3 whose partner lies beyond the partition's
+ends, 327 at the north end and 334 at the south end, go on the north and
+south edges on M5, every second track from the west. The top takes each
+of their wires north or south and then west to the bank's edge in its own
+area beside the column's ends, so the pins whose partners lie further out
+stand further east, and no two of these wires cross.
+
+The SRAM column covers the whole east side and blocks M1 to M4 there, so
+the fill and castout pins cross it on M6, every second track from the
+middle outwards, the fill port below the middle and the castout port
+above it. Over the column only every second pair of M6 straps stays.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 40 50
+
+   * - edge
+     - where
+     - ports
+   * - west
+     - level with bank *b*'s own pins, within the partition's height
+     - ``rlb_data``, ``rlb_poison``, ``crb_data``, ``crb_poison``, and the grant bits of bank *b* (``gnt_valid[2b+1:2b]`` and so on)
+   * - north
+     - beyond its north end, on M5
+     - bank 0's pins of the same kinds
+   * - south
+     - beyond its south end, on M5
+     - bank 3's pins of the same kinds
+   * - west
+     - north channel, 14.8 on its centre
+     - ``fwd_valid[0]``, ``fwd_data[0]``
+   * - west
+     - middle channel, 14.8 on its centre
+     - ``fwd_valid[1]``, ``fwd_data[1]``
+   * - west
+     - between bank 2's pins and the forwarding pins
+     - ``lk0_*``, ``lk1_*``, ``rst_n``
+   * - west
+     - between the forwarding pins and bank 1's pins
+     - ``clk``
+   * - west
+     - facing bank 2's store pins
+     - ``ld0_*``, ``ld1_*``
+   * - west
+     - facing bank 3's store pins
+     - ``st_*``
+   * - west
+     - between banks 3 and 2
+     - ``ln_*``, ``init_done``, ``way_disable``, ``inj_*``, ``lose``, ``fill_dropped``, ``fill_orphan``, ``scan_*``
+   * - east
+     - below the middle, on M6
+     - ``fill_*`` of the fill port
+   * - east
+     - above the middle, on M6
+     - ``co_*``
 
 The partition has no pins of its own facing a bank's store pins, which
 the store copy reaches down the vertical channel. The requests use that
-room beside the middle, so the arbiter is placed near the middle and its
-grants reach banks 0 and 3 in time. With the requests in the north
-channel the arbiter was placed 110 north of the middle, and the grants
-to bank 3 missed by 105 ps after placement.
+room. The placer puts the arbiter, the grants and the line control in the
+south half, below the line buffers, which take the middle; with the store
+requests facing bank 1, the trial's store inputs missed their budget by
+160 ps after routing.
 
 No reload pin of the banks beside a forwarding bus may lie within 2.2 of
 its pins, and the pin script fails if one does. The forwarding pins are
@@ -311,17 +315,20 @@ Top
 From west to east the top holds a strip of its own logic, the bank column,
 a vertical channel, the tag partition and a gap of 4.320 with rows for the
 port buffers between the tag partition's east pins and the core edge.
-North and south of the column lies a margin of 13.770 with rows for the top's cells, and the core is 1.080
-inside the die on every side for the pins. The margins are as tall as the
-aspect ratio asks, since the west strip sets the width.
+North and south of the column lies a margin of 13.770 with rows for the
+top's cells, and the core is 1.080 inside the die on every side for the
+pins. The tag partition is shorter than the column and leaves an area of
+the top's own beside the north end of bank 0 and the south end of bank 3,
+where the top's wires take the end banks' pins that lie beyond it.
 
 Partition origins lie on a multiple of 0.192, where the M4 to M7 tracks of
-the top and of the partitions coincide. The tag partition is placed first,
-and each bank at a fixed offset above it, the multiple of 0.192 nearest to
-the bank's place in the column (``bank_offset`` in
-``flow/common/outline.tcl``). The tag partition's pins take the same
-offsets, so every pin of a bank's east edge lies exactly level with its
-partner on the tag partition.
+the top and of the partitions coincide. The column's origin is centred in
+the core and put on that grid, and each bank and the tag partition lie at
+fixed offsets above it, the multiple of 0.192 nearest to the bank's place
+in the column (``bank_offset``) and 33.600 for the tag partition
+(``tag_offset``, both in ``flow/common/outline.tcl``). The tag partition's
+pins take the same offsets, so every pin of a bank's east edge that faces
+the tag partition lies exactly level with its partner.
 
 ====== ============ ==================
 bank   offset       channel below
@@ -332,22 +339,25 @@ bank   offset       channel below
 3      0            none
 ====== ============ ==================
 
-The vertical channel is 10.752 wide. All channels are under the limit
+The vertical channel is 10.782 wide. All channels are under the limit
 of 12.
 
-Width: the west strip is 33.480 (620 sites). With it the die is
+Width: the west strip is 37.908 (702 sites). With it the die is
 
-  1.080 + 33.480 + 193.536 + 10.800 + 58.320 + 4.320 + 1.080 = 302.616
+  1.080 + 37.908 + 195.426 + 10.800 + 49.464 + 4.320 + 1.080 = 300.078
 
-wide. The gap of 4.320 east of the tag partition holds rows of 3.240 for
+wide, and the aspect ratio is 463.860 / 300.078 = 1.55. The outline is
+fixed for both revisions from here on, so the strip is sized for the
+final drop as well, whose two forwarding buses join the return ORs in it.
+At 33.480 the final drop's wires were estimated to fill 92% of the strip's
+vertical tracks, at 37.908 81%; a strip of 27.74 would give exactly 1.6:1. The gap of 4.320 east of the tag partition holds rows of 3.240 for
 the buffers of the fill and castout ports, which sign-off wants at every
 port; with a gap of 1.080 and no rows there, their hold buffers stood far
 away and their wires crowded M7 over the tag partition. With a strip of 22.680 the top's global route overflowed by about
 60,000 in the strip, where the four banks' result buses run north and
 south to the return registers.
 
-Height: 1.080 + 13.770 + 434.160 + 13.770 + 1.080 = 463.860, so that the
-aspect ratio is 463.860 / 302.616 = 1.53.
+Height: 1.080 + 13.770 + 434.160 + 13.770 + 1.080 = 463.860.
 
 Global placement keeps the top's cells out of the three channels between
 the banks and out of the vertical channel by soft blockages, which leave

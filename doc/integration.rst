@@ -193,6 +193,8 @@ Load/store unit:
   never to a line after accepting its evict notice, and never to a way
   learned from a return between a line's evict notice and its next fill
   notice,
+* keep at most one request to L2 outstanding for a line, and request it
+  again only after the fill notice that answers the earlier request,
 * forward its own store data only to loads of the same half-line that it
   sends before the store's handshake (a load accepted at or after that
   handshake sees the store),

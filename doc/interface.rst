@@ -267,6 +267,12 @@ fill notice. A load accepted after the fill notice hits, unless the line has
 been replaced again. The load/store unit must accept line events without
 waiting for any other port of the cache.
 
+The load/store unit keeps at most one request to L2 outstanding for a line,
+and requests a line again only after the fill notice that answers the
+earlier request. Two copies of one line in the fill port would otherwise
+both be installed if the first were evicted between them, and the second,
+sent by L2 before it took the castout, would hold stale data.
+
 The load/store unit requests a line that it has seen evicted only after a
 load of that line has returned a miss. The miss comes after the new line is
 written, and so after L2 has taken the castout of a dirty victim, which L2
@@ -360,9 +366,11 @@ latency of the loser only.
    * - any other fill of a line already in the cache
      - both beats accepted, the line dropped and counted in FILL_DROPPED, no
        line event, the cache unchanged
-   * - two fills of the same line
-     - the copy completed first is installed and the later one dropped and
-       counted in FILL_DROPPED
+   * - two fills of the same line, which the load/store unit's single
+       request per line excludes
+     - the copy completed first is installed, and the later one is dropped
+       and counted in FILL_DROPPED while the line is still in the cache at
+       its lookup, and installed again otherwise
    * - two fills to one set
      - the second waits for its victim lookup until the fill notice of the
        first has been taken, so they take different ways

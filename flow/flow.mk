@@ -53,6 +53,7 @@ layout_orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   LAYOUT_BUILD=$(LAYOUT_BUILD) \
   LAYOUT_VIEWS=$(LAYOUT_VIEWS) \
   LAYOUT_SETTINGS=$(layout_settings_$(1)) \
+  LAYOUT_ECO_SETTINGS=$(layout_eco_settings) \
   -o $(call layout_results,$(1))/1_2_yosys.v \
   -o $(call layout_results,$(1))/1_2_yosys.sdc
 
@@ -163,7 +164,7 @@ route-$(1): cts-$(1)
 # a GDS that no run of its own had judged.
 final-$(1): route-$(1)
 	@db=$(call layout_results,$(1))/5_2_route.odb; eco=$(call layout_results,$(1))/5_3_fillcell.odb; \
-	digest=$$$$(cat $(FLOW_DIR)/common/eco_route.tcl $(wildcard $(FLOW_DIR)/$(1)/eco_*.tcl) | sha256sum | cut -d' ' -f1); \
+	digest=$$$$(cat $(FLOW_DIR)/common/eco_route.tcl $(wildcard $(FLOW_DIR)/$(1)/eco_*.tcl) $(layout_eco_settings) | sha256sum | cut -d' ' -f1); \
 	[ ! -f $$$$eco ] || [ -f $$$$eco.hooks ] || echo $$$$digest > $$$$eco.hooks; \
 	if [ ! -f $$$$eco ] || [ $$$$db -nt $$$$eco ] || [ "$$$$(cat $$$$eco.hooks)" != "$$$$digest" ]; then \
 	  rm -f $$$$eco; echo $$$$digest > $$$$eco.hooks; \

@@ -276,7 +276,7 @@ module l1d_tag
   logic [1:0]  co_granted_slot;
   logic        co_granted_half;
   logic [1:0][511:0] rl_data;
-  logic [1:0]   rl_poison;
+  logic [1:0][1:0] rl_poison;
 
   l1d_tag_grant u_grant (
     .clk           (clk),
@@ -596,17 +596,45 @@ module l1d_tag
   assign rl1_data = rl_data[0];
   assign rl2_data = rl_data[1];
   assign rl3_data = rl_data[1];
-  assign rl0_poison = rl_poison;
-  assign rl1_poison = rl_poison;
-  assign rl2_poison = rl_poison;
-  assign rl3_poison = rl_poison;
+  assign rl0_poison = rl_poison[0];
+  assign rl1_poison = rl_poison[0];
+  assign rl2_poison = rl_poison[1];
+  assign rl3_poison = rl_poison[1];
 
-  // castout read data, OR of the banks
+  // Castout read data, OR of the banks. The two northern and the two
+  // southern banks are joined first, each pair beside the inner bank's
+  // pins, so that one 256-bit bus from each half of the column reaches the
+  // castout buffer in the middle: with all four buses running to one OR
+  // there, the partition at its target width found too few vertical tracks.
   logic [255:0] cr_data;
   logic [1:0]   cr_poison;
+  logic [255:0] cr_north_data;
+  logic [1:0]   cr_north_poison;
+  logic [255:0] cr_south_data;
+  logic [1:0]   cr_south_poison;
 
-  assign cr_data = cr0_data | cr1_data | cr2_data | cr3_data;
-  assign cr_poison = cr0_poison | cr1_poison | cr2_poison | cr3_poison;
+  (* keep_hierarchy *)
+  l1d_tag_read_pair u_cr_north (
+    .upper_data   (cr0_data),
+    .upper_poison (cr0_poison),
+    .lower_data   (cr1_data),
+    .lower_poison (cr1_poison),
+    .pair_data    (cr_north_data),
+    .pair_poison  (cr_north_poison)
+  );
+
+  (* keep_hierarchy *)
+  l1d_tag_read_pair u_cr_south (
+    .upper_data   (cr2_data),
+    .upper_poison (cr2_poison),
+    .lower_data   (cr3_data),
+    .lower_poison (cr3_poison),
+    .pair_data    (cr_south_data),
+    .pair_poison  (cr_south_poison)
+  );
+
+  assign cr_data = cr_north_data | cr_south_data;
+  assign cr_poison = cr_north_poison | cr_south_poison;
 
   // castout buffer
   logic        co_alloc;

@@ -61,3 +61,10 @@ tag_narrow,l1d_tag,groute,,,,173963,,,,d60a790,"die 38.286 um wide, the utilizat
 top_balanced,l1d,route,17.90,,6.86,50,0,,174808,78d2f84,"branch balance on the routed tree, nominal views, partition outputs at their pins; sign-off slack +29.0/+6.9 ps and electrical pass; flat skew 84.0 ps; l1d_balanced"
 bank_port_drivers,l1d_bank,route,3.14,,10.74,884,0,3074,45883,78d2f84,"8 outputs driven beside their pins; SIGNOFF PASS, setup +5.2 ps, hold +10.4 ps; l1d_balanced"
 tag_port_drivers,l1d_tag,route,8.97,,1.41,1400,0,5487,119732,78d2f84,"1,051 outputs driven beside their pins; sign-off hold -0.98 ps at fill_last; l1d_balanced"
+tag_narrow_base,l1d_tag,groute,40.96,0.00,-34.77,147895,,,,2fc091f,"39.312 x 434.160 um, present RTL; 18,844 gcell edges short after six passes; l1d_tag_outline"
+tag_narrow_region,l1d_tag,groute,-34.94,-34.94,-25.26,248662,,,,2fc091f,"castout pairs and reload copies in placement regions, which close their rows to other cells; l1d_tag_outline"
+tag_narrow_pairs,l1d_tag,groute,28.66,0.00,-34.85,112594,,,,2fc091f,"castout pairs; 327 edges short; after the tree 2,936 short, GRT-0116; l1d_tag_outline"
+tag_short,l1d_tag,route,-160.50,-35343.87,-1.28,21121,0,,,2fc091f,"49.464 x 345.060 um with pairs, end banks' pins on the north and south edges; control at the south end; l1d_tag_outline"
+tag_short_requests,l1d_tag,route,-107.68,-23889.91,5.24,20014,0,,,2fc091f,"requests facing bank 3; l1d_tag_outline"
+tag_short_store,l1d_tag,groute,,,,40271,,,,2fc091f,"store requests facing bank 3, reload poison per half; global route after the tree stopped 12 edges short; l1d_tag_outline"
+tag_short_ports,l1d_tag,route,-2.87,-2.87,2.26,14169,0,,,2fc091f,"fill and castout pins 85 um above the middle, requests facing bank 2; kept; l1d_tag_outline"

@@ -35,15 +35,17 @@ set targets {
     utilization {0.45 1.10}
     top_layer M6 supply_layer M6 chains {0 7}
     macros {
-      {u_copy\d_way\d\W+u_ram$} MY
+      {u_copy\d_way\d\W+u_ram$} R0
     }
     m6_free {u_copy(\d)_way(\d)\W+u_ram$}
     pins {
-      left {ld0_* ld1_* st_* lk0_* lk1_* gnt_* rl* cr* fwd_* ln_* clk rst_n scan_* init_done
+      left {ld0_* ld1_* st_* lk0_* lk1_* rl1* rl2* cr1* cr2* fwd_* ln_* clk rst_n scan_* init_done
             way_disable* inj_* lose* fill_dropped fill_orphan}
+      left+top {rl0* cr0*}
+      left+bottom {rl3* cr3*}
+      left+top+bottom {gnt_*}
       right {fill_valid fill_ready fill_addr* fill_half fill_last fill_state* fill_poison fill_data* co_*}
     }
-    mid_height {fwd_*}
   }
   l1d {
     top_layer M7 supply_layer M9 chains {40 47}
@@ -197,9 +199,11 @@ if {[dict exists $target utilization]} {
   }
 }
 
-# pin sides
+# pin sides; a key such as left+top allows either edge
 lassign [die_box] die_x0 die_y0 die_x1 die_y1
-dict for {edge patterns} [dict get $target pins] {
+set limits [list left [ord::microns_to_dbu $die_x0] right [ord::microns_to_dbu $die_x1] \
+  bottom [ord::microns_to_dbu $die_y0] top [ord::microns_to_dbu $die_y1]]
+dict for {edges patterns} [dict get $target pins] {
   foreach pattern $patterns {
     set ports [get_ports -quiet $pattern]
     if {![llength $ports]} {
@@ -208,29 +212,19 @@ dict for {edge patterns} [dict get $target pins] {
     foreach port $ports {
       set bterm [$block findBTerm [get_name $port]]
       set box [$bterm getBBox]
-      set side [dict get {left xMin right xMax bottom yMin top yMax} $edge]
-      set limit [dict get [list left [ord::microns_to_dbu $die_x0] right [ord::microns_to_dbu $die_x1] \
-                            bottom [ord::microns_to_dbu $die_y0] top [ord::microns_to_dbu $die_y1]] $edge]
-      if {[$box $side] != $limit} {
-        check_fail "pin [$bterm getName] is not on the $edge edge"
+      set on_edge 0
+      foreach edge [split $edges +] {
+        set side [dict get {left xMin right xMax bottom yMin top yMax} $edge]
+        if {[$box $side] == [dict get $limits $edge]} {
+          set on_edge 1
+        }
+      }
+      if {!$on_edge} {
+        check_fail "pin [$bterm getName] is not on the [join [split $edges +] { or }] edge"
       }
     }
   }
 }
-if {[dict exists $target mid_height]} {
-  lassign [core_box] x0 y0 x1 y1
-  set middle [expr {($y0 + $y1) / 2.0}]
-  foreach pattern [dict get $target mid_height] {
-    foreach port [get_ports $pattern] {
-      set box [[$block findBTerm [get_name $port]] getBBox]
-      set y [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
-      if {abs($y - $middle) > 40} {
-        check_fail "pin [get_name $port] is [format %.1f [expr {$y - $middle}]] um from mid-height"
-      }
-    }
-  }
-}
-
 # channels of the top: between banks and between the column and the tag
 if {[dict exists $target channels]} {
   set widest [dict get $target channels]

@@ -30,9 +30,14 @@ modes = ["func"]
 input_ns = [0.0, 0.65]
 
 [[timing.port]]
-name = ["res*", "cr_*", "err_*"]
+name = ["res*"]
 modes = ["func"]
 output_ns = [0.0, 1.0]
+
+[[timing.port]]
+name = ["cr_*", "err_*"]
+modes = ["func"]
+output_ns = [0.0, 0.9]
 
 [[timing.port]]
 name = ["*"]

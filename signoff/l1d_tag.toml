@@ -33,7 +33,7 @@ output_ns = [0.0, 0.72]
 [[timing.port]]
 name = ["cr*"]
 modes = ["func"]
-input_ns = [0.0, 0.3]
+input_ns = [0.0, 0.4]
 
 [[timing.port]]
 name = ["rl*", "gnt_*"]

@@ -81,6 +81,10 @@ if {$changed || [sta::worst_slack_cmd max] < 0 || [sta::worst_slack_cmd min] < $
     set_dont_use $::env(DONT_USE_CELLS)
   }
   global_route -start_incremental
+  # the router's own settings for the last repair, where it has any
+  if {[info exists ::env(LAYOUT_ECO_SETTINGS)] && $::env(LAYOUT_ECO_SETTINGS) ne ""} {
+    source $::env(LAYOUT_ECO_SETTINGS)
+  }
   repair_design
   # Setup repair may only size up and buffer. Sizing down for area and
   # removing buffers touched 1,972 cells on paths that met, and rerouting
@@ -88,6 +92,56 @@ if {$changed || [sta::worst_slack_cmd max] < 0 || [sta::worst_slack_cmd min] < $
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_size_down \
     -skip_buffer_removal -skip_gate_cloning -skip_pin_swap -verbose
   repair_timing -hold -hold_margin $hold_margin -verbose
+
+  # Hold repair leaves an end under its margin (RSZ-0064) where each cell it
+  # could pad also carries a late path, as at the fill port's ready register.
+  # Such an end gets delay cells ahead of the latest pin of its early path
+  # that has setup slack to spare, three times the larger of the shortfall
+  # and the margin, since a cell costs about 2.3 times its fast delay at the
+  # slow corner. Pins on a port's own net are skipped, so that the port's
+  # buffer stays its first cell.
+  set hold_cell [lindex [get_lib_cells */BUFx2_ASAP7_75t_R] 0]
+  set padded {}
+  for {set round 0} {$round < 8} {incr round} {
+    set inserted 0
+    foreach end [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
+        -slack_max $hold_margin] {
+      set shortfall [expr {$hold_margin - [get_property $end slack]}]
+      set spare [expr {$setup_margin + 3 * max($shortfall, $hold_margin)}]
+      set pins [lmap point [get_property $end points] {get_property $point pin}]
+      foreach pin [lreverse [lrange $pins 1 end]] {
+        if {[get_property $pin direction] ne "input" || [get_property $pin is_port]
+            || [llength [get_ports -quiet -of_objects [get_nets -of_objects $pin]]]} {
+          continue
+        }
+        set setup [get_property $pin slack_max]
+        if {[string is double -strict $setup] && $setup < $spare} {
+          continue
+        }
+        set cell [insert_buffer -buffer_cell $hold_cell -load_pins $pin -buffer_name eco_hold -net_name eco_hold]
+        # remove_buffers with no argument would take out every buffer
+        if {$cell eq ""} {
+          continue
+        }
+        set setup [get_property $pin slack_max]
+        if {[string is double -strict $setup] && $setup < $setup_margin} {
+          remove_buffers $cell
+          continue
+        }
+        dict lappend padded [get_full_name [get_property $end endpoint]] [get_full_name $pin]
+        incr inserted
+        break
+      }
+    }
+    if {!$inserted} {
+      break
+    }
+  }
+  dict for {endpoint pins} $padded {
+    puts "eco: $endpoint gets [llength $pins] delay cells, ahead of [join [lsort -unique $pins] {, }]"
+  }
+  set short [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max $hold_margin]
+  puts "eco: [llength $short] ends stay under the hold margin"
 
   # Unchanged cells are locked, so that legalizing moves only new and
   # resized ones and the wiring of the rest stays valid.

@@ -16,8 +16,8 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(addsuffix _slow.lib,$(PARTITIONS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(addsuffix _fast.lib,$(PARTITIONS))
 
 # floorplan, derived in the floorplan document
-export DIE_AREA = 0 0 302.616 463.860
-export CORE_AREA = 1.080 1.080 301.536 462.780
+export DIE_AREA = 0 0 300.078 463.860
+export CORE_AREA = 1.080 1.080 298.998 462.780
 export FOOTPRINT_TCL = $(LEVEL_DIR)/pins.tcl
 export POST_FLOORPLAN_TCL = $(COMMON_DIR)/floorplan_finish.tcl
 
@@ -44,6 +44,12 @@ export POST_CTS_TCL = $(LEVEL_DIR)/cts_finish.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
 export HOLD_SLACK_MARGIN = 10
+# Port budgets count from the mean clock arrival at every register of the
+# block, the partitions' included, which only the flat analysis sees; the
+# top's own timing takes its reference among the registers it can see. At
+# the fast corner the flat analysis read the store inputs' hold 7.8 ps
+# worse (-0.9 against +6.9 ps), so the ECO repairs hold to 13 ps.
+export ECO_HOLD_MARGIN = 13
 export PARTITION_CLOCKS = $(addsuffix _slow.clock,$(PARTITIONS))
 
 # routing

@@ -15,22 +15,26 @@ set east_gap 4.32
 set channel $::bank_channel
 set tag_x [expr {$core_x1 - $east_gap - $tag_w}]
 set bank_x [expr {$tag_x - $channel - $bank_w}]
-set column_y [expr {($core_y0 + $core_y1 - $tag_h) / 2.0}]
+set column_y [expr {($core_y0 + $core_y1 - [column_height]) / 2.0}]
 puts "top: west strip [format %.2f [expr {$bank_x - $core_x0}]] um, column from y = [format %.2f $column_y] um"
 
 # Partition origins go on a multiple of 0.192 um, where the M4 to M7
-# tracks of the top and of the partitions coincide. Each bank lies at its
-# fixed offset above the tag partition, which the tag partition's pins
-# take as well, so that every crossing of the vertical channel is level.
+# tracks of the top and of the partitions coincide. Each bank and the tag
+# partition lie at fixed offsets above the column's origin, which the tag
+# partition's pins take as well, so that every crossing of the vertical
+# channel is level.
 proc on_track_grid {value} {
   return [expr {round($value / 0.192) * 0.192}]
 }
 
 set tag_x [on_track_grid $tag_x]
-set tag_y [on_track_grid $column_y]
-place_partition $tag $tag_x $tag_y R0
+set column_y [on_track_grid $column_y]
+if {abs($tag_h - $::tag_height) > 0.001} {
+  error "top: the tag partition is $tag_h um tall, the outline says $::tag_height um"
+}
+place_partition $tag $tag_x [expr {$column_y + $::tag_offset}] R0
 foreach bank {0 1 2 3} {
-  place_partition [dict get $banks $bank] [on_track_grid $bank_x] [expr {$tag_y + [bank_offset $bank]}] R0
+  place_partition [dict get $banks $bank] [on_track_grid $bank_x] [expr {$column_y + [bank_offset $bank]}] R0
 }
 
 # The channels between the banks carry the crossing nets on M2, M4 and M6

@@ -36,12 +36,15 @@ assign top [expr {$core_x0 + 1}] [expr {$core_x0 + 21}] [list [port_names {pclk 
 assign bottom [expr {$core_x0 + 1}] [expr {$core_x0 + 21}] [list [port_names {scan_en scan_in[*] scan_out[*]}]]
 
 # East: L2, level with the tag partition's own fill and castout pins,
-# which the partition keeps 46 um either side of its middle.
-set column_height [expr {[lindex [bank_span 0] 1] - [lindex [bank_span 3] 0]}]
-set middle [expr {($core_y0 + $core_y1) / 2.0}]
-assign right [expr {$middle - 46}] [expr {$middle - 2}] \
-  [list [port_names {fill_valid fill_ready fill_addr[*] fill_half fill_last fill_state[*] fill_poison fill_data[*]}]]
-assign right [expr {$middle + 2}] [expr {$middle + 46}] [list [port_names {co_*}]]
+# which the partition puts on every second M6 track out from a centre
+# tag_port_offset above its middle. The partition lies where the macro
+# script puts it.
+set column_y [expr {round(($core_y0 + $core_y1 - [column_height]) / 2.0 / 0.192) * 0.192}]
+set middle [expr {$column_y + $::tag_offset + $::tag_height / 2.0 + $::tag_port_offset}]
+set fill [port_names {fill_valid fill_ready fill_addr[*] fill_half fill_last fill_state[*] fill_poison fill_data[*]}]
+set castout [port_names {co_*}]
+assign right [expr {$middle - 2 - 0.128 * [llength $fill]}] [expr {$middle - 2}] [list $fill]
+assign right [expr {$middle + 2}] [expr {$middle + 2 + 0.128 * [llength $castout]}] [list $castout]
 
 check_all_ports_assigned $assigned
 place_pins -hor_layers {M4 M6} -ver_layers {M5 M7}

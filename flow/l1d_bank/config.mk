@@ -17,8 +17,8 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # floorplan, derived in the floorplan document
-export DIE_AREA = 0 0 193.536 100.440
-export CORE_AREA = 2.160 0.270 191.376 100.170
+export DIE_AREA = 0 0 195.426 100.440
+export CORE_AREA = 2.160 0.270 193.266 100.170
 export FOOTPRINT_TCL = $(LEVEL_DIR)/pins.tcl
 export POST_FLOORPLAN_TCL = $(COMMON_DIR)/floorplan_finish.tcl
 

@@ -14,9 +14,9 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x34.lib
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
-# floorplan, derived in the floorplan document; the height is the bank column's
-export DIE_AREA = 0 0 58.320 434.160
-export CORE_AREA = 2.160 0.270 56.160 433.890
+# floorplan, derived in the floorplan document; the height is tag_height of outline.tcl
+export DIE_AREA = 0 0 49.464 345.060
+export CORE_AREA = 2.160 0.270 47.304 344.790
 export FOOTPRINT_TCL = $(LEVEL_DIR)/pins.tcl
 # the bank's abstract, whose east pins the west pins here follow
 export BANK_ABSTRACT ?= $(LAYOUT_BUILD)/l1d_bank/results/asap7/l1d_bank/base/l1d_bank.lef

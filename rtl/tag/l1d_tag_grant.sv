@@ -34,7 +34,7 @@ module l1d_tag_grant
   output logic [47:0]  gnt_row,
   output logic [15:0]  gnt_way,
   output logic [7:0]   gnt_inject,
-  output logic [1:0]   rl_poison,
+  output logic [1:0][1:0] rl_poison,
   output logic [4:0]   lose,
 
   // registered grants for the tag side
@@ -159,9 +159,12 @@ module l1d_tag_grant
     co_half_out <= co_half;
   end
 
+  // One copy for each half of the bank column, as for the reload data.
+  // A single register had to reach both ends of the tag partition.
   always_ff @(posedge clk) begin
     if (rl_grant) begin
-      rl_poison <= rl_poison_now;
+      rl_poison[0] <= rl_poison_now;
+      rl_poison[1] <= rl_poison_now;
     end
   end
 
