@@ -176,8 +176,9 @@ ci-bench-l1d_tag:
 	$(MAKE) bench-l1d_tag BENCH_CORES=$(call ci_share,27)
 ci-bench-l1d_bank:
 	$(MAKE) bench-l1d_bank BENCH_CORES=$(call ci_share,20)
+# one job at a time: two layout runs of one level must never overlap
 ci-layout:
-	$(MAKE) -k $(CI_LAYOUT_TARGETS) SIGNOFF_CORES=$(call ci_share,14)
+	$(MAKE) -j1 -k $(CI_LAYOUT_TARGETS) SIGNOFF_CORES=$(call ci_share,14)
 
 FORCE:
 

@@ -42,7 +42,7 @@ layout_work = $(LAYOUT_BUILD)/$(1)
 layout_results = $(LAYOUT_BUILD)/$(1)/results/asap7/$(1)/base
 layout_reports = $(LAYOUT_BUILD)/$(1)/reports/asap7/$(1)/base
 
-layout_orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+layout_orfs = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   FLOW_HOME=$(FLOW_HOME) \
   DESIGN_CONFIG=$(FLOW_DIR)/$(1)/config.mk \
   WORK_HOME=$(call layout_work,$(1)) \
