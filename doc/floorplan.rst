@@ -249,9 +249,11 @@ area beside the column's ends, so the pins whose partners lie further out
 stand further east, and no two of these wires cross.
 
 The SRAM column covers the whole east side and blocks M1 to M4 there, so
-the fill and castout pins cross it on M6, every second track from the
-middle outwards, the fill port below the middle and the castout port
-above it. Over the column only every second pair of M6 straps stays.
+the fill and castout pins cross it on M6, every second track outwards
+from a centre 85 above the middle (``tag_port_offset``), the fill port
+below it and the castout port above. The line buffers and the castout
+buffer are registered beside them and so lie in the north half. Over the
+column only every second pair of M6 straps stays.
 
 .. list-table::
    :header-rows: 1
@@ -283,26 +285,24 @@ above it. Over the column only every second pair of M6 straps stays.
      - ``clk``
    * - west
      - facing bank 2's store pins
-     - ``ld0_*``, ``ld1_*``
-   * - west
-     - facing bank 3's store pins
-     - ``st_*``
+     - ``ld0_*``, ``ld1_*``, ``st_*``, then ``ln_*``
    * - west
      - between banks 3 and 2
-     - ``ln_*``, ``init_done``, ``way_disable``, ``inj_*``, ``lose``, ``fill_dropped``, ``fill_orphan``, ``scan_*``
+     - ``init_done``, ``way_disable``, ``inj_*``, ``lose``, ``fill_dropped``, ``fill_orphan``, ``scan_*``
    * - east
-     - below the middle, on M6
+     - below a centre 85 above the middle, on M6
      - ``fill_*`` of the fill port
    * - east
-     - above the middle, on M6
+     - above that centre, on M6
      - ``co_*``
 
 The partition has no pins of its own facing a bank's store pins, which
-the store copy reaches down the vertical channel. The requests use that
-room. The placer puts the arbiter, the grants and the line control in the
-south half, below the line buffers, which take the middle; with the store
-requests facing bank 1, the trial's store inputs missed their budget by
-160 ps after routing.
+the store copy reaches down the vertical channel. The requests and the
+line events use that room beside bank 2, just south of the middle, where
+the arbiter, the grants and the line control then lie. With the fill and
+castout pins in the middle, the placer put the line buffers there and
+the control at one end, and the requests missed their budget by 108 to
+160 ps after routing (runs/l1d_tag_outline.rst).
 
 No reload pin of the banks beside a forwarding bus may lie within 2.2 of
 its pins, and the pin script fails if one does. The forwarding pins are

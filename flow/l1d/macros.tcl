@@ -65,4 +65,20 @@ set blockage [odb::dbBlockage_create [ord::get_db_block] [$column_box xMax] [$ta
 $blockage setSoft
 puts "top: vertical channel kept free of placed cells"
 
+# Beside the ends of the column the tag partition leaves room that the
+# top's wires to the end banks cross, and east of it lie the rows of the
+# fill and castout port buffers. Global placement had pulled the line
+# events' skid registers into the first and a load port's request
+# registers into the second, which the top's wires reach only around the
+# partition, so these areas are kept free the same way.
+set free_x1 [ord::microns_to_dbu [lindex [core_box] 2]]
+set column_y0 [[[dict get $banks 3] getBBox] yMin]
+set column_y1 [[[dict get $banks 0] getBBox] yMax]
+foreach {x0 y0 y1} [list [$column_box xMax] $column_y0 [$tag_box yMin] \
+    [$column_box xMax] [$tag_box yMax] $column_y1 [$tag_box xMax] [$tag_box yMin] [$tag_box yMax]] {
+  set blockage [odb::dbBlockage_create [ord::get_db_block] $x0 $y0 $free_x1 $y1]
+  $blockage setSoft
+}
+puts "top: areas beside the column's ends and east of the tag partition kept free of placed cells"
+
 check_macro_overlap

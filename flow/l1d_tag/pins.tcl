@@ -184,18 +184,20 @@ set fwd_y1 $forward_y1(1)
 assign left [expr {[lindex $span(2) 1] + 1}] [expr {$fwd_y0 - 0.5}] [list [port_names {lk0_* lk1_* rst_n}]]
 assign left [expr {$fwd_y1 + 0.5}] [expr {[lindex $span(1) 0] - 1}] [list [port_names clk]]
 
-# Requests and their returns face the store pins of bank 2, just south of
-# the middle, where the arbiter, the grants and the line control lie, and
-# the line buffers are kept north of them by the fill and castout pins.
-# With the line buffers in the middle, the placer put the control at one
-# end, and the requests missed their budget by 108 to 160 ps after
-# routing. The top's wires reach them through a channel and the vertical
+# Requests and their returns, and the line events, face the store pins of
+# bank 2, just south of the middle, where the arbiter, the grants and the
+# line control lie, and the fill and castout pins keep the line buffers
+# north of them. With the line buffers in the middle, the placer put the
+# control at one end, and the requests missed their budget by 108 to 160
+# ps after routing; the line events, between banks 3 and 2, missed by 42
+# ps. The top's wires reach them through a channel and the vertical
 # channel.
-assign left [expr {[lindex $free(2) 0] + 1}] [expr {[lindex $free(2) 1] - 1}] [list [port_names {ld0_* ld1_* st_*}]]
+assign left [expr {[lindex $free(2) 0] + 1}] [expr {[lindex $free(2) 1] - 1}] [list [port_names {ld0_* ld1_* st_*}] \
+  [port_names ln_*]]
 
-# south channel: line events, settings, events and scan
+# south channel: settings, events and scan
 assign left [expr {[lindex $span(3) 1] + 1}] [expr {[lindex $span(2) 0] - 1}] \
-  [list [port_names {ln_* init_done way_disable[*] inj_* lose[*] fill_dropped fill_orphan scan_en scan_in[*] scan_out[*]}]]
+  [list [port_names {init_done way_disable[*] inj_* lose[*] fill_dropped fill_orphan scan_en scan_in[*] scan_out[*]}]]
 
 # East edge: fill and castout, registered next to their pins, which are
 # centred tag_port_offset above the middle. The SRAM column covers this
