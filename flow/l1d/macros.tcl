@@ -70,15 +70,21 @@ puts "top: vertical channel kept free of placed cells"
 # fill and castout port buffers. Global placement had pulled the line
 # events' skid registers into the first and a load port's request
 # registers into the second, which the top's wires reach only around the
-# partition, so these areas are kept free the same way.
+# partition, so these areas are kept free the same way, but for the rows
+# beside the fill and castout pins: kept free too, those rows pushed the
+# ports' buffers away, and their wires crowded the partition's edge.
 set free_x1 [ord::microns_to_dbu [lindex [core_box] 2]]
 set column_y0 [[[dict get $banks 3] getBBox] yMin]
 set column_y1 [[[dict get $banks 0] getBBox] yMax]
+set ports_y [expr {([$tag_box yMin] + [$tag_box yMax]) / 2 + [ord::microns_to_dbu $::tag_port_offset]}]
+set ports_y0 [expr {$ports_y - [ord::microns_to_dbu 50]}]
+set ports_y1 [expr {$ports_y + [ord::microns_to_dbu 50]}]
 foreach {x0 y0 y1} [list [$column_box xMax] $column_y0 [$tag_box yMin] \
-    [$column_box xMax] [$tag_box yMax] $column_y1 [$tag_box xMax] [$tag_box yMin] [$tag_box yMax]] {
+    [$column_box xMax] [$tag_box yMax] $column_y1 \
+    [$tag_box xMax] [$tag_box yMin] $ports_y0 [$tag_box xMax] $ports_y1 [$tag_box yMax]] {
   set blockage [odb::dbBlockage_create [ord::get_db_block] $x0 $y0 $free_x1 $y1]
   $blockage setSoft
 }
-puts "top: areas beside the column's ends and east of the tag partition kept free of placed cells"
+puts "top: areas beside the column's ends and east of the tag partition, but for its ports, kept free of placed cells"
 
 check_macro_overlap
