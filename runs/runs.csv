@@ -68,3 +68,6 @@ tag_short,l1d_tag,route,-160.50,-35343.87,-1.28,21121,0,,,2fc091f,"49.464 x 345.
 tag_short_requests,l1d_tag,route,-107.68,-23889.91,5.24,20014,0,,,2fc091f,"requests facing bank 3; l1d_tag_outline"
 tag_short_store,l1d_tag,groute,,,,40271,,,,2fc091f,"store requests facing bank 3, reload poison per half; global route after the tree stopped 12 edges short; l1d_tag_outline"
 tag_short_ports,l1d_tag,route,-2.87,-2.87,2.26,14169,0,,,2fc091f,"fill and castout pins 85 um above the middle, requests facing bank 2; kept; l1d_tag_outline"
+bank_outline,l1d_bank,route,6.51,,10.27,,0,2991,22646,a70e264,"195.426 x 100.440 um; castout-read and error outputs due at 350 ps; SIGNOFF PASS, IR 0.61%, utilization 49.7%; l1d_closure"
+tag_outline,l1d_tag,route,11.51,,12.22,,0,5301,38007,a70e264,"49.464 x 345.060 um; line events facing bank 2; SIGNOFF PASS, IR 0.40%, utilization 43.0%; l1d_closure"
+top_outline,l1d,route,4.95,,13.92,3,0,,,a70e264,"300.078 x 463.860 um; keep-outs beside the column's ends and east of the tag partition; flow's ECO figures; flat skew 78.0 ps, flat hold +10.9 ps; l1d_closure"
