@@ -463,7 +463,7 @@ a port. ``scan_en`` reaches the flops through a buffer tree.
 level      ports          chains     flops per chain
 ========== ============== ========== =====================================
 l1d_bank   ``[7:0]``      8          323 or 324
-l1d_tag    ``[7:0]``      8          755 or 756
+l1d_tag    ``[7:0]``      8          821 or 822
 l1d        ``[47:40]``    7 + 1      973 or 974 (``clk``), 134 (``pclk``)
 ========== ============== ========== =====================================
 

@@ -10,15 +10,15 @@ the block. The port list and protocols are in :doc:`interface`, and the
 derivation of the budgets and limits quoted here is in :doc:`spec`.
 
 Unless a table names another run, the measured figures below come from the
-sign-off of commit ``d60a790`` (``make signoff`` from a clean checkout),
-whose layouts are those of runs ``top_balanced``, ``bank_port_drivers`` and
-``tag_port_drivers``. Which of them are estimates is listed in `Figures and
+layouts of commit ``a70e264`` (runs ``bank_outline``, ``tag_outline`` and
+``top_outline``), each level signed off by a whole run of the sign-off
+command, and from the project's own checks on them. Which of them are estimates is listed in `Figures and
 estimates`_.
 
 Outline and pins
 ----------------
 
-The block is a rectangle 463.860 um tall and 302.616 um wide (1.53:1). Its
+The block is a rectangle 463.860 um tall and 300.078 um wide (1.55:1). Its
 pins lie on M4 to M7 and are grouped by the unit that they face, so the
 block is meant to sit with its west edge toward the load/store unit and its
 east edge toward L2. Their coordinates are derived in :doc:`floorplan`.
@@ -85,9 +85,9 @@ corner and without derates.
 =========================== ======== =========================================
 figure                      value    sink
 =========================== ======== =========================================
-insertion delay, latest     537.2 ps ``u_bank2/u_sub1.u_data0.u_ram/clk``
-insertion delay, earliest   453.2 ps ``u_load1.tag_addr[42]`` in the top
-skew                        84.0 ps  limit 100 ps
+insertion delay, latest     519.0 ps ``u_tag/u_copy0_way3.u_ram/clk``
+insertion delay, earliest   441.0 ps ``u_bank1/u_sub0.write_be[16]``
+skew                        78.0 ps  limit 100 ps
 =========================== ======== =========================================
 
 The block's Liberty views carry the clock tree's delays at each corner,
@@ -173,7 +173,7 @@ level        share    ``VDD``  ``VSS``
 ============ ======== ======== ========
 ``l1d``      1.75%    0.45%    0.51%
 ``l1d_bank`` 0.75%    0.61%    0.56%
-``l1d_tag``  0.75%    0.49%    0.51%
+``l1d_tag``  0.75%    0.39%    0.40%
 ============ ======== ======== ========
 
 Added up, the top's and a bank's figures come to 1.06% on ``VDD`` and
@@ -286,28 +286,28 @@ power, so the top's power counts its own cells alone.
      - run
      - estimate because of
    * - flat insertion delay and skew
-     - 537.2 ps, 84.0 ps
-     - ``top_balanced``, flat analysis
+     - 519.0 ps, 78.0 ps
+     - ``top_outline``, flat analysis
      -
    * - flat setup at the slow corner
-     - +10.2 ps
-     - ``top_balanced``, flat analysis
+     - +7.3 ps
+     - ``top_outline``, flat analysis
      - SRAM timing
    * - flat hold at the slow and fast corners
-     - +20.9 ps, -0.9 ps (open)
-     - ``top_balanced``, flat analysis
+     - +32.8 ps, +10.9 ps
+     - ``top_outline``, flat analysis
      - SRAM timing
    * - sign-off setup and hold, top
      - +29.0 ps, +6.9 ps
      - ``top_balanced``
      - the partitions' abstracts
    * - sign-off setup and hold, data bank
-     - +5.2 ps, +10.4 ps
-     - ``bank_port_drivers``
+     - +6.5 ps, +10.3 ps
+     - ``bank_outline``
      - SRAM timing
    * - sign-off setup and hold, tag partition
-     - +12.7 ps, -0.98 ps (open)
-     - ``tag_port_drivers``
+     - +11.5 ps, +12.2 ps
+     - ``tag_outline``
      - SRAM timing
    * - static IR drop of every level
      - see `Power`_

@@ -522,12 +522,12 @@ buffers, the return queues, the store buffer and the bank's datapath stages.
 Floorplan
 ---------
 
-The outline is a rectangle taller than it is wide (1.53:1, see `Outlines and
+The outline is a rectangle taller than it is wide (1.55:1, see `Outlines and
 utilization`_), so that the long west and east edges carry the load/store
 unit's and L2's pins. The banks are stacked north to south, ``u_bank0`` at the
 north, with their west edges on the west strip, where the top's ports, store
-buffer, return queues and return OR sit. ``u_tag`` runs the full height along
-the east edge, so that fill and castout meet the east edge, and every bank's
+buffer, return queues and return OR sit. ``u_tag`` lies along the east side
+of the column across its middle, so that fill and castout meet the east edge, and every bank's
 grant, reload, castout-read and hit-way pins are one hop across the vertical
 channel.
 
@@ -776,43 +776,38 @@ The outlines as laid out are below. Their derivation from the placed
 netlists and the trial global routes is in :doc:`floorplan`.
 
 ============ ==================== ========================== =====================
-level        planned (um)         laid out (um)              width set by
+level        planned (um)         laid out (um)              set by
 ============ ==================== ========================== =====================
-``l1d_bank`` 200 x 100            193.536 x 100.440          cells at 50%
-``l1d_tag``  25 x 436             58.320 x 434.160           north-south routing
-``l1d``      272 x 436 (1.6:1)    302.616 x 463.860 (1.53:1) width of ``u_tag``
+``l1d_bank`` 200 x 100            195.426 x 100.440          cells at 50%
+``l1d_tag``  25 x 436             49.464 x 345.060           area at 53% final,
+                                                             north-south routing
+``l1d``      272 x 436 (1.6:1)    300.078 x 463.860 (1.55:1) the partitions and
+                                                             the west strip
 ============ ==================== ========================== =====================
 
-The bank keeps to its plan. Its core is sized for 50% from the placed cell
-area (49.8% projected), and a band of 5.76 um between the two SRAM rows,
-which carries the east-west crossing (see `Channels`_), and two rows below
-the south SRAMs, which keep the router's wires clear of their pin edges,
-make it 100.440 um tall.
+The bank's core is sized for 50% from the routed cell area of its first
+full layout (49.7% after routing). A band of 5.76 um between the two SRAM
+rows, which carries the east-west crossing (see `Channels`_), and two rows
+below the south SRAMs, which keep the router's wires clear of their pin
+edges, make it 100.440 um tall.
 
-``u_tag`` is more than twice as wide as planned, because the per-bank reload
-copies and castout-read buses (see `Floorplan`_) run north-south inside it.
-Each reload bit is one net to four pins about 110 um apart, and each bank's
-castout-read bus runs to the OR, so about 1,750 nets cross every horizontal
-cut of the partition. The SRAM column blocks M1 to M4, so the vertical tracks
-are M3 beside the column and M5 across the whole width. At a core width of
-54.0 um that is (54.0 - 8.93) / 0.036 = 1,252 tracks on M3 and 54.0 / 0.048 =
-1,125 on M5, about 1,780 after the global router's 25% reserve. The trial
-global route left only scattered overflow from a die width of 57.240 um on,
-and the die is 58.320 um wide. The partition's cells then fill 24.8% of the
-core in projection (22.5% placed), against the 45% target of the base netlist and the
-53% of the final one. This is open. Routing, not the cells, sets the width,
-so the target can't be met without fewer nets crossing the partition
-north-south.
+``u_tag`` has the area that 53% with the final netlist gives, but not the
+planned shape. The per-bank reload copies and castout-read buses (see
+`Floorplan`_) run north-south inside it, and as a 39 um strip the height of
+the column it did not route: its vertical tracks, M3 beside the SRAM column
+and M5, fell short at every cut near the middle. As a rectangle 345.060 um
+tall across the middle of the column it has about 31% more vertical tracks
+a cut, and the pins of bank 0 and bank 3 beyond its ends leave through its
+north and south edges to the top's wires. Its base netlist fills 43.0% of
+the core after routing.
 
-The top's width is the west strip (33.480 um), a bank, the vertical channel,
-``u_tag``, the rows for the east ports' buffers and the pin margins,
-302.616 um. Its height is ``u_tag``'s 434.160
-um plus rows of 13.770 um and pin margins of 1.080 um at the north and south,
-463.860 um in all, which the aspect ratio of 1.53 sets. The strip is 1.2 um
-narrower than planned and carries the four banks' result buses north and
-south to the return registers. A strip of 22.680 um overflowed there. The
-extra height costs about 8,100 um2 of rows that the top's own cells only
-partly use.
+The top's width is the west strip (37.908 um), a bank, the vertical
+channel, ``u_tag``, the rows for the east ports' buffers and the pin
+margins, 300.078 um. Its height is the bank column's 434.160 um plus rows
+of 13.770 um and pin margins of 1.080 um at the north and south, 463.860
+um in all. The strip is wider than planned, for the four banks' result
+buses that run north and south in it to the return registers and for the
+final drop's forwarding buses, which join the return ORs there.
 
 Channels
 ~~~~~~~~
