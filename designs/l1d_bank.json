@@ -40,7 +40,7 @@
       "rtl/tag/l1d_tag_lookup.sv",
       "rtl/tag/l1d_tag_lru.sv",
       "rtl/tag/l1d_tag_read_pair.sv",
-    "rtl/tag/l1d_tag_reload_data.sv",
+      "rtl/tag/l1d_tag_reload_data.sv",
       "rtl/tag/l1d_tag_req_queue.sv",
       "rtl/tag/l1d_tag_sweep.sv",
       "rtl/tag/l1d_tag_tag_ops.sv",

@@ -16,7 +16,8 @@ module or package   contents
 ``l1d_tb``          clocks, resets, the APB master, the test parts and the run
                     sequence
 ``l1d_tb_lsu``      the load/store unit: loads on both ports, stores, return and
-                    line-event handshakes, retries after fill notices
+                    line-event handshakes, L2 requests after misses, retries
+                    after fill notices
 ``l1d_tb_l2``       L2: fill beats, random or in a directed order, and the
                     castout sink, which keeps what it takes for later fills
 ``l1d_tb_pkg``      the reference model: every incarnation of every line, its
@@ -32,6 +33,32 @@ load. Line events, castout beats, ``fill_ready`` and the event counters are
 checked against the same model. ``clk`` runs at the period given by
 ``+period_ns`` and ``pclk`` at 10.026 ns, so that the two clocks drift
 through every phase.
+
+L2 requests
+-----------
+
+The load/store unit keeps at most one request to L2 open for a line, as
+:doc:`integration` (What the neighbours must do) requires. A request is
+opened by a miss, by a state upgrade of a line that returned state S, or by
+a test part that fills a line, and it is closed when the line's fill notice
+is taken. A load that misses while its line has a request open waits for
+that fill notice and is then retried. A second request of a line with a
+request open is reported as an error.
+
+The L2 model sends nothing for a request of a line that the cache already
+holds or is receiving, and closes it instead. Loads that were waiting for
+it are retried, unless a fill of the line is still to be noticed. Some
+parts make L2 misbehave on purpose, sending a line that nobody requested or
+a requested line twice (``fills``, ``fill_copies``, the dropped fill of
+``core_reset`` and the drops of ``upgrade``). These copies bypass the
+request bookkeeping, so the parts do not rely on the rule.
+
+The ``refetch`` case of ``fills`` enables way 0 alone (way disable
+0b1110). It fills a line Y, writes both halves with full stores, and then
+fills a line Z of the same set, which evicts Y with its castout. A load of
+Y must then miss, and only that miss requests Y again. Y must be sent
+exactly once more, after the miss, and both halves must return the stored
+data.
 
 Runs
 ----
@@ -75,8 +102,9 @@ part              stimulus and checks
 ``stores``        full and partial stores under load conflicts, streams of
                   partial stores into one half-line, castouts of the dirty
                   lines, and a sweep that sets and clears every dirty bit
-``fills``         interleaved and same-set fills, duplicates, two copies of a
-                  line, castouts and line events under backpressure
+``fills``         interleaved and same-set fills, a line refetched after its
+                  castout, duplicates, two copies of a line, castouts and
+                  line events under backpressure
 ``notice``        loads to a line around its reload write, with and without
                   held returns
 ``reload_hits``   hits on banks 0 and 1 beside a fill stream to banks 2 and
@@ -86,7 +114,8 @@ part              stimulus and checks
                   eight loads per port with returns held
 ``errors``        injected single and double errors at every codeword
                   position, poison through partial stores, castouts and
-                  fills, CE_LOG and UE_LOG fields
+                  fills, a poisoned and a clean castout half from every
+                  bank, CE_LOG and UE_LOG fields
 ``way_disable``   way disable under traffic, a refused write of 0xF and a
                   single enabled way
 ``core_reset``    a core reset in mid-traffic, APB accesses during it, and
@@ -171,10 +200,36 @@ phase. A read that completes must return the logged value or zero, the
 reset value, and never VALID low with fields set. Both outcomes must occur
 in the sweep, so that one reset is known to have met the read's snapshot.
 
+Castouts from every bank
+------------------------
+
+The castout read data and poison bits of the four banks are joined in two
+pairs, banks 0 and 1 and banks 2 and 3, before the castout buffer. A fault
+in one term of a pair shows at the castout port only in a castout from that
+bank, and a fault in one poison bit only when that word is bad. The
+``errors`` part therefore sends poisoned and clean castouts from every bank
+in both halves.
+
+Eight lines in sets 32 to 39, two per bank, are filled and loaded once.
+Lines in sets 32 to 35 take a double error in one word of half 0 and a full
+store to half 1, and lines in sets 36 to 39 the reverse. The bad word
+alternates, so that every bank has word 0 uncorrectable in one half and word
+1 in the other. With ways 1 to 3 disabled, one fill per set evicts each
+line. Every line must leave as two castout beats, the poisoned half with
+``co_poison`` set and the other half clear, and the reference model checks
+the data of every good word. UE_COUNT then counts one error per poisoned
+half.
+
 Mutants
 -------
 
 The sign-off command's mutant check runs all twelve runs on each drawn
 mutant. Each check of the last six parts was seen to fail on a copy of the
-RTL with the fault that it targets, outside the repository. The figures of
-the runs are in the run record of the top's mutants.
+RTL with the fault that it targets, outside the repository. The castout case
+was seen to fail in the same way on copies in which a pair drops the data or
+the poison of its odd bank, or only one poison bit of it, and on copies in
+which only one pair reaches the castout buffer. The request check was seen
+to fail on a copy of the bench whose load/store unit asks again on a miss
+while a test part's fill or its own upgrade of the line is open, and the
+``refetch`` case on a copy whose L2 discards the castouts that it takes.
+The figures of the runs are in the run record of the top's mutants.

@@ -352,7 +352,7 @@ module l1d_tb;
                                     ($urandom_range(0, 2) == 0 ? ST_SHARED : ST_EXCLUSIVE)) : state;
       fill.poison = {memory_poison(lines[i], 1), memory_poison(lines[i], 0)};
       fill.force_send = 0;
-      fill_directed.push_back(fill);
+      request_line(fill);
     end
   endtask
 
@@ -712,6 +712,11 @@ module l1d_tb;
     fill_lines(burst, ST_SHARED, 1);
     drain(4000);
 
+    refetch_after_castout();
+
+    // L2 misbehaves in the next four groups, sending a line that nobody
+    // requested or a requested line twice.
+
     // duplicate of a present line
     void'(present_lines(present));
     dup_line = present[$urandom_range(0, present.size() - 1)];
@@ -725,7 +730,7 @@ module l1d_tb;
     // the same line twice in the reload buffer
     fill.line = make_line(32'h5F0, 77);
     fill.force_send = 0;
-    fill_directed.push_back(fill);
+    request_line(fill);
     fill.force_send = 1;
     fill_directed.push_back(fill);
     drain(1000);
@@ -741,7 +746,7 @@ module l1d_tb;
       fill.line = make_line(32'h5F1 + k, 78 + k);
       fill.state = (k % 2 == 0) ? ST_SHARED : ST_EXCLUSIVE;
       fill.force_send = 0;
-      fill_directed.push_back(fill);
+      request_line(fill);
       fill.state = (k % 2 == 0) ? ST_EXCLUSIVE : ST_SHARED;
       fill.force_send = 1;
       fill_directed.push_back(fill);
@@ -788,6 +793,77 @@ module l1d_tb;
     wait_clk(2500);
     drain(6000);
     check_counters();
+  endtask
+
+  // A line stored to, evicted with its castout and requested again after a
+  // load of it missed, with a single way enabled. The refetch must return
+  // the stored data.
+  task automatic refetch_after_castout();
+    line_t      y;
+    line_t      z;
+    longint     miss_at;
+    longint     refetch_at;
+    int         count;
+    bit [255:0] stored[2];
+    store_t     store;
+
+    set_way_disable(4'b1110);
+    y = make_line(32'h5B0, 100);
+    z = make_line(32'h5B1, 100);
+    case_begin("refetch");
+    fill_one(y);
+    drain(1000);
+    learn_ways({y});
+    for (int h = 0; h < 2; h++) begin
+      stored[h] = random_half();
+      store.addr = {y, 1'(h)};
+      store.be = '1;
+      store.data = stored[h];
+      st_directed.push_back(store);
+    end
+    drain(400);
+
+    clear_events();
+    fill_one(z);
+    drain(1000);
+    ld_directed[0].push_back({y, 1'b0});
+    drain(1000);
+    ld_directed[1].push_back({y, 1'b1});
+    drain(400);
+
+    // castout of Y, then its miss, then one refetch
+    if (ln_event_at(LN_EVICT, y) < 0 || ln_event_at(LN_FILL, z) < ln_event_at(LN_EVICT, y))
+      fail($sformatf("%s: Z did not replace Y", case_name));
+    count = 0;
+    foreach (co_events[i])
+      if (co_events[i].line == y)
+        count++;
+    if (count != 2)
+      fail($sformatf("%s: %0d castout beats of Y, expected 2", case_name, count));
+    miss_at = -1;
+    if (ret_events.size() != 0 && !ret_events[0].hit)
+      miss_at = ret_events[0].at;
+    count = 0;
+    refetch_at = -1;
+    foreach (beat_events[i])
+      if (beat_events[i].line == y && !beat_events[i].last) begin
+        count++;
+        refetch_at = beat_events[i].shown_at;
+      end
+    if (miss_at < 0)
+      fail($sformatf("%s: the first load of Y after its eviction did not miss", case_name));
+    else if (count != 1 || refetch_at < miss_at)
+      fail($sformatf("%s: Y sent %0d times, last shown at %0d, miss returned at %0d", case_name, count,
+                     refetch_at, miss_at));
+    foreach (ret_events[i])
+      if (ret_events[i].hit && ret_events[i].data != stored[ret_events[i].addr[0]])
+        fail($sformatf("%s: refetched Y half %0d returned %h, stored %h", case_name, ret_events[i].addr[0],
+                       ret_events[i].data, stored[ret_events[i].addr[0]]));
+    if (ret_events.size() != 3 || !ret_events[1].hit || !ret_events[2].hit)
+      fail($sformatf("%s: %0d returns of Y, expected a miss, its retry and a hit", case_name,
+                     ret_events.size()));
+    set_way_disable(4'b0000);
+    case_end();
   endtask
 
   // loads to a line around its reload write, with and without return backpressure
@@ -1089,13 +1165,59 @@ module l1d_tb;
     fill.state = ST_EXCLUSIVE;
     fill.poison = 2'b10;
     fill.force_send = 0;
-    fill_directed.push_back(fill);
+    request_line(fill);
     drain(1000);
     load_one(poisoned, 1);
     load_one(poisoned, 0);
     check_counters();
+    castout_banks();
     error_sweep(lines);
     position_sweep(lines[4:7]);
+  endtask
+
+  // a poisoned and a clean half from every bank, each line alone in way 0
+  task automatic castout_banks();
+    line_t lines[$];
+    line_t evictors[$];
+    int    half;
+    int    word;
+    int    beats;
+
+    pool_of(lines, 8, 1, 32, 1, 32'h960);
+    fill_lines(lines, ST_EXCLUSIVE, 0);
+    wait_present(lines, 2000);
+    learn_ways(lines);
+
+    // each bank gets word 0 bad in one half and word 1 in the other
+    foreach (lines[i]) begin
+      half = i / 4;
+      word = (i + half) % 2;
+      arm_inject(128 * word + 3 + i, 128 * word + 90 + i);
+      flip_store(lines[i], 1'(half), 1'b0);
+      store_one(lines[i], 1'(!half), 32'hFFFFFFFF);
+    end
+
+    case_begin("castout banks");
+    set_way_disable(4'b1110);
+    foreach (lines[i])
+      evictors.push_back(make_line(32'h970, set_of(lines[i])));
+    fill_lines(evictors, ST_EXCLUSIVE, 0);
+    drain(3000);
+    set_way_disable(4'b0000);
+    foreach (lines[i]) begin
+      beats = 0;
+      foreach (co_events[j])
+        if (co_events[j].line == lines[i]) begin
+          beats++;
+          if (co_events[j].poison != (co_events[j].half == 1'(i / 4)))
+            fail($sformatf("%s: castout of bank %0d half %0d with co_poison %0d", case_name,
+                           bank_of(lines[i]), co_events[j].half, co_events[j].poison));
+        end
+      if (beats != 2)
+        fail($sformatf("%s: %0d castout beats of line %h, expected 2", case_name, beats, lines[i]));
+    end
+    case_end();
+    check_counters();
   endtask
 
   // codeword index of position k (0-136) of one word: data bits, then check bits
@@ -1303,7 +1425,8 @@ module l1d_tb;
     bit        err;
     int        waited;
 
-    // a dropped fill, so that the reset has a count to clear
+    // a dropped fill, so that the reset has a count to clear. L2 misbehaves
+    // here and sends the present line again without a request.
     begin
       line_t dropped[$];
       fill_t fill;
@@ -2485,7 +2608,7 @@ module l1d_tb;
       // returns held on one port across the upgrade
       if (k >= 4)
         ret_low_until[k % 2] = cycle + 24;
-      fill_directed.push_back(fill);
+      request_line(fill);
       drain(1000);
 
       // one line event, the fill notice in the line's own way
@@ -2553,7 +2676,8 @@ module l1d_tb;
     case_end();
     check_counters();
 
-    // other fills of resident lines are dropped
+    // other fills of resident lines are dropped. L2 misbehaves here and sends
+    // lines that nobody requested.
     case_begin("upgrade drops");
     for (int i = 0; i < 3; i++)
       kept.push_back(make_line(32'h4200 + i, 'h90 + i));
@@ -2611,7 +2735,7 @@ module l1d_tb;
       fill.state = k[0] ? ST_MODIFIED : ST_EXCLUSIVE;
       fill.poison = 2'b00;
       fill.force_send = 1;
-      fill_directed.push_back(fill);
+      request_line(fill);
       wait_clk(40);
       ln_hold = 0;
       drain(1000);
@@ -2741,7 +2865,7 @@ module l1d_tb;
       fill.state = ST_EXCLUSIVE;
       fill.poison = 2'b11;
       fill.force_send = 0;
-      fill_directed.push_back(fill);
+      request_line(fill);
       drain(1000);
       apb_expect(REG_STATUS, 32'h0, 32'h4);
       load_one(line, 0);
@@ -2763,7 +2887,7 @@ module l1d_tb;
     fill.state = ST_EXCLUSIVE;
     fill.poison = 2'b01;
     fill.force_send = 0;
-    fill_directed.push_back(fill);
+    request_line(fill);
     drain(1000);
     learn_ways({line});
     store_one(line, 0, 32'h0000FFFF);
@@ -3224,7 +3348,7 @@ module l1d_tb;
     check_counters();
   endtask
 
-  // two copies of a line, one edge apart
+  // two copies of a line, one edge apart, which only a misbehaving L2 sends
   task automatic test_fill_copies();
     line_t filler;
     line_t copied;
@@ -3283,7 +3407,7 @@ module l1d_tb;
       fill.state = ST_EXCLUSIVE;
       fill.poison = 2'b11;
       fill.force_send = 0;
-      fill_directed.push_back(fill);
+      request_line(fill);
       drain(1000);
       load_one(line, 1'(offset));
       wait_clk(16);

@@ -103,19 +103,24 @@ module l1d_tb_l2
       if (!fill.force_send && (line_phase(fill.line) == LEAVING || castout_pending(fill.line)))
         return 0;
       void'(fill_directed.pop_front());
-      if (!fill.force_send && line_phase(fill.line) != ABSENT)
+      if (!fill.force_send && line_phase(fill.line) != ABSENT) begin
+        decline_request(fill.line);
         return 0;
+      end
       return 1;
     end
     // upgrades only of lines still resident and shared
     while (upgrade_request.size() != 0) begin
       line_t line;
       line = upgrade_request.pop_front();
-      upgrade_asked.delete(line);
-      if (line_in_flight(line) || !line_settled(line) || upgrade_wait.exists(line))
+      if (line_in_flight(line) || !line_settled(line) || upgrade_wait.exists(line)) begin
+        decline_request(line);
         continue;
-      if (inc_state[cur_inc[line]] != ST_SHARED)
+      end
+      if (inc_state[cur_inc[line]] != ST_SHARED) begin
+        decline_request(line);
         continue;
+      end
       fill.line = line;
       fill.state = $urandom_range(0, 1) ? ST_MODIFIED : ST_EXCLUSIVE;
       fill.poison = {memory_poison(line, 1), memory_poison(line, 0)};
@@ -127,14 +132,17 @@ module l1d_tb_l2
       line_t line;
       line = fill_request.pop_front();
       if (line_in_flight(line)) begin
+        decline_request(line);
         continue;
       end
       if (line_phase(line) == LEAVING || castout_pending(line)) begin
         fill_request.push_back(line);
         continue;
       end
-      if (line_phase(line) != ABSENT)
+      if (line_phase(line) != ABSENT) begin
+        decline_request(line);
         continue;
+      end
       fill.line = line;
       fill.state = random_state();
       fill.poison = {memory_poison(line, 1), memory_poison(line, 0)};

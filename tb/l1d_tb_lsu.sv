@@ -195,7 +195,7 @@ module l1d_tb_lsu
                 (ret_state[p] == ST_EXCLUSIVE || ret_state[p] == ST_MODIFIED))
               known_way[line] = int'(ret_way[p]);
             // a line to be stored to that came back shared is asked for in E or M
-            if (upgrade_pct > 0 && ret_state[p] == ST_SHARED && !upgrade_asked.exists(line) &&
+            if (upgrade_pct > 0 && ret_state[p] == ST_SHARED && !request_open.exists(line) &&
                 $urandom_range(0, 99) < upgrade_pct && line_settled(line))
               foreach (st_lines[i])
                 if (st_lines[i] == line) begin
@@ -210,8 +210,10 @@ module l1d_tb_lsu
             else if (line_phase(line) == PRESENT && inc_noticed[cur_inc[line]])
               retry.push_back(addr);
             else begin
+              // one request to L2 per line until its fill notice
               miss_wait[line].push_back(addr);
-              request_fill(line);
+              if (!request_open.exists(line))
+                request_fill(line);
             end
           end
         end
@@ -270,7 +272,6 @@ module l1d_tb_lsu
           event_entry.at = cycle;
           ln_events.push_back(event_entry);
         end
-        upgrade_asked.delete(line);
         if (ln_kind == LN_EVICT) begin
           if (st_valid && st_addr[40:1] == line && st_ready !== 1'b1)
             fail($sformatf("bench took the evict notice of %h with a store to it waiting", line));
@@ -286,8 +287,7 @@ module l1d_tb_lsu
               retry.push_back(waiting[i]);
             miss_wait.delete(line);
           end
-          if (fill_requested.exists(line))
-            fill_requested.delete(line);
+          request_open.delete(line);
         end
       end
 

@@ -1027,9 +1027,8 @@ package l1d_tb_pkg;
   bit       l2_directed;
   longint   co_low_until;
   line_t    fill_request[$];
-  bit       fill_requested[line_t];
   line_t    upgrade_request[$];
-  bit       upgrade_asked[line_t];
+  bit       request_open[line_t];
   bit [255:0] castout_taken_data[half_t];
   bit [255:0] mem_data[half_t];
   bit       mem_poison[half_t];
@@ -1062,24 +1061,47 @@ package l1d_tb_pkg;
     ld_directed[1].delete();
     st_directed.delete();
     fill_request.delete();
-    fill_requested.delete();
     upgrade_request.delete();
-    upgrade_asked.delete();
+    request_open.delete();
+  endfunction
+
+  // A request of a line stays open until the line's fill notice is taken, and
+  // a second one before that could bring back a copy older than a castout.
+  function automatic void open_request(line_t line);
+    if (request_open.exists(line))
+      fail($sformatf("load/store unit requested line %h from L2 again before the fill notice of its earlier request",
+                     line));
+    request_open[line] = 1;
+  endfunction
+
+  // L2 sends nothing for a line that the cache holds or is receiving, and
+  // loads that waited for it try again unless a fill notice is on its way
+  function automatic void decline_request(line_t line);
+    half_t waiting[$];
+    request_open.delete(line);
+    if (miss_wait.exists(line) && line_phase(line) != FILLING) begin
+      waiting = miss_wait[line];
+      foreach (waiting[i])
+        retry.push_back(waiting[i]);
+      miss_wait.delete(line);
+    end
   endfunction
 
   // the load/store unit asks L2 to take a shared line to E or M
   function automatic void request_upgrade(line_t line);
-    if (upgrade_asked.exists(line))
-      return;
-    upgrade_asked[line] = 1;
+    open_request(line);
     upgrade_request.push_back(line);
   endfunction
 
   function automatic void request_fill(line_t line);
-    if (fill_requested.exists(line))
-      return;
-    fill_requested[line] = 1;
+    open_request(line);
     fill_request.push_back(line);
+  endfunction
+
+  // a directed line, asked of L2 like a miss
+  function automatic void request_line(fill_t fill);
+    open_request(fill.line);
+    fill_directed.push_back(fill);
   endfunction
 
   function automatic int waiting_misses();
