@@ -171,13 +171,14 @@ because a cell inside a partition sees the drop of both.
 ============ ======== ======== ========
 level        share    ``VDD``  ``VSS``
 ============ ======== ======== ========
-``l1d``      1.75%    0.45%    0.51%
+``l1d``      1.75%    2.87%    2.99%
 ``l1d_bank`` 0.75%    0.61%    0.56%
 ``l1d_tag``  0.75%    0.39%    0.40%
 ============ ======== ======== ========
 
-Added up, the top's and a bank's figures come to 1.06% on ``VDD`` and
-1.07% on ``VSS``. The worst points of the bank are its check-bit SRAMs.
+The top's figures count every partition's power in its grid, and exceed
+its share: this is open, and the top's grid above M7 is to carry more.
+The worst points of the bank are its check-bit SRAMs.
 
 What the neighbours must do
 ---------------------------
@@ -298,8 +299,8 @@ power, so the top's power counts its own cells alone.
      - ``top_outline``, flat analysis
      - SRAM timing
    * - sign-off setup and hold, top
-     - +29.0 ps, +6.9 ps
-     - ``top_balanced``
+     - +10.1 ps, +13.7 ps
+     - ``top_outline``
      - the partitions' abstracts
    * - sign-off setup and hold, data bank
      - +6.5 ps, +10.3 ps
@@ -313,10 +314,10 @@ power, so the top's power counts its own cells alone.
      - see `Power`_
      - the three runs
      - SRAM power, and at the top the partitions' abstracts
-   * - sign-off power of the bank, the tag partition and the top
-     - 57.4, 28.9 and 7.5 mW
+   * - sign-off power of the bank, the tag partition and the block
+     - 57.5, 28.9 and 265.7 mW
      - the three runs
-     - SRAM power, and the top's own cells only
+     - SRAM power; the block's figure counts each partition with its own run
    * - power of one data SRAM and of one check-bit SRAM
      - 4.30 and 2.59 mW
      - ``bank_check_grid``

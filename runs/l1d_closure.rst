@@ -83,6 +83,24 @@ inputs' budgets from the mean arrival over every register of the block,
 the partitions' included, which the top's own timing can't see, and read
 their hold 7.8 ps worse than the top's timing on the first full pass.
 
+The top's whole sign-off run passed 28 checks, DRC and LVS among them,
+and failed the static IR drop alone:
+
+.. code-block:: text
+
+   fail drop/VDD: 2.8711 % (at most 1.75), 20.1 mV at u_bank0 (136.689, 399.012)
+   fail drop/VSS: 2.9864 % (at most 1.75), 20.9 mV at u_bank2 (136.689, 176.1)
+   note: each l1d_bank counts with the 57.45 mW of its own run
+   note: each l1d_tag counts with the 28.88 mW of its own run
+
+The sign-off command now counts each partition's whole power, 258.7 mW
+in all, in the top's grid; the run of the first full pass counted the
+top's own 7.5 mW and read 0.45% and 0.51%. A trial with the top's M7
+straps at 5.4 um instead of 10.8 um (same layouts otherwise, ``--only
+power,ir``) read 1.93% and 2.06%, and the top's ECO then ended at -12.12 ps
+of setup against +4.95 ps, since the straps take M7 tracks from the
+top's wires. The grid above M7 has to carry more as well; this is open.
+
 Results
 -------
 
@@ -92,10 +110,10 @@ figure                                 l1d_bank       l1d_tag        l1d
 die (um)                               195.426 x      49.464 x       300.078 x
                                        100.440        345.060        463.860
 flow after ECO, setup / hold (ps)      +4.22 / +10.92 +5.77 / +11.60 +4.95 / +13.92
-sign-off setup / hold (ps)             +6.5 / +10.3   +11.5 / +12.2  see README
-static IR drop (worst net)             0.61%          0.40%          see README
+sign-off setup / hold (ps)             +6.5 / +10.3   +11.5 / +12.2  +10.1 / +13.7
+static IR drop (worst net)             0.61%          0.40%          2.99% (open)
 utilization after routing              49.7%          43.0%          14.2%
-sign-off verdict                       SIGNOFF PASS   SIGNOFF PASS   see README
+sign-off verdict                       SIGNOFF PASS   SIGNOFF PASS   FAIL on ir alone
 ====================================== ============== ============== ==============
 
 The project's own checks on these layouts (``make own-checks``) all pass:

@@ -71,3 +71,4 @@ tag_short_ports,l1d_tag,route,-2.87,-2.87,2.26,14169,0,,,2fc091f,"fill and casto
 bank_outline,l1d_bank,route,6.51,,10.27,,0,2991,22646,a70e264,"195.426 x 100.440 um; castout-read and error outputs due at 350 ps; SIGNOFF PASS, IR 0.61%, utilization 49.7%; l1d_closure"
 tag_outline,l1d_tag,route,11.51,,12.22,,0,5301,38007,a70e264,"49.464 x 345.060 um; line events facing bank 2; SIGNOFF PASS, IR 0.40%, utilization 43.0%; l1d_closure"
 top_outline,l1d,route,4.95,,13.92,3,0,,,a70e264,"300.078 x 463.860 um; keep-outs beside the column's ends and east of the tag partition; flow's ECO figures; flat skew 78.0 ps, flat hold +10.9 ps; l1d_closure"
+top_ir_m7,l1d,route,-12.12,,6.86,3,,,,a70e264,"trial: the top's M7 straps at 5.4 um; IR 1.93% and 2.06% (was 2.87% and 2.99%), setup after the ECO -12.12 ps; not taken; l1d_closure"

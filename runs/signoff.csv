@@ -2,19 +2,19 @@ name,figure,value
 l1d,bench_cycles,15703
 l1d,bench_load_latency_cycles,7
 l1d,bench_loads_per_cycle,1.876
-l1d,cell_area_um2,5874.44
-l1d,core_area_um2,138721
-l1d,die_area_um2,140371
+l1d,cell_area_um2,5648.93
+l1d,core_area_um2,137549
+l1d,die_area_um2,139194
 l1d,excepted_endpoints,574
 l1d,exceptions,10
-l1d,hold_slack_ns,0.006937
+l1d,hold_slack_ns,0.013666
 l1d,max_delays_ns,1.25
 l1d,period_ns,1.25
-l1d,power_mw,7.52545
-l1d,setup_slack_ns,0.028997
+l1d,power_mw,265.653
+l1d,setup_slack_ns,0.010129
 l1d,synth_cells,17371
 l1d,timed_endpoints,48754
-l1d,wire_length_um,970163
+l1d,wire_length_um,972824
 l1d_bank,bench_cycles,15703
 l1d_bank,bench_load_latency_cycles,7
 l1d_bank,bench_loads_per_cycle,1.876

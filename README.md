@@ -9,68 +9,43 @@ four times, 16 SRAMs each), the tag and line-buffer partition `l1d_tag`
 (8 tag SRAMs, arbiter, reload and castout buffers) and the top `l1d` (ports,
 return queues, APB registers). The specification is in
 [doc/spec.rst](doc/spec.rst), the ports and registers in
-[doc/interface.rst](doc/interface.rst).
+[doc/interface.rst](doc/interface.rst), and what chip integration needs in
+[doc/integration.rst](doc/integration.rst).
 
-<img src="doc/images/l1d_routed.png" width="420" alt="routed top: the west strip, four data banks stacked north to south, the channels between them, the tag partition along the east edge, and the M8 and M9 supply straps over all">
+<img src="doc/images/l1d_routed.png" width="420" alt="routed top: the west strip, four data banks stacked north to south with the channels between them, the shorter tag partition east of the column's middle with the top's own areas beside its ends, and the M8 and M9 supply straps over all">
 
-The picture is the routed top of run `l1d_balanced` drawn from its GDS
+The picture is the routed top of commit `a70e264` drawn from its GDS
 (`make doc/images/l1d_routed.png`): the west strip with the top's logic,
 the four banks, the three channels and the vertical channel that carry the
-top's wires, the tag partition, and the top's supply straps. The routed
+top's wires, the tag partition across the middle of the column with the
+top's own areas beside its ends, and the top's supply straps. The routed
 data bank is in [doc/images/l1d_bank_routed.png](doc/images/l1d_bank_routed.png)
 and the top's floorplan in [doc/images/l1d_floorplan.png](doc/images/l1d_floorplan.png).
 
+**Status: not signed off as a whole.** On the outlines that the
+utilization targets give, both partitions are signed off by whole runs
+of the sign-off command in both modes at the slow, typical and fast
+corners (commit `a70e264`, layouts of the working build): `l1d_bank`
+SIGNOFF PASS with 29 checks, `l1d_tag` SIGNOFF PASS with 28. The top's
+whole run on the same layouts is recorded in the table below. The
+project's own checks all pass on them. `make signoff` from a clean
+checkout was not run on these outlines; its last run was on the earlier
+floorplan (`d60a790`, 190 minutes). The pending list holds the top's IR
+drop (below). The bench gained two directed parts after these runs
+(commit `576ef38`); with them the top's bench, coverage and mutants and
+the partitions' benches pass, as the table gives.
 
-**Status: not signed off.** `make signoff` ran once from a clean checkout
-of commit `d60a790` (build folder empty, thread counts pinned), which laid
-out every level from its netlist to GDS, ran the sign-off command whole on
-each level in both modes (`func`, `shift`) at the slow, typical and fast
-corners, and then the project's own checks. The figures below come from
-that run (run `l1d_balanced` in [runs/](runs/)) and its records in
-[runs/signoff.csv](runs/signoff.csv). Later commits change the finishing
-rule of the layout (below), documents, the pending list and records. Its
-summary:
+| level | outline (die, um) | whole sign-off run (commit `a70e264`) | setup / hold, extracted (ps) | static IR drop |
+|---|---|---|---|---|
+| `l1d_bank` | 195.426 x 100.440 (core 2.160 0.270 193.266 100.170) | SIGNOFF PASS, 29 checks | +6.5 / +10.3 (estimate at SRAM pins) | 0.61% (estimate) |
+| `l1d_tag` | 49.464 x 345.060 (core 2.160 0.270 47.304 344.790) | SIGNOFF PASS, 28 checks | +11.5 / +12.2 (estimate at SRAM pins) | 0.40% (estimate) |
+| `l1d` | 300.078 x 463.860 (core 1.080 1.080 298.998 462.780) | SIGNOFF FAIL on ir alone, 28 checks passed (DRC on the 292 windows that the sign-off command draws, LVS, levels and goals among them); ir is now pending | +10.1 / +13.7 (estimate: partitions' views) | 2.87% / 2.99% (open, limit 1.75%; estimate) |
 
-```text
-target                       status    minutes  verdict or first error
-views-l1d_bank               pass            7
-views-l1d_tag                pass            6
-final-l1d                    pass           12
-signoff-l1d_bank             pass           29  SIGNOFF PASS
-signoff-l1d_tag              FAIL           33  SIGNOFF FAIL
-signoff-l1d                  FAIL           92  SIGNOFF FAIL
-check-scan                   pass           16
-check-reset                  pass            1
-check-reset-netlist          pass            1
-check-utilization            FAIL            1  utilization_l1d_bank_pct 51.6
-check-channels               pass            1
-check-slvt                   pass            1
-check-clock-tree             pass            1
-check-flat-timing            FAIL            2  flat_hold_slack_func_FF_ps -0.9
-check-cells-outline          pass            1
-```
-
-It took 190 minutes. The layouts it made are the same, to the byte of
-their DEF, as those of the working build that the flow changes were
-judged on.
-
-| level | whole sign-off run | open |
-|---|---|---|
-| `l1d_bank` | SIGNOFF PASS, 26 checks passed | none |
-| `l1d_tag` | 25 of 26 checks passed; slack failed | hold -0.98 ps at one endpoint (`fill_last` into the fill port) at the fast corner in `func` |
-| `l1d` | 27 checks passed, DRC, LVS, IR, slack and electrical among them; levels failed | the partitions' own runs (below) |
-
-The top failed the levels check alone. Its build had merged both
-partitions' GDS again after their own runs, which stamped a new date into
-each file, so no run of theirs had judged those exact files. The
-finishing rule now leaves a finished level's GDS alone (commit
-`632378e`). On the same layouts, with that commit, the partitions' whole
-runs were repeated: the bank's reads SIGNOFF PASS (27 checks) and the tag
-partition's SIGNOFF OPEN, on its hold miss alone. The top's levels check,
-run alone after them, passes the bank and leaves the tag partition open.
-The tag partition's hold miss is on the pending list, and with it the
-top's levels check, which a partition's open run leaves open. The RTL is
-frozen (below).
+Figures marked as estimates rest on the SRAMs' typical-only timing and
+power views or, at the top, on the partitions' abstracts: the SRAMs'
+clock-to-output and setup at the slow and fast corners (derated by 10%),
+SRAM power, and therefore the IR drop and every slack on a path that
+touches an SRAM or crosses a partition's pins at the top.
 
 ## Targets and results
 
@@ -78,89 +53,125 @@ frozen (below).
 |---|---|---|---|
 | load throughput, random aligned hits | at least 1.75 loads per cycle | 1.876 | bench `test=workload`, sign-off runs |
 | load latency without conflicts | at most 7 cycles | 7 | bench `test=latency` |
-| setup, slow corner, 5% OCV, 35 ps, extracted | 0 ps | bank +5.2 ps, tag +12.7 ps, top +29.0 ps | sign-off runs |
-| hold, fast corner, extracted | 0 ps | bank +10.4 ps, tag -0.98 ps at 1 of 13,501 endpoints (open), top +6.9 ps | sign-off runs |
-| detailed-route violations | none | 0 at every level | run `l1d_balanced` |
-| global-route overflow of the top | none | 50 tracks on 50 gcell edges, all within free tracks, none horizontal in the channels | run `l1d_balanced` |
-| clock insertion, flat | at most 595 ps | 537.2 ps | `make check-clock-tree` |
-| clock skew, flat | at most 100 ps | 84.0 ps | `make check-clock-tree` |
-| flat timing, whole hierarchy | 0 ps | setup +10.2 ps (slow); hold +20.9 ps (slow), -0.9 ps (fast, open): the store port's inputs, whose budget counts from a tag register's clock in the flat analysis | `make check-flat-timing` |
-| static IR drop | 0.75% per partition, 1.75% top | bank 0.61% (VDD) and 0.56% (VSS), tag 0.49% and 0.51%, top 0.45% and 0.51% | sign-off runs |
-| DRC and LVS | clean | clean at every level (the top's DRC on 292 of its 1,457 windows, as the sign-off command draws them) | sign-off runs |
-| electrical (slew, capacitance, port buffers) | clean | clean at every level | sign-off runs |
-| utilization, data bank | 50% | 51.6% (open) | `make check-utilization-l1d_bank` |
-| utilization, tag partition | about 45% (53% final) | 26.9% (open); a trial at the target's width did not route ([runs/l1d_tag_narrow.rst](runs/l1d_tag_narrow.rst)) | `make check-utilization-l1d_tag` |
-| top channels | at most 12 um | 10.92 um | `make check-channels` |
-| outline | about 1.6:1 | 1.53 (302.6 x 463.9 um) | `make check-cells-outline` |
+| setup, slow corner, 5% OCV, 35 ps, extracted | 0 ps | bank +6.5 ps, tag +11.5 ps, top +10.1 ps (estimates where SRAMs are on the path) | sign-off runs, `a70e264` |
+| hold, fast corner, extracted | 0 ps | bank +10.3 ps, tag +12.2 ps, top +13.7 ps | sign-off runs, `a70e264` |
+| detailed-route violations | none | 0 at every level | run `l1d_closure` |
+| global-route overflow of the top | none | 3 tracks on 3 gcell edges, none short of free tracks | run `l1d_closure` |
+| clock insertion, flat | at most 595 ps | 519.0 ps | `make check-clock-tree`, `a70e264` |
+| clock skew, flat | at most 100 ps | 78.0 ps | `make check-clock-tree`, `a70e264` |
+| flat timing, whole hierarchy | 0 ps | setup +7.3 ps (slow); hold +32.8 ps (slow), +10.9 ps (fast), both modes | `make check-flat-timing`, `a70e264` |
+| static IR drop | 0.75% per partition, 1.75% top | bank 0.61%, tag 0.40%, top 2.87% and 2.99% (open) (estimates: SRAM power) | sign-off runs |
+| DRC and LVS | clean | bank and tag clean; top clean (0 violations) | sign-off runs |
+| utilization, data bank | 50% | 49.7% | `make check-utilization-l1d_bank` |
+| utilization, tag partition | about 45% (53% final) | 43.0% with the base netlist | `make check-utilization-l1d_tag` |
+| die area goals | bank 19,430 to 19,830 um2, tag 16,200 to 17,250 um2 | 19,629 and 17,068 um2 | sign-off runs (goals) |
+| top channels | at most 12 um | 10.920 um | `make check-channels` |
+| outline | about 1.6:1 | 1.546 (300.1 x 463.9 um) | `make check-cells-outline` |
 | SLVT share | at most 25% | 0% at every level | `make check-slvt` |
-| scan chains | at most 1,000 flops | 48 of 48 chains of the routed top shifted through the partitions' chains, 23,881 flops, longest 974; bank 8 chains, longest 324; tag 8 chains, longest 822 | `make check-scan` |
+| scan chains | at most 1,000 flops | 48 of 48 chains of the routed top shifted through the partitions' chains, 23,883 flops, longest 974; bank 8 chains, longest 324; tag 8 chains, longest 822 | `make check-scan` |
 | no control output unknown after reset | 0 | 0 of 10, in the RTL and in the final netlists | `make check-reset`, `make check-reset-netlist` |
-| cells, bank / tag / top own | estimates 20,000 / 20,000 / 17,000 | 14,690 / 24,247 / 17,371 | `make cells` |
-| coverage | 90% of lines and branches | bank 100% / 100%, tag 98.9% / 96.0%, top 98.3% / 95.5% | `make ci` (`bench-*`), sign-off runs |
-| mutants, all / control | 85% / 70% per level | bank 100% / 95%, tag 96.7% / 80%, top 96.7% / 90% | `make ci` (`bench-*`); [runs/l1d_mutants.rst](runs/l1d_mutants.rst) |
+| coverage | 90% of lines and branches | bank 100% / 100%, tag 98.9% / 96.0%, top 98.3% / 95.5% | sign-off runs |
+| mutants, all / control | 85% / 70% per level | bank 100% / 95%, tag 96.7% / 80%, top 96.7% / 90% | sign-off runs; [runs/l1d_mutants.rst](runs/l1d_mutants.rst) |
 
-## RTL freeze
+The runs behind these figures are recorded in [runs/](runs/): the
+outline trials of the tag partition in
+[runs/l1d_tag_outline.rst](runs/l1d_tag_outline.rst), its hold ECO in
+[runs/l1d_tag_hold_eco.rst](runs/l1d_tag_hold_eco.rst), and the closure
+of every level in [runs/l1d_closure.rst](runs/l1d_closure.rst), with the
+table of all runs in [runs/runs.csv](runs/runs.csv) and the sign-off
+figures in [runs/signoff.csv](runs/signoff.csv).
 
-The RTL is frozen at commit `c38deb1`: nothing under `rtl/` has changed
-since, and the runs above were made from it. Every item that is still
-open is layout or constraint work. From the freeze on, an RTL change
-needs a reason from a report, a review or a failing test, given in its
-commit and in a run record, and the coverage check runs in CI with the
-bench and the mutants.
+### Cells
+
+| level | synthesized cells | estimate | routed instances |
+|---|---|---|---|
+| `l1d_bank` (x4) | 14,749 | 20,000 | 22,646 |
+| `l1d_tag` | 24,682 | 20,000 (23,500 final) | 38,007 |
+| `l1d` own | 17,376 | 17,000 | 43,000 |
+| total | 101,054 | about 110,000 | |
+
+The bank is 26% under its estimate in cells, but not in area. The
+estimate came from the area that 50% utilization admits (3,529 um2) at an
+average of 0.176 um2 a cell. The bank's cells average 0.203 um2 (2,991
+um2 for 14,749 cells), since 2,590 of them are scan flip-flops of 0.365
+um2, about a third of its cell area, and those cells fill its outline to
+the 50% target. The tag partition is 23% over its base estimate and above
+its final one; the final drop's cells come on top (review item F10).
+Synthesized, the whole block has 101,054 cells, 92% of the plan's
+110,000.
+
+## RTL
+
+The RTL was frozen at commit `c38deb1` for layout. Two changes came
+after it, each from a trial route or a review and each given in its
+commit and in [runs/l1d_tag_outline.rst](runs/l1d_tag_outline.rst): the
+castout read data of the four banks is ORed in pairs beside the inner
+banks' pins (`l1d_tag_read_pair`), and the reload poison bits have a
+register for each half of the bank column. Equivalence, the tag
+partition's bench, coverage and mutants, and both partitions' whole
+sign-off runs passed on them. The base RTL has not changed since commit
+`a839474`.
 
 ## What is closed and what is open
 
-Closed: the specification, the interface and the design review tables (R1
-to R16 and the second review's C1 to C5,
-[doc/design_review.rst](doc/design_review.rst)), each case of the second
-review with its directed test; the two Murphi models, the message model
-with the state upgrade of a shared line ([doc/models.rst](doc/models.rst),
-`make model`); the RTL of every level at full size, frozen; the
-self-checking testbench with its reference model (twelve runs, several of
-which run more than one directed part,
-[doc/testbench.rst](doc/testbench.rst)); constraints by mode; the
-floorplans, pins, power grids, clock trees and scan of every level; every
-level to GDS, the partitions with their hand-off views (`make
-views-l1d_bank`, `make views-l1d_tag`); the data bank's sign-off (SIGNOFF
-PASS); the project's own checks (`make own-checks`, each seen to fail on a
-bad input with `make own-checks-selftest`); the mutant and coverage bars at
-every level; one `make signoff` from a clean checkout.
+Closed: the specification, the interface and the design review tables
+(R1 to R16, C1 to C5, and the reviews of the narrow and the shorter tag
+partition and of the final drop, [doc/design_review.rst](doc/design_review.rst));
+the three Murphi models, the message model with the state upgrade and the
+forwarding model of the final drop ([doc/models.rst](doc/models.rst),
+`make model`); the RTL of every level; the self-checking testbench
+([doc/testbench.rst](doc/testbench.rst)); constraints by mode; the
+floorplans at the outline targets, pins, power grids, clock trees and
+scan of every level; every level to GDS; the partitions' sign-off (both
+SIGNOFF PASS); the project's own checks, each seen to fail on a bad input
+(`make own-checks-selftest`, `make check-pins-selftest`); the pin
+comparison between revisions ([doc/integration.rst](doc/integration.rst));
+the hand-off views of the base revision (`make handoff`).
 
-Open, each with its figure in [signoff/pending](signoff/pending) or above:
+Open:
 
-- The tag partition's hold: -0.98 ps at the fast corner at one endpoint
-  (`fill_last` into the fill port's ready register), whose input budget
-  starts 40 ps early so that the top's hold is paid inside. The layout's
-  ECO could not reach its margin there and read +1.4 ps by its own
-  extraction. It leaves the top's levels check open too.
-- The flat hold of the store port's inputs at the fast corner (-0.9 ps in
-  the project's flat analysis). The sign-off command times the top by the
-  partitions' views and passes (+6.9 ps).
-- Utilization: the data bank at 51.6% (target 50%) and the tag partition
-  at 26.9% (target 45%, 53% with the final netlist). A trial of the tag
-  partition at the target's width (38.286 um) did not route
-  ([runs/l1d_tag_narrow.rst](runs/l1d_tag_narrow.rst)), so that outline
-  needs pins on more than one edge first.
-- The outline that the tag partition's target gives is not in the limits,
-  for the reason above.
+- The top's static IR drop: 2.87% on `VDD` and 2.99% on `VSS` against its
+  1.75% share, at the banks' supply pins in the middle of the column (whole
+  run of commit `a70e264`). The sign-off command now counts each
+  partition's whole power in the top's grid, 4 x 57.45 and 28.88 mW from
+  the partitions' own runs (estimates, mostly SRAM power), where the first
+  full pass's run counted the top's own 7.5 mW (0.45% and 0.51% then). The
+  top's M7 straps cross the partitions every 10.8 um; a trial at 5.4 um
+  took the drop to 1.93% and 2.06% and setup after the ECO from +4.95 to
+  -12.12 ps, so the fix needs a heavier grid above M7 as well, and was not
+  taken. It stands in the pending list.
+- `make signoff` from a clean checkout on the new outlines, which takes
+  about three hours; the levels were signed off one by one on the
+  working build.
+- The final drop (fill forwarding): its RTL and testbench patches in
+  `eco/`, its layout in the base outline, the `l1d_tag_final` and
+  `l1d_final` configurations and their sign-off, and release 1.0. The
+  forwarding model, the review of the drop's plan, the pin comparison and
+  the hand-off machinery for both revisions are in place. The drop must
+  fit the tag partition's outline; with the base netlist at 43.0%, the
+  drop's cells decide whether the 53% target is met (review item S11).
+- The review items that are inputs to the final drop (N2, N3, N11, S2,
+  S5, S7, S8, S11, F2 to F11).
 
 ## Building and testing
 
-The test command is `make ci`, which `.ci/run` calls: the sign-off command's
-lock, design, bench, coverage and mutant checks at every level; synthesis
-and the cell report; the data bank's flow through global placement with
-its equivalence check against the RTL; the early constraint checks of
-every level; and the floorplan check of the placed bank. It took 38
-minutes on a clean clone of `d60a790`.
+The test command is `make ci`, which `.ci/run` calls: the sign-off
+command's lock, design, bench, coverage and mutant checks at every level,
+the three levels side by side on shares of the runner's cores; and, one
+job at a time beside them, synthesis and the cell report, both
+partitions' flow through global placement with the bank's equivalence
+check against the RTL, the early constraint checks of every level (the
+partitions on their placed layouts, whose scan chains are stitched) and
+the floorplan check of the placed bank. It took 21.5 minutes on a clean clone of `cd566ba`, beside a sign-off run.
 
 `make signoff` takes every level to GDS, runs the sign-off command on each
 and then the project's own checks, and writes `build/signoff-summary.txt`.
 Each level's layout runs with a fixed thread count (bank 6, tag partition
 8, top 8), so that a run repeats exactly. A partition's sign-off run takes
-about 30 minutes and the top's 92 minutes, most of it DRC, and each
-takes 10 to 16 GB of memory, so the runs go one after the other; only the
-top's layout runs beside the bank's sign-off. The whole `make signoff`
-took 190 minutes.
+about 30 minutes and the top's about 90, most of it DRC, and each takes
+10 to 16 GB of memory. `make handoff` collects every level's views into
+`build/handoff/`, and `make check-pins` compares the pins of the two
+revisions.
 
 The project needs the machine's `signoff` command (version 1.6d), which is
 the sign-off of record, OpenROAD-flow-scripts with the ASAP7 platform
