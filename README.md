@@ -162,7 +162,7 @@ job at a time beside them, synthesis and the cell report, both
 partitions' flow through global placement with the bank's equivalence
 check against the RTL, the early constraint checks of every level (the
 partitions on their placed layouts, whose scan chains are stitched) and
-the floorplan check of the placed bank. It took 21.5 minutes on a clean clone of `cd566ba`, beside a sign-off run.
+the floorplan check of the placed bank. It took 17 minutes on a clean clone of `79042ed`.
 
 `make signoff` takes every level to GDS, runs the sign-off command on each
 and then the project's own checks, and writes `build/signoff-summary.txt`.
