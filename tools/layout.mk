@@ -6,6 +6,8 @@ LAYOUT_OPENROAD ?= /usr/local/bin/laypnr
 # floorplan hook sources (LAYOUT_SETTINGS)
 layout_settings_l1d = $(REPO_DIR)/tools/layout_top.tcl
 layout_settings_l1d_tag = $(REPO_DIR)/tools/layout_partition.tcl
+layout_settings_l1d_final = $(layout_settings_l1d)
+layout_settings_l1d_tag_final = $(layout_settings_l1d_tag)
 
 # settings of the router's own for the timing ECO of the routed layout,
 # which eco_route.tcl sources (LAYOUT_ECO_SETTINGS)
