@@ -10,6 +10,8 @@ SIGNOFF_CORES := 4
 SIGNOFF_RUN_CORES_l1d_bank := 8
 SIGNOFF_RUN_CORES_l1d_tag := 10
 SIGNOFF_RUN_CORES_l1d := 12
+SIGNOFF_RUN_CORES_l1d_tag_final := 10
+SIGNOFF_RUN_CORES_l1d_final := 12
 # --record writes a level's figures to runs/signoff.csv, to be committed after a change that moves them
 SIGNOFF_RECORD ?=
 # mutants repeat the bench runs many times; in CI the three levels' bench runs
@@ -17,6 +19,16 @@ SIGNOFF_RECORD ?=
 BENCH_CORES := 8
 
 include tools/tools.mk
+
+# The final drop: its RTL and bench are the base files with the patches in
+# eco/ applied, in a copy under build/final, so the base rebuilds unchanged.
+# Its levels keep the base level's top module, scripts and constraints.
+FINAL_LEVELS := l1d_tag_final l1d_final
+FINAL_TREE := build/final
+FINAL_PATCHES := $(sort $(wildcard eco/*.patch))
+final_sources := $(sort $(wildcard rtl/*.sv rtl/*/*.sv tb/*.sv))
+level_top = $(patsubst %_final,%,$(1))
+netlist = build/$(1)/synth/$(call level_top,$(1)).v
 
 # each level's sources come from its design description
 design_l1d := design.json
@@ -30,6 +42,15 @@ files_l1d_tag := $(call design_files,$(design_l1d_tag))
 files_l1d := $(filter-out rtl/bank/% rtl/tag/%,$(call design_files,$(design_l1d)))
 blackboxes_l1d := $(PARTITIONS)
 
+design_l1d_final := $(FINAL_TREE)/designs/l1d_final.json
+design_l1d_tag_final := $(FINAL_TREE)/designs/l1d_tag_final.json
+final_files = $(patsubst rtl/%,$(FINAL_TREE)/rtl/%,$(1))
+files_l1d_tag_final = $(call final_files,$(files_l1d_tag))
+files_l1d_final = $(call final_files,$(files_l1d))
+blackboxes_l1d_final := $(PARTITIONS)
+synth_needs_l1d_tag_final := $(FINAL_TREE)/tree.done
+synth_needs_l1d_final := $(FINAL_TREE)/tree.done
+
 resets_l1d := rst_n presetn
 resets_l1d_bank := rst_n
 resets_l1d_tag := rst_n
@@ -40,6 +61,8 @@ clocks_l1d_tag := clk
 sdc_l1d := constraints/l1d.sdc
 sdc_l1d_bank := constraints/l1d_bank.sdc
 sdc_l1d_tag := constraints/l1d_tag.sdc
+$(foreach level,$(FINAL_LEVELS),$(eval resets_$(level) := $(resets_$(call level_top,$(level)))) \
+  $(eval clocks_$(level) := $(clocks_$(call level_top,$(level)))) $(eval sdc_$(level) := $(sdc_$(call level_top,$(level)))))
 
 # the layout reads the synthesized netlist and the level's own constraints
 LAYOUT_NETLIST_l1d_bank := build/l1d_bank/synth/l1d_bank.v
@@ -48,6 +71,8 @@ LAYOUT_NETLIST_l1d := build/l1d/synth/l1d.v
 LAYOUT_SDC_l1d_bank := $(CURDIR)/$(sdc_l1d_bank)
 LAYOUT_SDC_l1d_tag := $(CURDIR)/$(sdc_l1d_tag)
 LAYOUT_SDC_l1d := $(CURDIR)/$(sdc_l1d)
+LAYOUT_NETLIST_l1d_tag_final := $(call netlist,l1d_tag_final)
+LAYOUT_NETLIST_l1d_final := $(call netlist,l1d_final)
 -include flow/flow.mk
 include scripts/checks.mk
 include scripts/handoff.mk
@@ -60,6 +85,20 @@ placed = $(call layout_results,$(1))/3_3_place_gp
 
 all: synth cells
 
+# the final drop's tree: copied and patched again whenever a source or patch changes
+$(FINAL_TREE)/inputs.sha: FORCE
+	$(call stamp,$(final_sources) $(FINAL_PATCHES) scripts/final_design.py eco/bench_runs.txt $(design_l1d_tag) design.json,patch -p1)
+
+$(FINAL_TREE)/tree.done: $(FINAL_TREE)/inputs.sha
+	@echo "final drop: $(words $(FINAL_PATCHES)) patches on a copy of the rtl and bench in $(FINAL_TREE)"
+	@rm -rf $(FINAL_TREE)/rtl $(FINAL_TREE)/tb $(FINAL_TREE)/designs && mkdir -p $(FINAL_TREE)/designs && cp -r rtl tb $(FINAL_TREE)/
+	@for patch in $(FINAL_PATCHES); do patch -s -p1 --no-backup-if-mismatch -d $(FINAL_TREE) < $$patch || { echo "final drop: $$patch does not apply"; exit 1; }; done
+	@python3 scripts/final_design.py $(design_l1d_tag) $(design_l1d_tag_final) --tree $(FINAL_TREE) --level l1d_tag_final --runs eco/bench_runs.txt
+	@python3 scripts/final_design.py design.json $(design_l1d_final) --tree $(FINAL_TREE) --level l1d_final --runs eco/bench_runs.txt
+	@touch $@
+
+final-tree: $(FINAL_TREE)/tree.done
+
 # A stage is redone when the content of its inputs or its command changes,
 # never for a file's date alone: its stamp file is rewritten only then.
 define stamp
@@ -70,20 +109,21 @@ endef
 
 # synthesis
 define synth_rules
-build/$(1)/synth/inputs.sha: FORCE
-	$$(call stamp,$(files_$(1)) $(sdc_$(1)) tools/synth.tcl tools/tools.mk,$$(call synth_command,$(1),x,x,x,$(resets_$(1)),$(blackboxes_$(1))))
+build/$(1)/synth/inputs.sha: FORCE $(synth_needs_$(1))
+	$$(call stamp,$(files_$(1)) $(sdc_$(1)) tools/synth.tcl tools/tools.mk,$$(call synth_command,$(call level_top,$(1)),x,x,x,$(resets_$(1)),$(blackboxes_$(1))))
 
-build/$(1)/synth/$(1).v: build/$(1)/synth/inputs.sha
+$(call netlist,$(1)): build/$(1)/synth/inputs.sha
 	@echo "synthesis of $(1)"
 	@rm -rf $$(@D)/stages
 	@printf '%s\n' $(files_$(1)) > $$(@D)/files.txt
-	@$$(call synth_command,$(1),$$(@D),$(sdc_$(1)),$$(@D)/files.txt,$(resets_$(1)),$(blackboxes_$(1))) \
+	@$$(call synth_command,$(call level_top,$(1)),$$(@D),$(sdc_$(1)),$$(@D)/files.txt,$(resets_$(1)),$(blackboxes_$(1))) \
 	  > $$(@D)/synth.log 2>&1 || { tail -20 $$(@D)/synth.log; exit 1; }
 	@grep -h "FLOW-040" $$(@D)/synth.log
 
-synth-$(1): build/$(1)/synth/$(1).v
+synth-$(1): $(call netlist,$(1))
 endef
-$(foreach level,$(LEVELS),$(eval $(call synth_rules,$(level))))
+$(foreach level,$(LEVELS) $(FINAL_LEVELS),$(eval $(call synth_rules,$(level))))
+synth-final: $(foreach level,$(FINAL_LEVELS),synth-$(level))
 
 synth: $(foreach level,$(LEVELS),synth-$(level))
 
@@ -140,6 +180,16 @@ signoff-$(1): build/$(1)/synth/$(1).v $(if $(filter l1d,$(1)),final-$(1),views-$
 	signoff run signoff/$(1).toml $(SIGNOFF_RECORD) -j $(SIGNOFF_RUN_CORES_$(1))
 endef
 $(foreach level,$(LEVELS),$(eval $(call check_rules,$(level))))
+
+# the final drop's levels: bench and sign-off on the patched tree
+define final_check_rules
+bench-$(1): $(FINAL_TREE)/tree.done
+	signoff run signoff/$(1).toml --only lock,design,bench,coverage,mutants --out build/$(1)/signoff-bench -j $(or $(BENCH_CORES_$(1)),$(BENCH_CORES))
+
+signoff-$(1): $(call netlist,$(1)) $(if $(filter l1d_final,$(1)),final-$(1),views-$(1))
+	signoff run signoff/$(1).toml $(SIGNOFF_RECORD) -j $(SIGNOFF_RUN_CORES_$(1))
+endef
+$(foreach level,$(FINAL_LEVELS),$(eval $(call final_check_rules,$(level))))
 
 bench: $(foreach level,$(LEVELS),bench-$(level))
 early: $(foreach level,$(LEVELS),early-$(level))

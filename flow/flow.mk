@@ -12,6 +12,8 @@ LAYOUT_BUILD ?= $(REPO_DIR)/build
 LAYOUT_THREADS_l1d_bank := 6
 LAYOUT_THREADS_l1d_tag := 8
 LAYOUT_THREADS_l1d := 8
+LAYOUT_THREADS_l1d_tag_final := 8
+LAYOUT_THREADS_l1d_final := 8
 PICTURE_OPENROAD ?= openroad
 
 # The platform's own list, plus DFFHQx4, which has no scan twin. It must
@@ -26,17 +28,31 @@ LAYOUT_SDC_l1d_bank ?= $(REPO_DIR)/constraints/l1d_bank.sdc
 LAYOUT_SDC_l1d_tag ?= $(REPO_DIR)/constraints/l1d_tag.sdc
 LAYOUT_SDC_l1d ?= $(REPO_DIR)/constraints/l1d.sdc
 
+# The final drop's levels take their base level's scripts, constraints,
+# outline and pins, with the final netlist and a configuration of their
+# own that reads the base one. Their views keep the design's name.
+LAYOUT_FINAL_LEVELS := l1d_tag_final l1d_final
+layout_base = $(patsubst %_final,%,$(1))
+layout_scripts = $(FLOW_DIR)/$(call layout_base,$(1))
+layout_configs = $(sort $(FLOW_DIR)/$(1)/config.mk $(FLOW_DIR)/$(call layout_base,$(1))/config.mk)
+LAYOUT_NETLIST_l1d_tag_final ?= $(LAYOUT_BUILD)/l1d_tag_final/synth/l1d_tag.v
+LAYOUT_NETLIST_l1d_final ?= $(LAYOUT_BUILD)/l1d_final/synth/l1d.v
+LAYOUT_SDC_l1d_tag_final ?= $(LAYOUT_SDC_l1d_tag)
+LAYOUT_SDC_l1d_final ?= $(LAYOUT_SDC_l1d)
+
 # The partitions that the top places as macros, and the views that it
 # reads: the routed partitions' LEF and Liberty views (final), or the
 # abstracts of their placements (abstract) for an early top.
 LAYOUT_BLOCKS_l1d = l1d_bank l1d_tag
+LAYOUT_BLOCKS_l1d_final = l1d_bank l1d_tag_final
 # the tag partition places its pins level with the bank's east pins, which
 # it reads from the bank's placement abstract
 LAYOUT_NEEDS_l1d_tag = abstract-l1d_bank
+LAYOUT_NEEDS_l1d_tag_final = abstract-l1d_bank
 LAYOUT_VIEWS ?= final
 layout_block_views = $(if $(filter final,$(LAYOUT_VIEWS)),views-$(1),abstract-$(1))
 layout_view_suffix = $(if $(filter final,$(LAYOUT_VIEWS)),_final)
-layout_block_lef = $(call layout_results,$(1))/$(if $(filter final,$(LAYOUT_VIEWS)),views/)$(1)$(layout_view_suffix).lef
+layout_block_lef = $(call layout_results,$(1))/$(if $(filter final,$(LAYOUT_VIEWS)),views/)$(call layout_base,$(1))$(layout_view_suffix).lef
 
 layout_work = $(LAYOUT_BUILD)/$(1)
 layout_results = $(LAYOUT_BUILD)/$(1)/results/asap7/$(1)/base
@@ -61,17 +77,17 @@ layout_orfs = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 # content of one of its scripts changed since its database was built, and
 # the later ones follow. Each database keeps the digest of its scripts
 # beside it; a database without one takes the present digest.
-layout_hooks_2_1_floorplan = $(FLOW_DIR)/$(1)/config.mk $(FLOW_DIR)/$(1)/pins.tcl \
+layout_hooks_2_1_floorplan = $(call layout_configs,$(1)) $(call layout_scripts,$(1))/pins.tcl \
   $(layout_settings_$(1)) $(addprefix $(FLOW_DIR)/common/, \
   fastroute.tcl outline.tcl pin_util.tcl floorplan_finish.tcl scan_swap.tcl macro_util.tcl)
-layout_hooks_2_2_floorplan_macro = $(FLOW_DIR)/common/macro_util.tcl $(FLOW_DIR)/$(1)/macros.tcl
-layout_hooks_2_4_floorplan_pdn = $(FLOW_DIR)/$(1)/pdn.tcl $(addprefix $(FLOW_DIR)/common/, \
+layout_hooks_2_2_floorplan_macro = $(FLOW_DIR)/common/macro_util.tcl $(call layout_scripts,$(1))/macros.tcl
+layout_hooks_2_4_floorplan_pdn = $(call layout_scripts,$(1))/pdn.tcl $(addprefix $(FLOW_DIR)/common/, \
   pdn_partition.tcl pdn_util.tcl pdn_check.tcl)
 layout_hooks_3_3_place_gp = $(FLOW_DIR)/common/scan_stitch.tcl $(FLOW_DIR)/common/scan_util.tcl
 layout_hooks_3_4_place_resized = $(FLOW_DIR)/common/place_repair.tcl $(FLOW_DIR)/common/port_drivers.tcl
-layout_hooks_4_1_cts = $(FLOW_DIR)/common/cts_setup.tcl $(FLOW_DIR)/common/cts_finish.tcl $(wildcard $(FLOW_DIR)/$(1)/cts_*.tcl)
+layout_hooks_4_1_cts = $(FLOW_DIR)/common/cts_setup.tcl $(FLOW_DIR)/common/cts_finish.tcl $(wildcard $(call layout_scripts,$(1))/cts_*.tcl)
 layout_hooks_5_1_grt = $(FLOW_DIR)/common/fastroute.tcl $(FLOW_DIR)/common/route_unblock.tcl \
-  $(wildcard $(FLOW_DIR)/$(1)/route_blockage.tcl) $(wildcard $(FLOW_DIR)/$(1)/fastroute.tcl)
+  $(wildcard $(call layout_scripts,$(1))/route_blockage.tcl) $(wildcard $(call layout_scripts,$(1))/fastroute.tcl)
 layout_stages = 2_1_floorplan 2_2_floorplan_macro 2_4_floorplan_pdn 3_3_place_gp 3_4_place_resized \
   4_1_cts 5_1_grt
 
@@ -106,7 +122,7 @@ define layout_views
 	[ -f $$db ] || { echo "views: no $$db"; exit 1; }; \
 	digest=$$(sha256sum $(FLOW_DIR)/common/views.tcl | cut -d' ' -f1); \
 	for corner in slow typical fast; do \
-	  lib=$(call layout_results,$(1))/views/$(1)_final_$$corner.lib; \
+	  lib=$(call layout_results,$(1))/views/$(call layout_base,$(1))_final_$$corner.lib; \
 	  [ ! -f $$lib ] || [ -f $$lib.hooks ] || echo $$digest > $$lib.hooks; \
 	  if [ ! -f $$lib ] || [ $$db -nt $$lib ] || [ "$$(cat $$lib.hooks)" != "$$digest" ]; then \
 	    $(call layout_orfs,$(1)) $(2) CORNERS=$$corner $(layout_typical_libs) \
@@ -164,7 +180,7 @@ route-$(1): cts-$(1)
 # a GDS that no run of its own had judged.
 final-$(1): route-$(1)
 	@db=$(call layout_results,$(1))/5_2_route.odb; eco=$(call layout_results,$(1))/5_3_fillcell.odb; \
-	digest=$$$$(cat $(FLOW_DIR)/common/eco_route.tcl $(wildcard $(FLOW_DIR)/$(1)/eco_*.tcl) $(layout_eco_settings) | sha256sum | cut -d' ' -f1); \
+	digest=$$$$(cat $(FLOW_DIR)/common/eco_route.tcl $(wildcard $(call layout_scripts,$(1))/eco_*.tcl) $(layout_eco_settings) | sha256sum | cut -d' ' -f1); \
 	[ ! -f $$$$eco ] || [ -f $$$$eco.hooks ] || echo $$$$digest > $$$$eco.hooks; \
 	if [ ! -f $$$$eco ] || [ $$$$db -nt $$$$eco ] || [ "$$$$(cat $$$$eco.hooks)" != "$$$$digest" ]; then \
 	  rm -f $$$$eco; echo $$$$digest > $$$$eco.hooks; \
@@ -190,14 +206,14 @@ script-$(1):
 picture-$(1):
 	QT_QPA_PLATFORM=offscreen FLOW_HOME=$(FLOW_HOME) \
 	  LAYOUT_RESULTS=$(call layout_results,$(1)) LAYOUT_REPORTS=$(call layout_reports,$(1)) \
-	  LAYOUT_DESIGN=$(1) LAYOUT_BLOCK_LEFS="$(foreach block,$(LAYOUT_BLOCKS_$(1)),$(call layout_block_lef,$(block)))" \
+	  LAYOUT_DESIGN=$(call layout_base,$(1)) LAYOUT_BLOCK_LEFS="$(foreach block,$(LAYOUT_BLOCKS_$(1)),$(call layout_block_lef,$(block)))" \
 	  $(PICTURE_OPENROAD) -exit -no_splash $(FLOW_DIR)/common/picture.tcl
 
 abstract-$(1): place-$(1)
 	$(call layout_orfs,$(1)) place
 	@db=$(call layout_results,$(1))/3_place.odb; \
 	for corner in slow fast; do \
-	  lib=$(call layout_results,$(1))/$(1)_$$$$corner.lib; \
+	  lib=$(call layout_results,$(1))/$(call layout_base,$(1))_$$$$corner.lib; \
 	  if [ ! -f $$$$lib ] || [ $$$$db -nt $$$$lib ]; then \
 	    $(call layout_orfs,$(1)) CORNERS=$$$$corner run RUN_SCRIPT=$(FLOW_DIR)/common/abstract.tcl \
 	      RUN_LOG_NAME_STEM=3_9_abstract_$$$$corner || exit 1; \
@@ -205,4 +221,4 @@ abstract-$(1): place-$(1)
 	done
 endef
 
-$(foreach level,l1d_bank l1d_tag l1d,$(eval $(call layout_level,$(level))))
+$(foreach level,l1d_bank l1d_tag l1d $(LAYOUT_FINAL_LEVELS),$(eval $(call layout_level,$(level))))

@@ -112,16 +112,38 @@ $(foreach level,$(LEVELS),$(eval PINS_BASE_DEF_$(level) ?= $(call layout_results
 $(foreach block,$(PARTITIONS),$(eval PINS_BASE_LEF_$(block) ?= $(call layout_results,$(block))/views/$(block)_final.lef))
 # the sign-off run writes no abstract of the top, so it is read only when built
 PINS_BASE_LEF_l1d ?= $(wildcard $(call layout_results,l1d)/views/l1d_final.lef)
-# Until the final drop is built, each level's final DEF is its base DEF, and the
-# report says that the base was compared against itself. The data bank keeps its
-# base DEF in both revisions.
-$(foreach level,$(LEVELS),$(eval PINS_FINAL_DEF_$(level) ?= $(PINS_BASE_DEF_$(level))))
+# The data bank keeps its base layout in both revisions; the other levels are
+# compared with the final drop's layouts and abstracts.
+PINS_FINAL_DEF_l1d_bank ?= $(PINS_BASE_DEF_l1d_bank)
+PINS_FINAL_DEF_l1d_tag ?= $(call layout_results,l1d_tag_final)/6_final.def
+PINS_FINAL_DEF_l1d ?= $(call layout_results,l1d_final)/6_final.def
+PINS_FINAL_LEF_l1d_tag ?= $(call layout_results,l1d_tag_final)/views/l1d_tag_final.lef
 pins_files = base=$(PINS_BASE_DEF_$(1)) final=$(PINS_FINAL_DEF_$(1)) \
   $(addprefix base-lef=,$(PINS_BASE_LEF_$(1))) $(addprefix final-lef=,$(PINS_FINAL_LEF_$(1)))
 
 check-pins:
 	$(call logged,pins,pins,python3 scripts/pin_compare.py --report $(CHECKS_DIR)/pins.rst \
 	  $(foreach level,$(LEVELS),--level $(level) $(call pins_files,$(level))))
+
+# the final drop: the tag partition's SRAMs at their base places, and the data
+# bank's files that the final top read identical to those that the bank's and
+# the base top's runs signed off
+check-final-macros:
+	$(call logged,final-macros,macros,python3 scripts/macro_compare.py $(PINS_BASE_DEF_l1d_tag) $(PINS_FINAL_DEF_l1d_tag) \
+	  --master 'fakeram*' --report $(CHECKS_DIR)/final_macros.rst)
+
+check-final-bank:
+	$(call logged,final-bank,inputs,python3 scripts/same_inputs.py --run build/signoff/l1d_final/report.json \
+	  --reference build/signoff/l1d_bank/report.json --reference build/signoff/l1d/report.json \
+	  --files 'build/l1d_bank/*' --report $(CHECKS_DIR)/final_bank.rst)
+
+check-utilization-l1d_tag_final:
+	$(call logged,utilization-l1d_tag_final,utilization,CHECK_LEVEL=l1d_tag CHECK_VARIANT=final \
+	  CHECK_DEF=$(PINS_FINAL_DEF_l1d_tag) CHECK_LEFS="$(check_lefs)" \
+	  timeout $(CHECK_TIMEOUT) $(CHECK_OPENROAD) scripts/utilization.tcl)
+
+.PHONY: check-final-macros check-final-bank check-utilization-l1d_tag_final
+own-checks-final: check-final-macros check-final-bank check-utilization-l1d_tag_final check-pins
 
 own-checks: check-scan check-reset check-reset-netlist check-utilization check-channels check-slvt check-clock-tree \
   check-flat-timing check-cells-outline check-pins
@@ -152,6 +174,10 @@ own-checks-selftest:
 	@$(call expect_failure,tclsh scripts/slvt_share.tcl case=tests/cases/slvt_heavy.v,slvt,case is over the limit)
 	@$(call expect_failure,$(selftest_flat) $(CHECK_STA) scripts/clock_tree.tcl,clock-tree,over the limits)
 	@$(call expect_failure,$(selftest_flat) FLAT_MODE=func FLAT_CORNER=SS $(CHECK_STA) scripts/flat_timing.tcl,flat-timing,flat_hold_slack_func_SS_ps -)
+	@$(call expect_failure,python3 scripts/macro_compare.py tests/cases/macros_base.def tests/cases/macros_moved.def \
+	  --master 'fakeram*' --report $(selftest_dir)/macros.rst,macros,u_copy0_way1.u_ram moved)
+	@$(call expect_failure,python3 scripts/same_inputs.py --run tests/cases/inputs_changed.json \
+	  --reference tests/cases/inputs_signed.json --files 'tests/*' --report $(selftest_dir)/inputs.rst,inputs,differs from the signed-off file)
 	@$(call expect_failure,CHECK_DEF=tests/cases/outline_square.def CHECK_LEFS="$(CHECK_LEF_DIR)/asap7_tech_1x_201209.lef" \
 	  $(CHECK_OPENROAD) scripts/outline_aspect.tcl,outline,aspect ratio is off)
 

@@ -16,12 +16,12 @@ handoff_files = $(1).gds $(1).lef $(1).v $(foreach corner,$(HANDOFF_CORNERS),$(1
   $(foreach mode,$(HANDOFF_MODES),$(1)_$(mode).sdc)
 
 # each view as view:source:database, the source in the level's results
-handoff_source = $(call layout_results,$(1))/$(if $(filter %.gds %.v,$(2)),6_final$(suffix $(2)),views/$(1)_final$(patsubst $(1)%,%,$(2)))
+handoff_source = $(call layout_results,$(1))/$(if $(filter %.gds %.v,$(2)),6_final$(suffix $(2)),views/$(call layout_base,$(1))_final$(patsubst $(1)%,%,$(2)))
 handoff_entries = $(foreach level,$(handoff_levels_$(1)),$(foreach file,$(call handoff_files,$(level)), \
   $(level)/$(file):$(call handoff_source,$(level),$(file)):$(call layout_results,$(level))/6_final.odb))
 
-# a level's constraints of one mode, or those of the level that it names
-handoff_sdc = $(REPO_DIR)/constraints/$(or $(handoff_constraints_$(1)),$(1))_$(2).sdc
+# a level's constraints of one mode: a final level takes its base level's
+handoff_sdc = $(REPO_DIR)/constraints/$(call layout_base,$(1))_$(2).sdc
 
 define handoff_level
 .PHONY: handoff-parasitics-$(1) handoff-modes-$(1) handoff-abstract-$(1)
@@ -31,7 +31,7 @@ handoff-parasitics-$(1):
 	@db=$(call layout_results,$(1))/6_final.odb; \
 	[ -f $$$$db ] || { echo "handoff: no $$$$db"; exit 1; }; \
 	for corner in $(HANDOFF_CORNERS); do \
-	  spef=$(call layout_results,$(1))/views/$(1)_final_$$$$corner.spef; \
+	  spef=$(call layout_results,$(1))/views/$(call layout_base,$(1))_final_$$$$corner.spef; \
 	  if [ ! -f $$$$spef ] || [ $$$$db -nt $$$$spef ] || [ $(FLOW_DIR)/common/parasitics.tcl -nt $$$$spef ]; then \
 	    $(call layout_orfs,$(1)) NUM_CORES=$(HANDOFF_THREADS) CORNERS=$$$$corner \
 	      run RUN_SCRIPT=$(FLOW_DIR)/common/parasitics.tcl RUN_LOG_NAME_STEM=6_9_parasitics_$$$$corner; \
@@ -44,10 +44,10 @@ handoff-modes-$(1):
 	@db=$(call layout_results,$(1))/6_final.odb; \
 	[ -f $$$$db ] || { echo "handoff: no $$$$db"; exit 1; }; \
 	for mode in $(HANDOFF_MODES); do \
-	  sdc=$(call layout_results,$(1))/views/$(1)_final_$$$$mode.sdc; \
+	  sdc=$(call layout_results,$(1))/views/$(call layout_base,$(1))_final_$$$$mode.sdc; \
 	  source=$(call handoff_sdc,$(1),$$$$mode); \
 	  if [ ! -f $$$$sdc ] || [ $$$$db -nt $$$$sdc ] || [ $$$$source -nt $$$$sdc ] \
-	    || [ $(REPO_DIR)/constraints/$(or $(handoff_constraints_$(1)),$(1)).sdc -nt $$$$sdc ] \
+	    || [ $(REPO_DIR)/constraints/$(call layout_base,$(1)).sdc -nt $$$$sdc ] \
 	    || [ $(FLOW_DIR)/common/mode_constraints.tcl -nt $$$$sdc ]; then \
 	    $(call layout_orfs,$(1)) NUM_CORES=$(HANDOFF_THREADS) CORNERS='$(HANDOFF_CORNERS)' $$(layout_typical_libs) \
 	      LAYOUT_MODE=$$$$mode LAYOUT_MODE_SDC=$$$$source \
