@@ -205,11 +205,15 @@ The state is the one held in the tags. Stores do not change it, so a line
 that the cache has written with stores still returns state E until it is
 replaced. A store is allowed only to a line that returned state E or M.
 
-In the final drop a load that misses, but whose half-line has fully arrived
-from L2 and is not yet written into the cache, may be forwarded. It returns
-the data with ``ldN_ret_hit`` high, ``ldN_ret_state`` 0 and ``ldN_ret_way``
-0, within the same seven cycles. The load/store unit must never use a return
-with state 0 for a store. In the base revision such a load returns a miss.
+In the final drop a load that misses the tags is forwarded when its
+half-line's beat was accepted at least one edge before the load's grant and
+the line's reload write is granted after it (specification, Forwarding
+window). It returns the data with ``ldN_ret_hit`` high, ``ldN_ret_state`` 0
+and ``ldN_ret_way`` 0, within the same seven cycles. The load/store unit must
+never use a return with state 0 for a store. A half whose beat came with
+``fill_poison`` is not forwarded, and an error injection taken by the reload
+write does not reach a forwarded load. In the base revision such a load
+returns a miss.
 
 Stores
 ------

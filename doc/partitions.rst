@@ -180,4 +180,5 @@ Reserved pins
 ``fwd_valid[1:0]`` and ``fwd_data[1:0][255:0]`` on ``u_tag`` are the
 forwarding buses of the final drop, one for each load port (bit or word *N*
 for port *N*). In the base they are driven low and the top leaves them
-unconnected.
+unconnected. In the final drop each is driven by its port's forwarding
+register, and ``fwd_data[N]`` is zero whenever ``fwd_valid[N]`` is low.

@@ -382,6 +382,10 @@ buses on ``u_tag`` (``fwd_data[1:0][255:0]``) and their tracks, port 0's bus
 in the north channel between the banks and port 1's in the middle one,
 because the outlines and pins are frozen before the drop.
 
+A half whose beat came with ``fill_poison`` set is not forwarded, because the
+forwarding bus carries no error bit. Its load returns a miss as in the base,
+and the load/store unit reads the poisoned word after the fill notice.
+
 The rules below order loads, stores and line events against a buffered line.
 They were checked by the forwarding model (:doc:`models`), whose
 counterexamples F1 to F6 are directed tests of the drop. The test plan of the
@@ -396,21 +400,32 @@ testbench, so the base RTL and scripts rebuild unchanged.
 Forwarding window
 ~~~~~~~~~~~~~~~~~
 
-Forwarding is decided in the compare stage (cycle 3), together with the tag
-compare. The load's address is compared with the line address and the
-half-valid bits of every reload entry, and a match forwards only when no way
-hits. A half-line is a forwarding source from the cycle after its beat is
-accepted until the cycle in which the entry's reload write is done in the
-SRAMs, two cycles after its grant. From that cycle on, the compare takes the
-entry's pending tag, so a load granted before the reload write misses the tags
-and forwards, and a load granted after it hits the new line. Once a half-line
-has arrived, no load of it returns a miss until the line is replaced again or
-the core is reset.
+The load's address is compared with the line address and the half-valid bits
+of every reload entry in the tag read cycle (cycle 2), as the pending tags
+are, and the match is registered per port at edge 2. At edge 4 the match is
+kept only for a load whose tags missed, so the path from the tag SRAMs
+through the compare in cycle 3 gains no logic. A load granted at edge *g* is
+forwarded exactly when all of the following hold:
+
+* its tags miss,
+* its half's beat was accepted at edge *g* - 1 or earlier,
+* the entry's reload write is granted after edge *g*.
+
+A beat is written into its entry one edge after it is accepted, from the fill
+port's register. A load accepted at the same edge as its half's beat is
+therefore forwarded when it is granted without delay, and a load granted at
+that edge misses.
 
 Whether the reload write has been granted is judged in grant order, not at
-the compare. A load granted one cycle before the reload write compares one cycle
-after its grant, and an entry that stopped forwarding at the grant would
-return that load a miss (F1).
+the compare. A load granted one cycle before the reload write compares one
+cycle after that grant and still forwards, and an entry that stopped
+forwarding at the grant would return that load a miss (F1). The compare of a
+load granted after the reload write takes the entry's pending tag and hits
+the new line. No load of the line is granted at the same edge as its reload
+write, which takes both sub-banks of the line's bank. Once a half-line has
+arrived, no load of it granted one edge or more after its beat returns a miss
+until the line is replaced again or the core is reset, unless the half is
+poisoned.
 
 A fill of a line that the tags already hold, such as a state upgrade, is never
 forwarded, because its loads hit.
@@ -419,12 +434,20 @@ Return slot
 ~~~~~~~~~~~
 
 The entry's half-line is read in cycle 5 of the load into the port's
-forwarding register, which drives the forwarding bus in cycle 6. In that cycle
-the banks drive zero for the load, because the compare registered no hit way,
-and the return OR takes the forwarded data in the load's own slot. A forwarded
-load therefore returns in request order with the port's other loads. Data
-placed on the bus one cycle early would join the return of the port's
-previous load (F3).
+forwarding register, which drives the forwarding bus in cycle 6. The six
+halves of the three entries are selected ahead of that register, and the
+register drives the pins of ``u_tag`` directly. In cycle 6 the banks drive
+zero for the load, because the compare registered no hit way, and the return
+OR takes the forwarded data in the load's own slot. A forwarded load therefore
+returns in request order with the port's other loads. Data placed on the bus
+one cycle early would join the return of the port's previous load (F3).
+
+A forwarded load keeps its miss on ``lkN_hit``, so the banks return zero for it
+and its set's pseudo-LRU state is not changed. The top sets ``ldN_ret_hit``
+from the delayed lookup hit ORed with ``fwd_valid[N]``, and the way and state
+stay 0. ``fwd_data[N]`` is zero in every cycle in which ``fwd_valid[N]`` is
+low, also during and after a core reset, because the return OR takes the bus
+without a qualifier.
 
 Stores and buffered lines
 ~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -1,5 +1,6 @@
-# the top's estimate includes about 7,000 cells of return queues
-set estimates {l1d_bank 20000 l1d_tag 20000 l1d 17000}
+# the top's estimate includes about 7,000 cells of return queues; the final
+# drop's tag partition has the specification's estimate with forwarding
+set estimates {l1d_bank 20000 l1d_tag 20000 l1d 17000 l1d_tag_final 23500 l1d_final 17000}
 # the sizing parameter aims at the estimate, so a level more than 25% over it fails
 set tolerance 0.25
 
@@ -67,10 +68,11 @@ proc expand_cells {counts module} {
 }
 
 set failed 0
-puts [format "%-10s %8s %8s %8s %9s %8s  %s" level cells flops buffers estimate ratio macros]
+puts [format "%-14s %8s %8s %8s %9s %8s  %s" level cells flops buffers estimate ratio macros]
 foreach pair $argv {
   lassign [split $pair =] level netlist
-  lassign [count_cells $netlist $level] cells registers buffers others
+  regsub {_final$} $level {} module
+  lassign [count_cells $netlist $module] cells registers buffers others
   set estimate [dict get $estimates $level]
   set ratio [expr {double($cells) / $estimate}]
   set macros [join [lmap {name count} $others {string cat $count x $name}] {, }]
@@ -79,6 +81,6 @@ foreach pair $argv {
     set verdict "  over the estimate"
     set failed 1
   }
-  puts [format "%-10s %8d %8d %8d %9d %8.2f  %s%s" $level $cells $registers $buffers $estimate $ratio $macros $verdict]
+  puts [format "%-14s %8d %8d %8d %9d %8.2f  %s%s" $level $cells $registers $buffers $estimate $ratio $macros $verdict]
 }
 exit $failed

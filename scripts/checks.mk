@@ -142,8 +142,12 @@ check-utilization-l1d_tag_final:
 	  CHECK_DEF=$(PINS_FINAL_DEF_l1d_tag) CHECK_LEFS="$(check_lefs)" \
 	  timeout $(CHECK_TIMEOUT) $(CHECK_OPENROAD) scripts/utilization.tcl)
 
-.PHONY: check-final-macros check-final-bank check-utilization-l1d_tag_final
-own-checks-final: check-final-macros check-final-bank check-utilization-l1d_tag_final check-pins
+check-cells-final: $(foreach level,$(FINAL_LEVELS),$(call netlist,$(level)))
+	@mkdir -p $(CHECKS_DIR)
+	tclsh scripts/cell_report.tcl $(foreach level,$(FINAL_LEVELS),$(level)=$(call netlist,$(level))) | tee $(CHECKS_DIR)/cells_final.txt
+
+.PHONY: check-final-macros check-final-bank check-utilization-l1d_tag_final check-cells-final
+own-checks-final: check-final-macros check-final-bank check-utilization-l1d_tag_final check-cells-final check-pins
 
 own-checks: check-scan check-reset check-reset-netlist check-utilization check-channels check-slvt check-clock-tree \
   check-flat-timing check-cells-outline check-pins
