@@ -449,6 +449,23 @@ stay 0. ``fwd_data[N]`` is zero in every cycle in which ``fwd_valid[N]`` is
 low, also during and after a core reset, because the return OR takes the bus
 without a qualifier.
 
+Reload buffer of the final drop
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In the final drop the reload buffer keeps each entry's data twice, once for
+each half of the bank column, and every beat is written into both. The north
+set feeds the reload copy of banks 0 and 1 and port 0's forwarding register,
+the south set those of banks 2 and 3 and port 1. Each reload copy is the
+selected entry itself, behind a select register loaded at the reload grant,
+in place of the base's 512-bit reload registers. An entry is written again
+only after its fill notice, at least four cycles after the grant, so the
+copy holds its data through the reload write. With one set, the reload and
+forwarding selects needed about 1,950 nets across the partition's column
+north of port 0's forwarding pins, where the router has 1,659 tracks, and
+the partition did not route in its base outline (run ``tag_final_shared``).
+The second set adds 1,536 flip-flops and the select register replaces 1,024,
+so the final partition has 7,634 flip-flops, 954 on its longest scan chain.
+
 Stores and buffered lines
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -1,2 +1,13 @@
-# bench runs of the final drop, added to each level's base runs
-+test=forward +seed=14
+# bench runs of the final drop, in place of the base runs: every base test and the forwarding tests
++test=workload +seed=1
++test=latency,store_age,lookup_copy +seed=2
++test=stores +seed=3
++test=fills,fill_copies,tag_bits +seed=4
++test=notice,victim_order +seed=5
++test=reload_hits +seed=6
++test=backpressure +seed=7
++test=errors +seed=8
++test=way_disable +seed=11
++test=core_reset,log_reset +seed=10
++test=apb_reset +seed=12
++test=models,castout_wait,store_order,upgrade,poison_code +seed=13

@@ -398,7 +398,7 @@ index 61548bc..b4db1bc 100644
 +
  endmodule
 diff --git a/rtl/tag/l1d_tag_reload_data.sv b/rtl/tag/l1d_tag_reload_data.sv
-index 27018da..f2f8ff3 100644
+index 27018da..9bf95ca 100644
 --- a/rtl/tag/l1d_tag_reload_data.sv
 +++ b/rtl/tag/l1d_tag_reload_data.sv
 @@ -3,6 +3,7 @@ module l1d_tag_reload_data #(
@@ -409,7 +409,7 @@ index 27018da..f2f8ff3 100644
    input  logic         scan_en,
  
    // beat from the fill port register
-@@ -13,7 +14,13 @@ module l1d_tag_reload_data #(
+@@ -13,67 +14,124 @@ module l1d_tag_reload_data #(
    // reload grant loads the write data
    input  logic         load,
    input  logic [ENTRIES-1:0] load_select,
@@ -423,11 +423,111 @@ index 27018da..f2f8ff3 100644
 +  output logic [1:0][255:0]  fwd_data
  );
  
-   logic [255:0] half0 [ENTRIES];
-@@ -76,4 +83,51 @@ module l1d_tag_reload_data #(
+-  logic [255:0] half0 [ENTRIES];
+-  logic [255:0] half1 [ENTRIES];
+-  logic [ENTRIES-1:0] half0_clk;
+-  logic [ENTRIES-1:0] half1_clk;
+-  logic               out_clk;
+-  logic [511:0]       selected;
++  // The entries are kept once for each half of the bank column, beside that
++  // half's reload pins and forwarding register, and only the beat crosses
++  // the partition's middle. With one set, the reload and forwarding selects
++  // took about 1,950 nets across the column north of port 0's forwarding
++  // pins, against 1,659 tracks. A reload copy is then its entry, selected by
++  // a register loaded at the grant: the entry is written again only after
++  // its fill notice, at least four cycles after the reload write's grant.
++  logic [255:0]       half0 [COPIES][ENTRIES];
++  logic [255:0]       half1 [COPIES][ENTRIES];
++  logic               select_clk;
++  logic [ENTRIES-1:0] select_q;
+ 
+-  for (genvar e = 0; e < ENTRIES; e++) begin : g_entry
+-    clock_gate u_half0_gate (
+-      .clk         (clk),
+-      .enable      (write_half0[e]),
+-      .test_enable (scan_en),
+-      .gated_clk   (half0_clk[e])
+-    );
++  for (genvar c = 0; c < COPIES; c++) begin : g_copy
++    for (genvar e = 0; e < ENTRIES; e++) begin : g_entry
++      logic         half0_clk;
++      logic         half1_clk;
++      logic [255:0] half0_q;
++      logic [255:0] half1_q;
+ 
+-    clock_gate u_half1_gate (
+-      .clk         (clk),
+-      .enable      (write_half1[e]),
+-      .test_enable (scan_en),
+-      .gated_clk   (half1_clk[e])
+-    );
++      clock_gate u_half0_gate (
++        .clk         (clk),
++        .enable      (write_half0[e]),
++        .test_enable (scan_en),
++        .gated_clk   (half0_clk)
++      );
+ 
+-    logic [255:0] half0_q;
+-    logic [255:0] half1_q;
++      clock_gate u_half1_gate (
++        .clk         (clk),
++        .enable      (write_half1[e]),
++        .test_enable (scan_en),
++        .gated_clk   (half1_clk)
++      );
+ 
+-    always_ff @(posedge half0_clk[e]) begin
+-      half0_q <= beat_data;
+-    end
++      always_ff @(posedge half0_clk) begin
++        half0_q <= beat_data;
++      end
+ 
+-    always_ff @(posedge half1_clk[e]) begin
+-      half1_q <= beat_data;
++      always_ff @(posedge half1_clk) begin
++        half1_q <= beat_data;
++      end
++
++      assign half0[c][e] = half0_q;
++      assign half1[c][e] = half1_q;
      end
+ 
+-    assign half0[e] = half0_q;
+-    assign half1[e] = half1_q;
++    always_comb begin
++      rl_data[c] = '0;
++      for (int e = 0; e < ENTRIES; e++) begin
++        rl_data[c] = rl_data[c] | ({512{select_q[e]}} & {half1[c][e], half0[c][e]});
++      end
++    end
    end
  
+-  clock_gate u_out_gate (
++  clock_gate u_select_gate (
+     .clk         (clk),
+     .enable      (load),
+     .test_enable (scan_en),
+-    .gated_clk   (out_clk)
++    .gated_clk   (select_clk)
+   );
+ 
+-  always_comb begin
+-    selected = '0;
+-    for (int e = 0; e < ENTRIES; e++) begin
+-      selected = selected | ({512{load_select[e]}} & {half1[e], half0[e]});
+-    end
++  always_ff @(posedge select_clk) begin
++    select_q <= load_select;
+   end
+ 
+-  // One register for each half of the bank column, placed between its two
+-  // banks. A single register for all four banks missed its output budget by
+-  // 313 ps at the far ends of the partition.
+-  for (genvar c = 0; c < COPIES; c++) begin : g_copy
+-    always_ff @(posedge out_clk) begin
+-      rl_data[c] <= selected;
 +  // forwarding registers
 +  // Each bus is ORed into its port's return, so it must be zero whenever
 +  // fwd_valid is low. A register is clocked while it forwards, once more to
@@ -448,7 +548,7 @@ index 27018da..f2f8ff3 100644
 +    always_comb begin
 +      forward_data = '0;
 +      for (int e = 0; e < ENTRIES; e++) begin
-+        forward_data = forward_data | ({256{take_half0[e]}} & half0[e]) | ({256{take_half1[e]}} & half1[e]);
++        forward_data = forward_data | ({256{take_half0[e]}} & half0[p][e]) | ({256{take_half1[e]}} & half1[p][e]);
 +      end
 +    end
 +
@@ -461,7 +561,7 @@ index 27018da..f2f8ff3 100644
 +
 +    always_ff @(posedge forward_clk) begin
 +      data_q <= forward_data;
-+    end
+     end
 +
 +    always_ff @(posedge clk) begin
 +      if (!rst_n) begin
@@ -473,8 +573,8 @@ index 27018da..f2f8ff3 100644
 +
 +    assign fwd_valid[p] = valid_q;
 +    assign fwd_data[p] = data_q;
-+  end
-+
+   end
+ 
  endmodule
 diff --git a/rtl/top/l1d_load_port.sv b/rtl/top/l1d_load_port.sv
 index 37252dc..67662a5 100644

@@ -48,7 +48,9 @@ LAYOUT_BLOCKS_l1d_final = l1d_bank l1d_tag_final
 # the tag partition places its pins level with the bank's east pins, which
 # it reads from the bank's placement abstract
 LAYOUT_NEEDS_l1d_tag = abstract-l1d_bank
-LAYOUT_NEEDS_l1d_tag_final = abstract-l1d_bank
+# a final level takes its pins from its base level's routed layout
+LAYOUT_NEEDS_l1d_tag_final = abstract-l1d_bank final-l1d_tag
+LAYOUT_NEEDS_l1d_final = final-l1d
 LAYOUT_VIEWS ?= final
 layout_block_views = $(if $(filter final,$(LAYOUT_VIEWS)),views-$(1),abstract-$(1))
 layout_view_suffix = $(if $(filter final,$(LAYOUT_VIEWS)),_final)
@@ -77,17 +79,21 @@ layout_orfs = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 # content of one of its scripts changed since its database was built, and
 # the later ones follow. Each database keeps the digest of its scripts
 # beside it; a database without one takes the present digest.
-layout_hooks_2_1_floorplan = $(call layout_configs,$(1)) $(call layout_scripts,$(1))/pins.tcl \
+layout_hooks_2_1_floorplan = $(call layout_configs,$(1)) \
+  $(sort $(call layout_scripts,$(1))/pins.tcl $(wildcard $(FLOW_DIR)/$(1)/pins.tcl)) \
+  $(if $(filter $(LAYOUT_FINAL_LEVELS),$(1)),$(FLOW_DIR)/common/base_pins.tcl) \
   $(layout_settings_$(1)) $(addprefix $(FLOW_DIR)/common/, \
   fastroute.tcl outline.tcl pin_util.tcl floorplan_finish.tcl scan_swap.tcl macro_util.tcl)
-layout_hooks_2_2_floorplan_macro = $(FLOW_DIR)/common/macro_util.tcl $(call layout_scripts,$(1))/macros.tcl
+layout_hooks_2_2_floorplan_macro = $(FLOW_DIR)/common/macro_util.tcl \
+  $(sort $(call layout_scripts,$(1))/macros.tcl $(wildcard $(FLOW_DIR)/$(1)/macros.tcl))
 layout_hooks_2_4_floorplan_pdn = $(call layout_scripts,$(1))/pdn.tcl $(addprefix $(FLOW_DIR)/common/, \
   pdn_partition.tcl pdn_util.tcl pdn_check.tcl)
 layout_hooks_3_3_place_gp = $(FLOW_DIR)/common/scan_stitch.tcl $(FLOW_DIR)/common/scan_util.tcl
 layout_hooks_3_4_place_resized = $(FLOW_DIR)/common/place_repair.tcl $(FLOW_DIR)/common/port_drivers.tcl
 layout_hooks_4_1_cts = $(FLOW_DIR)/common/cts_setup.tcl $(FLOW_DIR)/common/cts_finish.tcl $(wildcard $(call layout_scripts,$(1))/cts_*.tcl)
 layout_hooks_5_1_grt = $(FLOW_DIR)/common/fastroute.tcl $(FLOW_DIR)/common/route_unblock.tcl \
-  $(wildcard $(call layout_scripts,$(1))/route_blockage.tcl) $(wildcard $(call layout_scripts,$(1))/fastroute.tcl)
+  $(wildcard $(call layout_scripts,$(1))/route_blockage.tcl) \
+  $(sort $(wildcard $(call layout_scripts,$(1))/fastroute.tcl) $(wildcard $(FLOW_DIR)/$(1)/fastroute.tcl))
 layout_stages = 2_1_floorplan 2_2_floorplan_macro 2_4_floorplan_pdn 3_3_place_gp 3_4_place_resized \
   4_1_cts 5_1_grt
 

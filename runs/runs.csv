@@ -72,3 +72,10 @@ bank_outline,l1d_bank,route,6.51,,10.27,,0,2991,22646,a70e264,"195.426 x 100.440
 tag_outline,l1d_tag,route,11.51,,12.22,,0,5301,38007,a70e264,"49.464 x 345.060 um; line events facing bank 2; SIGNOFF PASS, IR 0.40%, utilization 43.0%; l1d_closure"
 top_outline,l1d,route,4.95,,13.92,3,0,,,a70e264,"300.078 x 463.860 um; keep-outs beside the column's ends and east of the tag partition; flow's ECO figures; flat skew 78.0 ps, flat hold +10.9 ps; l1d_closure"
 top_ir_m7,l1d,route,-12.12,,6.86,3,,,,a70e264,"trial: the top's M7 straps at 5.4 um; IR 1.93% and 2.06% (was 2.87% and 2.99%), setup after the ECO -12.12 ps; not taken; l1d_closure"
+top_grid_m8,l1d,route,-1.07,,9.19,,0,,,8ec40fe,"M8 straps every 5.4 um, M9 every 10.8 um; IR 1.54% / 1.44% by the router's analysis with the partitions' power; flow's ECO figures; sign-off slack passed; l1d_ir_grid"
+tag_final_shared,l1d_tag_final,groute,,,,59167,,,27015,1c0bff6,"final netlist with one set of reload entries, base settings; cut at y = 291.8 um 1,909 nets over 1,506 tracks; l1d_tag_final_route"
+tag_final_reserve,l1d_tag_final,groute,,,,31201,,,27015,1c0bff6,"M3 and M5 reserve 0.15; cut 1,922 over 1,659; l1d_tag_final_route"
+tag_final_dense,l1d_tag_final,groute,,,,34343,,,27015,1c0bff6,"and placement density 0.75; cut 1,945 over 1,659; dropped; l1d_tag_final_route"
+tag_final_north,l1d_tag_final,groute,,,,8642,,,27015,1c0bff6,"soft blockage north of port 0's forwarding pins; the cut moved to y = 227.4 um, 1,833 over 1,665; kept; l1d_tag_final_route"
+tag_final_split,l1d_tag_final,route,-4.49,-4.86,15.04,9,0,,27458,,"entries kept once for each half of the column, reload copies read from their entries; routed; 682 pins moved in their spans; l1d_tag_final_route"
+tag_final_pins,l1d_tag_final,route,2.45,,14.93,,0,,27458,,"every signal pin copied from the base layout; 4,538 of 4,538 pins and 8 of 8 SRAMs kept; l1d_tag_final_route"
