@@ -578,6 +578,14 @@ of half 0 use port 0 and loads of half 1 port 1. In every F test a load of A
 on port 1 is granted in cycle 1 and misses, and the load/store unit asks L2
 for A when the miss returns, in cycle 7 or 8.
 
+The testbench runs F1 to F7 in its forwarding parts (:doc:`testbench`). The
+traces below come from the model, whose compare reads the reload entry in
+cycle 3 of the load. The drop takes the entry state at the grant instead
+(:doc:`design_review`, F6), so a load is forwarded only when its half's beat
+was accepted at least one edge before its grant. The bench therefore sends
+the beats of F2 and F3 before the loads that are to be forwarded, and a load
+granted at the edge of its beat must miss.
+
 F1, load granted one cycle before the reload write (decision 11)
   Beats A half 0 and A half 1 come in cycles 9 and 10. The evict notice of B
   is presented in cycle 11 and taken in cycle 12. A load of A half 0 is

@@ -29,7 +29,9 @@ The reference model accepts a hit only if its way, state, data and error
 flag match an incarnation of the line and a store version that the rules of
 :doc:`interface` (Stores, Where requests meet) allow at the return. A miss is
 accepted only while the line was not present for the whole flight of the
-load. Line events, castout beats, ``fill_ready`` and the event counters are
+load. The model predicts fill forwarding as described in `Fill forwarding`_
+below. ``+forward=0`` turns that prediction off, so that the base revision
+can be judged, and then a forwarded hit is an error. Line events, castout beats, ``fill_ready`` and the event counters are
 checked against the same model. ``clk`` runs at the period given by
 ``+period_ns`` and ``pclk`` at 10.026 ns, so that the two clocks drift
 through every phase.
@@ -77,64 +79,85 @@ run parts                                                     seed
 6   ``reload_hits``                                           6
 7   ``backpressure``                                          7
 8   ``errors``                                                8
-9   ``way_disable``                                           11
+9   ``way_disable``, ``apb_reset``                            11
 10  ``core_reset``, ``log_reset``                             10
-11  ``apb_reset``                                             12
-12  ``models``, ``castout_wait``, ``store_order``,            13
+11  ``models``, ``castout_wait``, ``store_order``,            13
     ``upgrade``, ``poison_code``
+12  ``forward_race``, ``forward_pair``, ``forward_stores``,   14
+    ``forward_stale``, ``forward_poison``,
+    ``forward_backpressure``, ``forward_reset``,
+    ``forward_traffic``
 === ========================================================= ======
 
+The sign-off command allows twelve runs, so ``apb_reset`` shares run 9.
 Run 1 prints ``FIGURE loads_per_cycle`` and run 2 ``FIGURE
-load_latency_cycles``. Every run prints ``FIGURE cycles``.
+load_latency_cycles``. Run 12 prints ``FIGURE forwarded_loads`` and
+``FIGURE forward_latency_cycles``, the longest forwarded load among those
+sent without a conflict, which must not exceed 7. Every run prints
+``FIGURE cycles`` and its count of forwarded loads.
 
 Test parts
 ----------
 
-================= ==========================================================
-part              stimulus and checks
-================= ==========================================================
-``workload``      512 lines, two loads per cycle for 5,000 cycles (at least
-                  1.75 loads per cycle), then mixed traffic with stores,
-                  fills and backpressure
-``latency``       isolated loads, pairs on two banks and misses (exactly 7
-                  cycles), then one same-cycle conflict per pair, counted in
-                  LOSE_LOAD1
-``stores``        full and partial stores under load conflicts, streams of
-                  partial stores into one half-line, castouts of the dirty
-                  lines, and a sweep that sets and clears every dirty bit
-``fills``         interleaved and same-set fills, a line refetched after its
-                  castout, duplicates, two copies of a line, castouts and
-                  line events under backpressure
-``notice``        loads to a line around its reload write, with and without
-                  held returns
-``reload_hits``   hits on banks 0 and 1 beside a fill stream to banks 2 and
-                  3, which must not add latency, and tag writes beside
-                  gapless loads
-``backpressure``  random backpressure on every port, upgrades, and exactly
-                  eight loads per port with returns held
-``errors``        injected single and double errors at every codeword
-                  position, poison through partial stores, castouts and
-                  fills, a poisoned and a clean castout half from every
-                  bank, CE_LOG and UE_LOG fields
-``way_disable``   way disable under traffic, a refused write of 0xF and a
-                  single enabled way
-``core_reset``    a core reset in mid-traffic, APB accesses during it, and
-                  the tag clear sweep after it
-``apb_reset``     an APB reset in mid-traffic with an injection armed across
-                  it
-``models``        the counterexamples of the protocol models (:doc:`models`)
-``castout_wait``  a dirty victim whose castout L2 holds off
-``store_order``   a load that waits for stores held behind a partial store
-``upgrade``       shared lines taken to E or M, and fills that are dropped
-``poison_code``   the poison bit as bit 128 of its word's code
-``store_age``     a store and a load that meet at equal age after a partial
-                  store's write cycle
-``lookup_copy``   victim lookups and pending tags beside one busy load port
-``fill_copies``   two copies of a line that complete on consecutive edges
-``tag_bits``      every tag bit high and low in both tag copies
-``victim_order``  pseudo-LRU order in full sets
-``log_reset``     UE_LOG reads that meet a core reset
-================= ==========================================================
+========================== ==========================================================
+part                       stimulus and checks
+========================== ==========================================================
+``workload``               512 lines, two loads per cycle for 5,000 cycles (at least
+                           1.75 loads per cycle), then mixed traffic with stores,
+                           fills and backpressure
+``latency``                isolated loads, pairs on two banks and misses (exactly 7
+                           cycles), then one same-cycle conflict per pair, counted in
+                           LOSE_LOAD1
+``stores``                 full and partial stores under load conflicts, streams of
+                           partial stores into one half-line, castouts of the dirty
+                           lines, and a sweep that sets and clears every dirty bit
+``fills``                  interleaved and same-set fills, a line refetched after its
+                           castout, duplicates, two copies of a line, castouts and
+                           line events under backpressure
+``notice``                 loads to a line around its reload write, with and without
+                           held returns
+``reload_hits``            hits on banks 0 and 1 beside a fill stream to banks 2 and
+                           3, which must not add latency, and tag writes beside
+                           gapless loads
+``backpressure``           random backpressure on every port, upgrades, and exactly
+                           eight loads per port with returns held
+``errors``                 injected single and double errors at every codeword
+                           position, poison through partial stores, castouts and
+                           fills, a poisoned and a clean castout half from every
+                           bank, CE_LOG and UE_LOG fields
+``way_disable``            way disable under traffic, a refused write of 0xF and a
+                           single enabled way
+``core_reset``             a core reset in mid-traffic, APB accesses during it, and
+                           the tag clear sweep after it
+``apb_reset``              an APB reset in mid-traffic with an injection armed across
+                           it
+``models``                 the counterexamples of the protocol models (:doc:`models`)
+``castout_wait``           a dirty victim whose castout L2 holds off
+``store_order``            a load that waits for stores held behind a partial store
+``upgrade``                shared lines taken to E or M, and fills that are dropped
+``poison_code``            the poison bit as bit 128 of its word's code
+``store_age``              a store and a load that meet at equal age after a partial
+                           store's write cycle
+``lookup_copy``            victim lookups and pending tags beside one busy load port
+``fill_copies``            two copies of a line that complete on consecutive edges
+``tag_bits``               every tag bit high and low in both tag copies
+``victim_order``           pseudo-LRU order in full sets
+``log_reset``              UE_LOG reads that meet a core reset
+``forward_race``           a load in every cycle across a half's beat, the reload
+                           write and the fill notice, with an invalid, clean and
+                           dirty victim
+``forward_pair``           two forwarded loads in one cycle, one per port, and the
+                           reload request meeting them
+``forward_stores``         stores around a buffered line (F2, F4, F5)
+``forward_stale``          forwarded loads among hits and misses of one port, and a
+                           line in way 0 of the forwarded line's row
+``forward_poison``         a poisoned beat with loads of its half before the reload
+                           write
+``forward_backpressure``   forwarded returns held in the return queue
+``forward_reset``          a core reset with a forwarded load in flight (F7), and an
+                           APB reset under forwarding
+``forward_traffic``        random loads and stores beside slow, interleaved fills
+========================== ==========================================================
 
 Arbiter, tag and error-log cases
 --------------------------------
@@ -220,11 +243,95 @@ line. Every line must leave as two castout beats, the poisoned half with
 the data of every good word. UE_COUNT then counts one error per poisoned
 half.
 
+Fill forwarding
+---------------
+
+A load granted at edge *g* is forwarded exactly when its tags miss, its
+half's fill beat was accepted at edge *g* - 1 or earlier, and the reload
+write of that entry is granted after *g*. This is the rule of the design
+review (Fill forwarding, F6). A load granted after the reload write hits the
+new line through the pending tag. A half whose beat carried ``fill_poison``
+is never forwarded, so its loads miss until the reload write and read the
+poisoned words with ``ldN_ret_err`` afterwards.
+
+The bench sees neither the grant nor the reload write, so the model bounds
+them from the ports. A load whose request handshake came at edge *h* is
+granted at *h* + 1 or later, and one returned at edge *r* was granted at
+*r* - 6 or earlier. The reload write comes after the line's last beat and
+before its fill notice. The model therefore holds every half-line from its
+beat to the line's fill notice, and checks each return as follows:
+
+* A miss is an error when a clean half of the line was accepted at *h* or
+  earlier and its fill notice had not been taken by *h*.
+* A forwarded hit (``ldN_ret_hit`` high, state 0) must show way 0 and
+  ``ldN_ret_err`` low, and its data must equal a clean half accepted at
+  *r* - 7 or earlier. The fill notice must come after *r*, and no store to
+  the half may have been accepted by *h*, because the load must return the
+  newest data of its half.
+* A tag hit on a new line must return at least eight cycles after the
+  line's last beat.
+* A store is an error unless its line's current incarnation has returned a
+  hit in state E or M, so a forwarded return never gives a store way.
+
+A beat that opens a second copy of a line, which only the parts that make
+L2 misbehave send, leaves the line out of the miss rule, because which copy
+forwards is not specified. An orphan last beat is never held, and a core
+reset clears every held half.
+
+The directed parts check the exact edges where the timing at the ports
+fixes the grant. A load returned exactly seven cycles after its handshake
+was granted at *h* + 1, so ``forward_race`` requires a miss for *h* before
+the beat's edge and a hit from that edge on. Its stream of loads in every
+cycle must show misses, then forwarded hits, then tag hits. The first tag
+hit returns in eight cycles, because it lost its sub-banks to the reload
+write. When the load just before it came one cycle earlier and returned in
+seven, it was granted one edge before the reload write and must be
+forwarded (F1). The castout reads of a dirty victim can delay that load, so
+only four of the eight streams are required to reach the case. The fill
+notice must follow every forwarded return (F6).
+
+``forward_pair`` holds the entry short of its reload request, by holding
+``ln_ready`` low over a clean victim's evict notice or ``co_ready`` low
+over a dirty victim's castout, while loads of both halves arrive on both
+ports in one cycle. Both must be forwarded in exactly seven cycles with the
+entry's data, and loads of the victim, which shares the row, follow on the
+same ports. A second sweep releases the evict notice and sends the pair 3
+cycles before to 12 cycles after the release. Both loads must give the same
+result in each case, forwarded hits in seven cycles while they come first,
+then exactly one case in which the reload request meets them and both hit
+in eight, then tag hits in seven.
+
+``forward_stores`` runs the F2, F4 and F5 tests of :doc:`models` with way
+disable 0b1110. In F2 a store to the buffered line waits until the line has
+returned a tag hit in E. In F4 the load/store unit takes the evict notice
+at the edge of a store to the victim, and the castout and the later
+forwarded loads of the refetched victim must carry that store. In F5 the
+victim hits with its stored data while L2 holds its castout, and the
+refetch forwards the same data. The refetches are sent as directed beats,
+with loads of the half between the two beats.
+
+``forward_stale`` sends, on one port, hits of other lines, misses and four
+forwarded loads of one half in consecutive cycles, so that a forwarding
+register left loaded would show in a later return. Its second case fills a
+set in the order of its ways and loads ways 0, 1 and 2 or 3, so that the
+tree names way 0 as the victim. Loads of both halves of a new line are
+then forwarded while way 0 of the same row holds another line, and the new
+line must still evict way 0, which shows that the forwarded loads left the
+pseudo-LRU state alone.
+
+``forward_reset`` asserts ``rst_n`` 0 to 7 cycles after the grant of a
+forwarded load. After the tag sweep, loads of the line and of another line
+on the same port must miss with zero data, the last beat must be counted in
+FILL_ORPHAN, and a refetch of the line must forward again. An APB reset
+leaves the core running, so loads accepted while ``presetn`` is low must
+still be forwarded.
+
 Mutants
 -------
 
 The sign-off command's mutant check runs all twelve runs on each drawn
-mutant. Each check of the last six parts was seen to fail on a copy of the
+mutant. The forwarding parts were seen to fail on the base revision, where
+every load of a buffered half misses. Each check of the last six parts was seen to fail on a copy of the
 RTL with the fault that it targets, outside the repository. The castout case
 was seen to fail in the same way on copies in which a pair drops the data or
 the poison of its odd bank, or only one poison bit of it, and on copies in
