@@ -89,7 +89,11 @@ run parts                                                     seed
     ``forward_traffic``
 === ========================================================= ======
 
-The sign-off command allows twelve runs, so ``apb_reset`` shares run 9.
+These are the runs of the final drop. The sign-off command allows twelve
+runs, so there ``apb_reset`` shares run 9. The base revision runs
+``way_disable`` alone in run 9, ``apb_reset`` alone with seed 12 in run 11,
+``models`` and its companions in run 12, and no forwarding part; its bench
+is the base files without the patch in ``eco/``.
 Run 1 prints ``FIGURE loads_per_cycle`` and run 2 ``FIGURE
 load_latency_cycles``. Run 12 prints ``FIGURE forwarded_loads`` and
 ``FIGURE forward_latency_cycles``, the longest forwarded load among those
