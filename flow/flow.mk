@@ -193,6 +193,13 @@ final-$(1): route-$(1)
 	  $(call layout_orfs,$(1)) run RUN_SCRIPT=$(FLOW_DIR)/common/eco_route.tcl RUN_LOG_NAME_STEM=5_3_eco; \
 	  [ -f $$$$eco ] || { echo "eco: no $$$$eco"; exit 1; }; \
 	fi
+	@trim=$(FLOW_DIR)/$(1)/eco_trim.tcl; eco=$(call layout_results,$(1))/5_3_fillcell.odb; done=$$$$eco.trim; \
+	if [ -f $$$$trim ]; then \
+	  digest=$$$$(sha256sum $$$$trim | cut -d' ' -f1); \
+	  if [ ! -f $$$$done ] || [ $$$$eco -nt $$$$done ] || [ "$$$$(cat $$$$done)" != "$$$$digest" ]; then \
+	    $(call layout_orfs,$(1)) run RUN_SCRIPT=$$$$trim RUN_LOG_NAME_STEM=5_4_trim && echo $$$$digest > $$$$done || exit 1; \
+	  fi; \
+	fi
 	@gds=$(call layout_results,$(1))/6_final.gds; eco=$(call layout_results,$(1))/5_3_fillcell.odb; \
 	if [ ! -f $$$$gds ] || [ $$$$eco -nt $$$$gds ] $(foreach block,$(LAYOUT_BLOCKS_$(1)),|| [ $(call layout_results,$(block))/6_final.gds -nt $$$$gds ]); then \
 	  $(call layout_orfs,$(1)) finish; \
