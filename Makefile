@@ -194,16 +194,19 @@ $(foreach level,$(FINAL_LEVELS),$(eval $(call final_check_rules,$(level))))
 bench: $(foreach level,$(LEVELS),bench-$(level))
 early: $(foreach level,$(LEVELS),early-$(level))
 
-# Every level to GDS and through the sign-off command, then the project's
-# own checks, with a line each in build/signoff-summary.txt. The bank's layout
-# comes before the tag partition's, which takes its pins from the bank's
-# abstract. A sign-off run takes 10 to 16 GB, and two beside the flat checks
-# and a layout ran out of memory, so the runs go one after the other, but for
-# the top's layout, which runs beside the bank's sign-off (targets joined by
-# '+' run side by side).
-SIGNOFF_TARGETS := views-l1d_bank views-l1d_tag final-l1d+signoff-l1d_bank signoff-l1d_tag signoff-l1d \
+# Every level of both revisions to GDS and through the sign-off command,
+# then the project's own checks, with a line each in
+# build/signoff-summary.txt. The bank's layout comes before the tag
+# partition's, which takes its pins from the bank's abstract, and each final
+# level follows its base level, whose routed pins it keeps. A sign-off run
+# takes 10 to 16 GB, and two beside the flat checks and a layout ran out of
+# memory, so the runs go one after the other, each beside at most one layout
+# (targets joined by '+' run side by side).
+SIGNOFF_TARGETS := views-l1d_bank views-l1d_tag final-l1d+signoff-l1d_bank views-l1d_tag_final+signoff-l1d_tag \
+  final-l1d_final+signoff-l1d_tag_final signoff-l1d signoff-l1d_final \
   check-scan check-reset check-reset-netlist check-utilization check-channels check-slvt check-clock-tree \
-  check-flat-timing check-cells-outline
+  check-flat-timing check-cells-outline check-final-macros check-final-bank check-utilization-l1d_tag_final \
+  check-cells-final check-pins
 signoff:
 	sh scripts/signoff_summary.sh $(SIGNOFF_TARGETS)
 

@@ -386,18 +386,12 @@ a line of a pin that can't be parsed each fail the check rather than let it
 pass on what was read.
 
 ``make check-pins`` compares the base DEF of each level
-(``PINS_BASE_DEF_<level>``, the level's ``6_final.def``) with its final DEF
-(``PINS_FINAL_DEF_<level>``), and checks the partitions' base pins against
-their abstracts (``PINS_BASE_LEF_<level>``). The final DEFs and their
-abstracts (``PINS_FINAL_LEF_<level>``) are given on make's command line once
-the final revision is built, for example::
-
-   make check-pins PINS_FINAL_DEF_l1d_tag=<final tag DEF> \
-     PINS_FINAL_LEF_l1d_tag=<final tag LEF> PINS_FINAL_DEF_l1d=<final top DEF>
-
-Until then each level's final DEF is its base DEF, and the report states that
-the base was compared against itself. The data bank is shared by both
-revisions, so its final DEF stays the base one. The sign-off run does not
+(``PINS_BASE_DEF_<level>``, the level's ``6_final.def``) with the DEF of the
+same level of the final revision (``PINS_FINAL_DEF_<level>``, the
+``6_final.def`` of ``l1d_tag_final`` and ``l1d_final``), and checks the
+partitions' pins against their abstracts (``PINS_BASE_LEF_<level>`` and
+``PINS_FINAL_LEF_<level>``). The data bank is shared by both revisions, so
+its final DEF is the base one. The sign-off run does not
 write the top's abstract, so the top's pins are checked against it only when
 the build holds one (``make views-l1d``). The table of every pin (level,
 pin, status, and the layer and corners of the pin in each revision, in um) is
