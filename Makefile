@@ -213,15 +213,15 @@ signoff:
 model:
 	$(MAKE) -C murphi model
 
-# CI: every target runs, and any failure fails the whole. The three bench
-# runs and the layout checks go side by side, each on its share of the cores,
-# and each one's output is printed when it ends.
+# CI: every target runs, and any failure fails the whole. The bench runs of
+# both revisions and the layout checks go side by side, each on its share of
+# the cores, and each one's output is printed when it ends.
 CI_CORES ?= $(shell nproc)
 ci_share = $(shell echo $$(( $(CI_CORES) * $(1) / 100 > 1 ? $(CI_CORES) * $(1) / 100 : 1 )))
 CI_LAYOUT_TARGETS := synth cells place-l1d_bank equiv-place-l1d_bank check-floorplan-l1d_bank early
-.PHONY: ci-layout $(foreach level,$(LEVELS),ci-bench-$(level))
+.PHONY: ci-layout ci-bench-l1d_final $(foreach level,$(LEVELS),ci-bench-$(level))
 ci:
-	$(MAKE) -k -j 4 --output-sync=recurse ci-bench-l1d ci-bench-l1d_tag ci-bench-l1d_bank ci-layout
+	$(MAKE) -k -j 5 --output-sync=recurse ci-bench-l1d ci-bench-l1d_tag ci-bench-l1d_bank ci-bench-l1d_final ci-layout
 
 ci-bench-l1d:
 	$(MAKE) bench-l1d BENCH_CORES=$(call ci_share,40)
@@ -229,6 +229,10 @@ ci-bench-l1d_tag:
 	$(MAKE) bench-l1d_tag BENCH_CORES=$(call ci_share,27)
 ci-bench-l1d_bank:
 	$(MAKE) bench-l1d_bank BENCH_CORES=$(call ci_share,20)
+# the final drop's bench at the top, on the patched tree; its coverage and
+# mutants run in its whole sign-off run
+ci-bench-l1d_final: $(FINAL_TREE)/tree.done
+	signoff run signoff/l1d_final.toml --only lock,design,bench --out build/l1d_final/signoff-ci -j $(call ci_share,14)
 # one job at a time: two layout runs of one level must never overlap
 ci-layout:
 	$(MAKE) -j1 -k $(CI_LAYOUT_TARGETS) SIGNOFF_CORES=$(call ci_share,14)
