@@ -252,3 +252,6 @@ doc/images/l1d_routed.png: $(call layout_results,l1d)/6_final.gds
 
 doc/images/l1d_bank_routed.png: picture-l1d_bank
 	convert $(call layout_reports,l1d_bank)/l1d_bank.png -resize 420x $@
+
+doc/images/l1d_tag_final_routed.png: picture-l1d_tag_final
+	convert $(call layout_reports,l1d_tag_final)/l1d_tag.png -resize x600 $@
