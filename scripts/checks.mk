@@ -1,6 +1,10 @@
 include $(dir $(lastword $(MAKEFILE_LIST)))../tools/checks.mk
 
-CHECKS_DIR := build/checks
+# The checks read the base revision's layouts, or with CHECK_REVISION=final
+# those of the final drop, in which the data bank is the base one.
+CHECK_REVISION ?= base
+check_layout = $(if $(filter final,$(CHECK_REVISION)),$(if $(filter l1d_bank,$(1)),$(1),$(1)_final),$(1))
+CHECKS_DIR := build/checks$(if $(filter final,$(CHECK_REVISION)),-final)
 CHECK_TIMEOUT := 900
 # the top's simulation is built from all five partitions' netlists
 SCAN_TIMEOUT_l1d := 2400
@@ -17,13 +21,14 @@ check_libs = $(foreach vt,LVT RVT SLVT,$(foreach group,AO INVBUF OA SIMPLE, \
 check_ram_libs = $(foreach ram,$(CHECK_RAMS),$(CHECK_LIB_DIR)/$(ram).lib)
 check_lefs = $(CHECK_LEF_DIR)/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(CHECK_LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
   $(foreach ram,$(CHECK_RAMS),$(CHECK_LEF_DIR)/$(ram).lef)
-check_block_lefs = $(foreach block,$(PARTITIONS),$(call layout_block_lef,$(block)))
+check_block_lefs = $(foreach block,$(PARTITIONS),$(call layout_block_lef,$(call check_layout,$(block))))
 sram_models := $(wildcard model/sram/*.sv)
 
 # the latest netlist and layout of a level: final once routed, else after global placement
-final_netlist = $(call layout_results,$(1))/6_final.v
-final_parasitics = $(call layout_results,$(1))/6_final.spef
-latest = $(firstword $(wildcard $(call layout_results,$(1))/6_final.$(2)) $(call layout_results,$(1))/3_3_place_gp.$(2))
+final_netlist = $(call layout_results,$(call check_layout,$(1)))/6_final.v
+final_parasitics = $(call layout_results,$(call check_layout,$(1)))/6_final.spef
+latest = $(firstword $(wildcard $(call layout_results,$(call check_layout,$(1)))/6_final.$(2)) \
+  $(call layout_results,$(call check_layout,$(1)))/3_3_place_gp.$(2))
 check_netlist_l1d_bank = $(call latest,l1d_bank,v)
 check_netlist_l1d_tag = $(call latest,l1d_tag,v)
 check_netlist_l1d = $(call latest,l1d,v)
@@ -40,7 +45,7 @@ logged = @mkdir -p $(CHECKS_DIR)/logs; echo "$(1): log in $(call check_log,$(1))
   status=$$?; grep -h -e "^FIGURE" -e "^$(2)" -e "ERROR" $(call check_log,$(1)) | head -20; exit $$status
 
 # the tag partition's netlist: base or final
-CHECK_VARIANT ?= base
+CHECK_VARIANT ?= $(CHECK_REVISION)
 
 .PHONY: own-checks own-checks-selftest check-scan check-reset check-reset-netlist check-utilization check-channels \
   check-slvt check-clock-tree check-flat-timing check-cells-outline check-pins check-pins-selftest
