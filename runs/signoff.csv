@@ -45,3 +45,20 @@ l1d_tag,setup_slack_ns,0.011505
 l1d_tag,synth_cells,24682
 l1d_tag,timed_endpoints,38670
 l1d_tag,wire_length_um,709732
+l1d_tag_final,bench_cycles,15679
+l1d_tag_final,bench_forward_latency_cycles,7
+l1d_tag_final,bench_forwarded_loads,653
+l1d_tag_final,bench_load_latency_cycles,7
+l1d_tag_final,bench_loads_per_cycle,1.876
+l1d_tag_final,cell_area_um2,5915.31
+l1d_tag_final,core_area_um2,15553
+l1d_tag_final,die_area_um2,17068
+l1d_tag_final,excepted_endpoints,18
+l1d_tag_final,exceptions,4
+l1d_tag_final,hold_slack_ns,0.014112
+l1d_tag_final,period_ns,1.25
+l1d_tag_final,power_mw,29.0509
+l1d_tag_final,setup_slack_ns,0.013705
+l1d_tag_final,synth_cells,27458
+l1d_tag_final,timed_endpoints,45017
+l1d_tag_final,wire_length_um,644357
