@@ -309,6 +309,22 @@ its pins, and the pin script fails if one does. The forwarding pins are
 placed in the base already, so that the final drop keeps every pin where
 it is.
 
+Final drop
+~~~~~~~~~~
+
+The final partition (``l1d_tag_final``) keeps the outline, every pin and
+the eight SRAMs of the base, and takes its pins' shapes from the base's
+routed DEF. Its routed cells take 6,008, 9.5% more than the base's and not
+the 17.5% planned, so it fills 47.9% of the free core against the 53%
+target. Its routing, not its area, decides the layout: the band north of
+port 0's forwarding pins (y above 292) is a soft blockage, so that global
+placement keeps the line buffers and their selects south of the cut that
+the north banks' reload copy, castout read bus and port 0's bus must
+cross, and M3 and M5 keep a reserve of 0.15 in the global route instead of
+0.25. With the reload entries kept once for each half of the column
+(specification, Reload buffer of the final drop), the global route ends 9
+tracks over with no gcell edge short (run ``tag_final_split``).
+
 Top
 ---
 
