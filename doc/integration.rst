@@ -348,6 +348,14 @@ layout under ``build/handoff/final/``, and the data bank's views are the
 same files in both revisions, since the final revision reuses the data
 bank's layout unchanged.
 
+The pin comparison of the two revisions keeps every pin: the data bank's
+layout is shared, and all 4,538 pins of the tag partition and all 1,779
+of the top have the same direction, layers and rectangles in both, with
+no pin added. The tag partition's eight SRAMs stand where the base has
+them. Integration can therefore place either revision's views in the same
+place of the chip. The final tag partition's power is 29.05 mW against
+28.88 mW in the base, an estimate that rests on the SRAMs' typical power.
+
 Pin comparison
 --------------
 
