@@ -46,27 +46,45 @@ bank's files that the final top reads are those of the base.
 Own checks of the final revision
 --------------------------------
 
-``make ... CHECK_REVISION=final`` reads the final layouts:
+``make ... CHECK_REVISION=final`` reads the final layouts. On the layout
+above, the flat clock skew read 154.0 ps and the flat hold at the fast
+corner -1.1 ps, and a whole sign-off run failed its port skew check::
 
-=================================  ==============  ===================
-check                              final           base (same commit)
-=================================  ==============  ===================
-flat clock insertion               546.7 ps        527.8 ps
-flat clock skew                    154.0 ps (miss) 91.4 ps
-flat setup, func, slow             +7.3 ps
-flat hold, func, slow / fast       +15.0 / -1.1 ps
-channels                           10.920 um       10.920 um
-SLVT share                         0% each level   0% each level
-=================================  ==============  ===================
+   fail port_skew/func/SS/clk: 0.081093 ns (at most 0.0625),
+   u_load0.tag_addr[18]$_DFFE_PP_/CLK at 0.3927, mean 0.4738;
+   38 of 2542 port registers over
 
-Both misses are open. The skew comes from 47 registers of load port 0's
-request (``u_load0.tag_addr`` and ``skid_addr``) on seven leaves of the top's
-tree, 392.7 to 446 ps against the latest SRAM clock in bank 0 at 546.7 ps;
-their hold slack at the fast corner is 22 to 31 ps, so delaying those leaves
-by the 60 ps that the limit needs would also need hold padding on their
-inputs. The flat hold miss is a scan stitch, ``u_line.waiting[1]`` to the
-scan input of ``u_line.target[3]``, whose wire the ECO's route shortened
-after its hold repair; the sign-off command's shift-mode hold passes there.
-Neither is fixed in this layout. The fix is a further scripted step on the
-routed top, delay at the roots of those leaves and hold padding where it
-then falls short, followed by a whole run of the top.
+Load port 0's request registers (``u_load0.tag_addr`` and ``skid_addr``)
+sat on seven leaves of the top's register tree, 392.7 to 446 ps against a
+mean of 473.8 ps over the port registers, and so did the line events'
+capture registers on an eighth. The flat hold miss was a scan stitch of the
+line events (``u_line.waiting[1]`` to the scan input of
+``u_line.target[3]``).
+
+The scripted step after the ECO was extended. It now reads the clock of
+every register of ``clk`` that a functional port feeds or that feeds an
+output port (2,547), and puts BUFx2 delay cells at the input of each leaf
+whose earliest such register is more than 40 ps before their mean (flow's
+derated view), one at a time until it is within 35 ps. Hold repair to the
+ECO's 13 ps margin follows, then the hold-buffer removal above, then
+legalization around the locked cells and the route of every changed net.
+It put 21 delay cells on nine leaves and routed 1,313 nets again with no
+fault.
+
+=================================  ==============  ==============  ===================
+check                              first layout    after the step  base (same commit)
+=================================  ==============  ==============  ===================
+flow's ECO setup / hold            +16.14 / -1.11  +18.13 / +15.61
+flat clock insertion               546.7 ps        546.8 ps        527.8 ps
+flat clock skew                    154.0 ps        99.4 ps         91.4 ps
+flat setup, func, slow             +7.3 ps         +7.3 ps         -37.5 ps (open)
+flat hold, func, slow / fast       +15.0 / -1.1    +32.8 / +10.9   +32.8 / +10.4
+channels                           10.920 um                       10.920 um
+scan flush, 48 chains of the top   24,942 flops,                   23,883 flops,
+                                   longest 974                     longest 974
+SLVT share                         0% each level                   0% each level
+=================================  ==============  ==============  ===================
+
+The skew is 0.6 ps inside its limit. The base revision's flat setup miss
+lies on ``u_core_regs.inj_a_en`` into bank 3, which the final top's layout
+routes shorter.

@@ -1,9 +1,14 @@
-# Hold buffers on a path that now misses setup come out where the hold
-# slack through them covers their delay. In the final top the line events'
-# capture registers came out on an early branch of the register tree, so
-# padding that the tree and route stages put in ahead of the clock balance
-# costs setup there and no longer buys hold: the end from ln_ready missed
-# by 3 ps at sign-off with 138 ps of hold to spare at the fast corner.
+# Clock and hold steps on the routed final top, after its ECO.
+#
+# The request registers of load port 0 came out on seven leaves of the
+# register tree up to 81 ps before the mean clock of the port registers,
+# where sign-off allows 62.5 ps, and the flat skew read 154 ps. Those leaves
+# get delay cells at their inputs, and hold repair then pads the inputs that
+# the later clock leaves short. Hold buffers on a path that misses setup
+# come out where the hold slack through them covers their delay: the line
+# events' capture registers sit on an early leaf, and padding put in ahead
+# of the clock balance cost setup there without buying hold (the end from
+# ln_ready missed by 3 ps at sign-off with 138 ps of hold to spare).
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_fillcell.odb 5_1_grt.sdc
 set_propagated_clock [all_clocks]
@@ -14,6 +19,9 @@ set reports $::env(REPORTS_DIR)
 set block [ord::get_db_block]
 set setup_margin 10
 set hold_margin $::env(ECO_HOLD_MARGIN)
+# port registers within this much of their mean clock, in the flow's
+# derated view (sign-off allows 62.5 ps nominal)
+set port_skew_target 40.0
 
 proc extracted {stem} {
   extract_parasitics -ext_model_file $::env(RCX_RULES)
@@ -24,11 +32,96 @@ proc extracted {stem} {
   puts "trim: $stem setup [sta::format_time [sta::worst_slack_cmd max] 2] ps, hold [sta::format_time [sta::worst_slack_cmd min] 2] ps"
 }
 
-extracted 5_4_trim_before
+proc cell_state {} {
+  set state {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set state [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  }
+  return $state
+}
 
-# Each buffer's cost is its delay on the slow path, which its fast delay
-# never exceeds; buffers go from the end backwards while the hold slack
-# through them covers what has gone, until the end has its margin.
+proc clock_arrival {register} {
+  set pin [lindex [get_pins -of_objects $register -filter "is_clock"] 0]
+  return [get_property $pin arrival_max_rise]
+}
+
+extracted 5_4_trim_before
+if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
+  set_dont_use $::env(DONT_USE_CELLS)
+}
+remove_fillers
+set before [cell_state]
+global_route -start_incremental
+
+# port registers: those that capture from an input port or launch to an output
+set registers {}
+foreach cell [all_registers -clock clk -cells] {
+  if {[get_property $cell ref_name] ni {l1d_bank l1d_tag}} {
+    dict set registers [get_full_name $cell] 1
+  }
+}
+set port_registers {}
+# the functional ports, without resets and scan, which reach every register
+set data_inputs {}
+foreach port [all_inputs -no_clocks] {
+  if {![regexp {^(rst_n|presetn|scan_.*)$} [get_full_name $port]]} {
+    lappend data_inputs $port
+  }
+}
+foreach cell [concat [get_fanout -from $data_inputs -endpoints_only -only_cells] \
+    [get_fanin -to [all_outputs] -startpoints_only -only_cells]] {
+  set name [get_full_name $cell]
+  if {$name ne "" && [dict exists $registers $name]} {
+    dict set port_registers $name $cell
+  }
+}
+set arrivals {}
+dict for {name cell} $port_registers {
+  set arrival [clock_arrival $cell]
+  if {[string is double -strict $arrival]} {
+    dict set arrivals $name $arrival
+  }
+}
+set mean [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals]}]
+set floor [expr {$mean - $port_skew_target}]
+puts [format "trim: %d port registers, mean clock %.1f ps, earliest allowed %.1f ps" [dict size $arrivals] $mean $floor]
+
+# early leaves and their earliest port register
+set leaves {}
+dict for {name arrival} $arrivals {
+  if {$arrival >= $floor} {
+    continue
+  }
+  set clock_pin [lindex [get_pins -of_objects [get_cells $name] -filter "is_clock"] 0]
+  set driver [lindex [get_pins -of_objects [get_nets -of_objects $clock_pin] -filter "direction==output"] 0]
+  set leaf [get_full_name [get_cells -of_objects $driver]]
+  if {![dict exists $leaves $leaf] || $arrival < [lindex [dict get $leaves $leaf] 0]} {
+    dict set leaves $leaf [list $arrival $name]
+  }
+}
+set delay_cell [lindex [get_lib_cells */BUFx2_ASAP7_75t_L] 0]
+set inserted 0
+dict for {leaf earliest} $leaves {
+  lassign $earliest arrival name
+  set input [lindex [get_pins -of_objects [get_cells $leaf] -filter "direction==input"] 0]
+  for {set count 0} {$count < 6 && $arrival < $floor + 5.0} {incr count} {
+    set cell [insert_buffer -buffer_cell $delay_cell -load_pins $input -buffer_name trim_clock_delay -net_name trim_clock_delay]
+    if {$cell eq ""} {
+      break
+    }
+    incr inserted
+    set arrival [clock_arrival [get_cells $name]]
+  }
+  puts [format "trim: leaf %s gets %d delay cells, %s now at %.1f ps" $leaf $count $name $arrival]
+}
+puts "trim: $inserted clock delay cells"
+
+# The new cells' nets have no wires yet, so timing from here to the route
+# reads them without wire load.
+
+# hold, then the hold buffers that setup can't afford
+repair_timing -hold -hold_margin $hold_margin -verbose
+
 set removed {}
 foreach end [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 -slack_max $setup_margin] {
   set need [expr {$setup_margin - [get_property $end slack]}]
@@ -39,11 +132,11 @@ foreach end [find_timing_paths -path_delay max -group_path_count 200 -endpoint_p
     if {[get_property $pin is_port] || [get_property $pin direction] ne "output"} {
       continue
     }
-    set cell [get_cells -of_objects $pin]
-    set name [get_full_name $cell]
+    set name [get_full_name [get_cells -of_objects $pin]]
     if {![regexp {^(hold|eco_hold)[0-9_]*$} $name] || $name in $removed} {
       continue
     }
+    # a buffer's slow delay is at least its fast delay
     set delay [expr {[get_property [lindex $points $index] arrival] - [get_property [lindex $points [expr {$index - 1}]] arrival]}]
     set hold [get_property $pin slack_min]
     if {![string is double -strict $hold] || $hold - $delay - $gained < $hold_margin} {
@@ -57,35 +150,63 @@ foreach end [find_timing_paths -path_delay max -group_path_count 200 -endpoint_p
   }
 }
 puts "trim: [llength $removed] hold buffers to remove"
-
-if {[llength $removed]} {
-  set nets {}
-  foreach name $removed {
-    foreach iterm [[$block findInst $name] getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-        lappend nets [$net getName]
-      }
+set joined {}
+foreach name $removed {
+  foreach iterm [[$block findInst $name] getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      lappend joined [$net getName]
     }
   }
-  global_route -start_incremental
-  remove_buffers {*}$removed
-  # the removal takes the wires off the nets that it joins
-  set rerouted 0
-  foreach name [lsort -unique $nets] {
-    set net [$block findNet $name]
-    if {$net eq "NULL"} {
-      continue
-    }
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-    incr rerouted
-  }
-  puts "trim: $rerouted nets routed again"
-  filler_placement $::env(FILL_CELLS)
-  global_route -end_incremental -congestion_report_file $reports/congestion_trim.rpt
-  detailed_route -output_drc $reports/5_4_trim_drc.rpt -droute_end_iter 64 -verbose 1
-  extracted 5_4_trim_after
-  write_db $results/5_3_fillcell.odb
 }
+if {[llength $removed]} {
+  remove_buffers {*}$removed
+}
+
+# new and resized cells legalized around the locked rest
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+# nets of every new, resized or moved cell, and the joined ones, routed again
+set after [cell_state]
+set rerouted {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [dict get $after $name]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set rerouted [$net getName] $net
+    }
+  }
+}
+foreach name $joined {
+  set net [$block findNet $name]
+  if {$net ne "NULL"} {
+    dict set rerouted $name $net
+  }
+}
+foreach net [dict values $rerouted] {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "trim: [dict size $rerouted] nets routed again"
+global_route -end_incremental -congestion_report_file $reports/congestion_trim.rpt
+detailed_route -output_drc $reports/5_4_trim_drc.rpt -droute_end_iter 64 -verbose 1
+filler_placement $::env(FILL_CELLS)
+extracted 5_4_trim_after
+write_db $results/5_3_fillcell.odb
