@@ -39,7 +39,7 @@ fill forwarding, whose RTL and bench are the patches in [eco/](eco/).
   layouts of that build are byte for byte those of the working build.
 - Final revision. `l1d_tag_final` is SIGNOFF PASS (29 checks, working
   build, commit `75f2154`), with every base pin and SRAM where the base has
-  them; `l1d_final`: {FINAL_TOP_VERDICT}.
+  them; `l1d_final`: no whole run has completed on its present layout. A run of the earlier layout failed the port skew of the top's clock (81 ps against 62.5 ps) and was stopped; the layout then took a scripted clock and hold step (run `top_final_clock`), and its timing figures below are from the flow and the flat analysis.
 - Not done: one `make signoff` of both revisions from a clean checkout,
   and `signoff run --release` on each level. Release 1.0 is therefore not
   made, and nothing here is signed off as a release.
@@ -50,7 +50,7 @@ fill forwarding, whose RTL and bench are the patches in [eco/](eco/).
 | `l1d_tag` | 49.464 x 345.060 (core 2.160 0.270 47.304 344.790) | SIGNOFF PASS, clean checkout of `f913930` | +11.5 / +12.2 (estimate at SRAM pins) | 0.40% (estimate) |
 | `l1d` | 300.078 x 463.860 (core 1.080 1.080 298.998 462.780) | no whole run completed; slack and IR checks pass (working build, `8ec40fe`) | +6.3 / +8.1 (estimate: partitions' views) | 1.54% / 1.44% (estimate) |
 | `l1d_tag_final` | base outline | SIGNOFF PASS, 29 checks, working build, `75f2154` | +13.7 / +14.1 (estimate at SRAM pins) | 0.40% (estimate) |
-| `l1d_final` | base outline | {FINAL_TOP_ROW} | {FINAL_TOP_SLACK} | {FINAL_TOP_IR} |
+| `l1d_final` | base outline | no whole run on the present layout (see the status) | +18.13 / +15.61 (flow's extraction, after the clock step) | not measured on the present layout |
 
 Figures marked as estimates rest on the SRAMs' typical-only timing and
 power views or, at the top, on the partitions' abstracts: the SRAMs'
@@ -64,25 +64,25 @@ touches an SRAM or crosses a partition's pins at the top.
 |---|---|---|---|---|
 | load throughput, random aligned hits | at least 1.75 loads per cycle | 1.876 | 1.876 | bench `test=workload`, sign-off runs |
 | load latency without conflicts | at most 7 cycles | 7 | 7; forwarded loads 7 (653 forwarded) | bench, sign-off runs |
-| setup, slow corner, 5% OCV, 35 ps, extracted | 0 ps | bank +6.5, tag +11.5, top +6.3 ps | tag +13.7, top {FINAL_TOP_SETUP} ps | sign-off runs |
-| hold, fast corner, extracted | 0 ps | bank +10.3, tag +12.2, top +8.1 ps | tag +14.1, top {FINAL_TOP_HOLD} ps | sign-off runs |
-| static IR drop | 0.75% per partition, 1.75% top | bank 0.61%, tag 0.40%, top 1.54% / 1.44% (estimates: SRAM power) | tag 0.40%, top {FINAL_TOP_IR} | sign-off runs |
+| setup, slow corner, 5% OCV, 35 ps, extracted | 0 ps | bank +6.5, tag +11.5, top +6.3 ps | tag +13.7, top +18.1 (flow) ps | sign-off runs |
+| hold, fast corner, extracted | 0 ps | bank +10.3, tag +12.2, top +8.1 ps | tag +14.1, top +15.6 (flow) ps | sign-off runs |
+| static IR drop | 0.75% per partition, 1.75% top | bank 0.61%, tag 0.40%, top 1.54% / 1.44% (estimates: SRAM power) | tag 0.40%, top not measured on the present layout | sign-off runs |
 | global-route overflow | none short of free tracks | every level | tag 9 tracks over, none short | runs `l1d_closure`, `tag_final_split` |
-| clock insertion, flat | at most 595 ps | 527.8 ps | 546.7 ps | `make check-clock-tree` (`CHECK_REVISION=final`), `d8026f4` |
-| clock skew, flat | at most 100 ps | 91.4 ps | 154.0 ps (miss, open) | same |
-| flat timing, whole hierarchy | 0 ps | setup -37.5 ps (slow, miss, open); hold +32.8 ps (slow), +10.4 ps (fast), both modes | setup +7.3 ps; hold +15.0 ps (slow), -1.1 ps (fast, miss, open) | `make check-flat-timing` |
+| clock insertion, flat | at most 595 ps | 527.8 ps | 546.8 ps | `make check-clock-tree` (`CHECK_REVISION=final`), `d8026f4` |
+| clock skew, flat | at most 100 ps | 91.4 ps | 99.4 ps | same |
+| flat timing, whole hierarchy | 0 ps | setup -37.5 ps (slow, miss, open); hold +32.8 ps (slow), +10.4 ps (fast), both modes | setup +7.3 ps; hold +32.8 ps (slow), +10.9 ps (fast), both modes | `make check-flat-timing` |
 | utilization, data bank | 50% | 49.7% | shared | `make check-utilization` |
 | utilization, tag partition | 45% base, 53% final | 43.0% | 47.9% (miss: 48.0 to 53.5% allowed) | `make check-utilization-l1d_tag_final` |
 | die area goals | bank 19,430 to 19,830 um2, tag 16,200 to 17,250 um2 | 19,629 and 17,068 um2 | 17,068 um2 | sign-off runs (goals) |
 | pins against the base | every pin kept | | bank (same layout), tag 4,538 of 4,538, top 1,779 of 1,779 | `make check-pins` |
 | tag SRAM places against the base | unchanged | | 8 of 8 | `make check-final-macros` |
-| bank files of the final top | the signed-off ones | | {FINAL_BANK_FILES} | `make check-final-bank` |
+| bank files of the final top | the signed-off ones | | not checked: it reads the final top's whole run | `make check-final-bank` |
 | top channels | at most 12 um | 10.920 um | 10.920 um | `make check-channels` |
 | outline | about 1.6:1 | 1.546 (300.1 x 463.9 um) | same outline | `make check-cells-outline` |
 | SLVT share | at most 25% | 0% at every level | 0% | `make check-slvt` |
 | scan chains | at most 1,000 flops | 48 of 48 chains of the routed top shifted through the partitions' chains, 23,883 flops, longest 974; bank 8 chains, longest 324; tag 8 chains, longest 822 | tag 8 chains, 7,634 flops, longest 955; 48 of 48 chains of the final top, 24,942 flops, longest 974 | `make check-scan` |
-| coverage | 90% of lines and branches | bank 100 / 100%, tag 98.9 / 96.0%, top 98.3 / 95.5% | tag 99.0 / 96.2%, top {FINAL_COV} | sign-off runs |
-| mutants, all / control | 85% / 70% per level | bank 100 / 95%, tag 96.7 / 80%, top 96.7 / 90% | tag 96.7 / 80%, top {FINAL_MUT} | sign-off runs |
+| coverage | 90% of lines and branches | bank 100 / 100%, tag 98.9 / 96.0%, top 98.3 / 95.5% | tag 99.0 / 96.2%, top: the coverage check passed in a run stopped before its end (figures not recorded) | sign-off runs |
+| mutants, all / control | 85% / 70% per level | bank 100 / 95%, tag 96.7 / 80%, top 96.7 / 90% | tag 96.7 / 80%, top not run to the end | sign-off runs |
 
 The runs behind these figures are recorded in [runs/](runs/): the
 closure of the base in [runs/l1d_closure.rst](runs/l1d_closure.rst) and
@@ -159,9 +159,10 @@ Open:
   which it meets (+6.3 ps worst at the top); the flat analysis reads the
   bank's input about 37 ps later, behind the long, slow wire from the strip.
   It is the top's worst path in the flow as well (run `top_grid_m8`).
-- The final revision's flat clock skew (154.0 ps against 100 ps) and flat
-  hold (-1.1 ps at a scan stitch of the line events), with their causes in
-  [runs/l1d_final.rst](runs/l1d_final.rst).
+- The final top's whole sign-off run on its present layout, after the
+  clock and hold step that closed its port skew, flat skew (99.4 ps) and
+  flat hold ([runs/l1d_final.rst](runs/l1d_final.rst)), and with it the check
+  that the final top reads the bank's signed-off files.
 - Utilization of the final tag partition: 47.9% against its 53% target
   (48.0 to 53.5% allowed). The outline was set by routing, in the base and in
   the final drop alike, and the drop added 9.5% of cell area, not 17.5%.
