@@ -123,6 +123,7 @@ PINS_FINAL_DEF_l1d_bank ?= $(PINS_BASE_DEF_l1d_bank)
 PINS_FINAL_DEF_l1d_tag ?= $(call layout_results,l1d_tag_final)/6_final.def
 PINS_FINAL_DEF_l1d ?= $(call layout_results,l1d_final)/6_final.def
 PINS_FINAL_LEF_l1d_tag ?= $(call layout_results,l1d_tag_final)/views/l1d_tag_final.lef
+PINS_FINAL_LEF_l1d ?= $(wildcard $(call layout_results,l1d_final)/views/l1d_final.lef)
 pins_files = base=$(PINS_BASE_DEF_$(1)) final=$(PINS_FINAL_DEF_$(1)) \
   $(addprefix base-lef=,$(PINS_BASE_LEF_$(1))) $(addprefix final-lef=,$(PINS_FINAL_LEF_$(1)))
 
