@@ -10,9 +10,11 @@ the block. The port list and protocols are in :doc:`interface`, and the
 derivation of the budgets and limits quoted here is in :doc:`spec`.
 
 Unless a table names another run, the measured figures below come from the
-layouts of commit ``a70e264`` (runs ``bank_outline``, ``tag_outline`` and
-``top_outline``), each level signed off by a whole run of the sign-off
-command, and from the project's own checks on them. Which of them are estimates is listed in `Figures and
+partitions' layouts of commit ``a70e264`` (runs ``bank_outline`` and
+``tag_outline``), each signed off by a whole run of the sign-off command,
+the top's layout of commit ``8ec40fe`` (run ``top_grid_m8``), and the
+project's own checks on them. The base top's whole sign-off run is still
+open; its timing and IR-drop checks pass. Which of them are estimates is listed in `Figures and
 estimates`_.
 
 Outline and pins
@@ -85,9 +87,9 @@ corner and without derates.
 =========================== ======== =========================================
 figure                      value    sink
 =========================== ======== =========================================
-insertion delay, latest     519.0 ps ``u_tag/u_copy0_way3.u_ram/clk``
-insertion delay, earliest   441.0 ps ``u_bank1/u_sub0.write_be[16]``
-skew                        78.0 ps  limit 100 ps
+insertion delay, latest     527.8 ps ``u_bank0/u_sub0.u_data1.u_ram/clk``
+insertion delay, earliest   436.4 ps ``u_tag/u_copy1_way3.u_ram/clk``
+skew                        91.4 ps  limit 100 ps
 =========================== ======== =========================================
 
 The block's Liberty views carry the clock tree's delays at each corner,
@@ -157,11 +159,13 @@ Power
 -----
 
 The supply nets are ``VDD`` and ``VSS``. The block's supply pins are its
-M9 straps, 14 of each net, 1.600 um wide at a pitch of 21.600 um and
-running the full height of the block (the first ``VSS`` strap at
-x = 4.280 um and the first ``VDD`` strap at x = 6.880 um). The chip's grid
-must connect to those straps along their length. Inside the block the M9
-straps feed M8 and M7, which reach each partition's M6 supply pins.
+M9 straps, 28 of ``VSS`` and 27 of ``VDD``, 1.600 um wide at a pitch of
+10.800 um and running the full height of the block (the first ``VSS``
+strap centred at x = 5.080 um and the first ``VDD`` strap at x = 7.680 um).
+The chip's grid must connect to those straps along their length. Inside
+the block the M9 straps feed M8 straps every 5.4 um, and M8 feeds the M7
+straps, which reach each partition's M6 supply pins. Both revisions have
+the same grid.
 
 The static IR-drop limit is 2.5% of the supply on each rail, measured from
 the block's supply pins, and the chip's own drop comes on top of it. It is
@@ -171,14 +175,16 @@ because a cell inside a partition sees the drop of both.
 ============ ======== ======== ========
 level        share    ``VDD``  ``VSS``
 ============ ======== ======== ========
-``l1d``      1.75%    2.87%    2.99%
+``l1d``      1.75%    1.54%    1.44%
 ``l1d_bank`` 0.75%    0.61%    0.56%
 ``l1d_tag``  0.75%    0.39%    0.40%
 ============ ======== ======== ========
 
-The top's figures count every partition's power in its grid, and exceed
-its share: this is open, and the top's grid above M7 is to carry more.
-The worst points of the bank are its check-bit SRAMs.
+The top's figures count every partition's power in its grid. They were
+measured by the sign-off command on the build of a clean checkout of
+commit ``f913930``, with M8 every 5.4 um; with M8 every 21.6 um the top read 2.87% and 2.99%. The
+worst points of the bank are its check-bit SRAMs. In the final revision
+the tag partition reads 0.40% on ``VDD``.
 
 What the neighbours must do
 ---------------------------
@@ -287,20 +293,20 @@ power, so the top's power counts its own cells alone.
      - run
      - estimate because of
    * - flat insertion delay and skew
-     - 519.0 ps, 78.0 ps
-     - ``top_outline``, flat analysis
+     - 527.8 ps, 91.4 ps
+     - ``top_grid_m8``, flat analysis
      -
    * - flat setup at the slow corner
-     - +7.3 ps
-     - ``top_outline``, flat analysis
+     - -37.5 ps (open), final revision +7.3 ps
+     - ``top_grid_m8``, ``top_final_clock``, flat analysis
      - SRAM timing
    * - flat hold at the slow and fast corners
-     - +32.8 ps, +10.9 ps
-     - ``top_outline``, flat analysis
+     - +32.8 ps, +10.4 ps; final revision +32.8 ps, +10.9 ps
+     - ``top_grid_m8``, ``top_final_clock``, flat analysis
      - SRAM timing
    * - sign-off setup and hold, top
-     - +10.1 ps, +13.7 ps
-     - ``top_outline``
+     - +6.3 ps, +8.1 ps
+     - ``top_grid_m8``, timing checks only
      - the partitions' abstracts
    * - sign-off setup and hold, data bank
      - +6.5 ps, +10.3 ps
@@ -328,9 +334,10 @@ power, so the top's power counts its own cells alone.
      - SRAM power
 
 The flat analysis reads every level's netlist and parasitics, not the
-abstracts. Its hold miss at the fast corner is at the store port's inputs,
-whose budget counts from a register of the tag partition in that analysis,
-and the tag partition's own hold miss is at ``fill_last``. Both are open.
+abstracts. In the base revision it reads setup 37.5 ps short at the slow
+corner from ``u_core_regs.inj_a_en`` in the west strip to bank 3's data
+SRAMs, a path that the top's own timing meets through the bank's model;
+this is open. The final revision meets it.
 
 Revisions
 ---------
