@@ -12,8 +12,12 @@ SIGNOFF_RUN_CORES_l1d_tag := 10
 SIGNOFF_RUN_CORES_l1d := 12
 SIGNOFF_RUN_CORES_l1d_tag_final := 10
 SIGNOFF_RUN_CORES_l1d_final := 12
-# --record writes a level's figures to runs/signoff.csv, to be committed after a change that moves them
+# flags of every level's whole run: --record writes its figures to
+# runs/signoff.csv, to be committed after a change that moves them, and
+# --release applies the release bars, which compare the figures with that
+# file, so the two can't share a run; SIGNOFF_FLAGS_<level> sets one level's own
 SIGNOFF_RECORD ?=
+signoff_flags = $(or $(SIGNOFF_FLAGS_$(1)),$(SIGNOFF_RECORD))
 # mutants repeat the bench runs many times; in CI the three levels' bench runs
 # go side by side, with cores in proportion to their run times
 BENCH_CORES := 8
@@ -177,7 +181,7 @@ early-$(1): $(or $(early_needs_$(1)),$(early_input_$(1)))
 	signoff run signoff/$(1).toml --early $(early_input_$(1)) --out build/$(1)/signoff-early -j $(SIGNOFF_CORES)
 
 signoff-$(1): build/$(1)/synth/$(1).v $(if $(filter l1d,$(1)),final-$(1),views-$(1))
-	signoff run signoff/$(1).toml $(SIGNOFF_RECORD) -j $(SIGNOFF_RUN_CORES_$(1))
+	signoff run signoff/$(1).toml $(call signoff_flags,$(1)) -j $(SIGNOFF_RUN_CORES_$(1))
 endef
 $(foreach level,$(LEVELS),$(eval $(call check_rules,$(level))))
 
@@ -187,7 +191,7 @@ bench-$(1): $(FINAL_TREE)/tree.done
 	signoff run signoff/$(1).toml --only lock,design,bench,coverage,mutants --out build/$(1)/signoff-bench -j $(or $(BENCH_CORES_$(1)),$(BENCH_CORES))
 
 signoff-$(1): $(call netlist,$(1)) $(if $(filter l1d_final,$(1)),final-$(1),views-$(1))
-	signoff run signoff/$(1).toml $(SIGNOFF_RECORD) -j $(SIGNOFF_RUN_CORES_$(1))
+	signoff run signoff/$(1).toml $(call signoff_flags,$(1)) -j $(SIGNOFF_RUN_CORES_$(1))
 endef
 $(foreach level,$(FINAL_LEVELS),$(eval $(call final_check_rules,$(level))))
 
