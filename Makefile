@@ -9,9 +9,9 @@ SIGNOFF_CORES := 4
 # one core each, about 3.4 minutes a window
 SIGNOFF_RUN_CORES_l1d_bank := 8
 SIGNOFF_RUN_CORES_l1d_tag := 10
-SIGNOFF_RUN_CORES_l1d := 12
+SIGNOFF_RUN_CORES_l1d := 14
 SIGNOFF_RUN_CORES_l1d_tag_final := 10
-SIGNOFF_RUN_CORES_l1d_final := 12
+SIGNOFF_RUN_CORES_l1d_final := 14
 # flags of every level's whole run: --record writes its figures to
 # runs/signoff.csv, to be committed after a change that moves them, and
 # --release applies the release bars, which compare the figures with that
