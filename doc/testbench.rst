@@ -343,4 +343,13 @@ which only one pair reaches the castout buffer. The request check was seen
 to fail on a copy of the bench whose load/store unit asks again on a miss
 while a test part's fill or its own upgrade of the line is open, and the
 ``refetch`` case on a copy whose L2 discards the castouts that it takes.
+The checks of the fill notice after a forwarded return, of way 0 in
+``forward_pair`` and ``forward_stale``, and of the meeting case were seen to
+fail on the design faults kept in ``tests/cases/final_bench``, which apply
+to the final tree in ``build/final`` (run record ``final_bench_faults``).
+Two of them fired only when their part ran alone, because the bench stops a
+run at 20 errors and the eight forwarding parts share one run, so that a
+fault found by an earlier part hides the later checks. The way check of
+``forward_pair`` can be reached only by a fault in how a way is read or
+reported, since with one way enabled every victim is way 0.
 The figures of the runs are in the run record of the top's mutants.
