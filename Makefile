@@ -105,10 +105,11 @@ final-tree: $(FINAL_TREE)/tree.done
 
 # A stage is redone when the content of its inputs or its command changes,
 # never for a file's date alone: its stamp file is rewritten only then.
+# each make writes its own temporary, since make signoff runs two side by side
 define stamp
 	@mkdir -p $(@D)
-	@{ sha256sum $(1); echo '$(2)'; $(tool_versions); } | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$@.new.$$$$; { sha256sum $(1); echo '$(2)'; $(tool_versions); } | sha256sum > $$new; \
+	  if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 endef
 
 # synthesis

@@ -81,3 +81,4 @@ tag_final_split,l1d_tag_final,route,-4.49,-4.86,15.04,9,0,,27458,,"entries kept 
 tag_final_pins,l1d_tag_final,route,2.45,,14.93,,0,,27458,,"every signal pin copied from the base layout; 4,538 of 4,538 pins and 8 of 8 SRAMs kept; l1d_tag_final_route"
 top_final_trim,l1d_final,route,16.14,,-1.11,,0,,17401,dbc7345,"final top, base pins; hold buffers out on 24 ends from ln_ready; sign-off slack passes; flat skew 154.0 ps, flat hold -1.1 ps; port skew 81 ps at sign-off; l1d_final"
 top_final_clock,l1d_final,route,18.13,,15.61,,0,,17401,,"21 delay cells on nine early leaves of port registers, hold repair; flat skew 99.4 ps, flat setup +7.3 ps, flat hold +10.9 ps; l1d_final"
+top_trim,l1d,route,22.78,,13.65,,0,,17371,e5cf6de,"setup step after the ECO with 50 ps more uncertainty at every partition input (-27.22 ps with it); 11 cells resized, 253 hold buffers; flat setup -37.5 to +2.6 ps, flat hold +32.8 / +10.9 ps, skew 91.1 ps; l1d_flat_setup"
