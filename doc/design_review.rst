@@ -998,3 +998,30 @@ earlier one (:doc:`interface`, Line events). The testbench's load/store
 unit keeps that rule and checks it, and a directed part runs the case
 with the rule kept. The other items are inputs to the final drop and
 stay open until its RTL and layout exist.
+
+Open items on the built layouts
+-------------------------------
+
+The items that were left to the built layouts were read again on the layouts
+of the clean sign-off build of c2aa2be.
+
+- N2 and S2 are closed. The final netlist was laid out in the base outline of
+  the tag partition with every base pin and tag SRAM in place. Its global
+  route left 9 tracks over capacity with none short, its detailed route has
+  no violation, and its whole sign-off run passes (runs ``tag_final_split``
+  and ``tag_final_pins``).
+- N3 is closed. The final partition's sign-off meets setup at every end,
+  the forwarding outputs included, with +13.7 ps worst at the slow corner.
+- N11 is closed. The final partition's eight chains hold 7,634 flip-flops,
+  the longest 955.
+- S3 is closed. The bank's utilization check reads 49.7% against its 50.5%
+  bound.
+- S5 is closed. The base partition's sign-off meets setup at every end, the
+  fill and castout groups included, with +11.5 ps worst at the slow corner.
+- S7 is closed. The flat analysis of the routed base top, with the real hop
+  wires, meets setup by 2.6 ps (the input ``fill_data[52]``) after the top's
+  setup step, and hold by 10.9 ps at the fast corner (run ``top_trim``).
+- S8 is closed. The top's detailed route ends with no violation, and the
+  sign-off DRC of the base top passes.
+- S11 stays open. The final partition holds 47.9% against the 48.0% that
+  its target allows, and cells are not added to reach a size.

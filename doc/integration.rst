@@ -10,12 +10,13 @@ the block. The port list and protocols are in :doc:`interface`, and the
 derivation of the budgets and limits quoted here is in :doc:`spec`.
 
 Unless a table names another run, the measured figures below come from the
-partitions' layouts of commit ``a70e264`` (runs ``bank_outline`` and
-``tag_outline``), each signed off by a whole run of the sign-off command,
-the top's layout of commit ``8ec40fe`` (run ``top_grid_m8``), and the
-project's own checks on them. The base top's whole sign-off run is still
-open; its timing and IR-drop checks pass. Which of them are estimates is listed in `Figures and
-estimates`_.
+release build, one clean checkout taken to GDS by ``make signoff`` at
+commit ``1675597``, where the sign-off command passed ``l1d_bank``,
+``l1d_tag`` and ``l1d`` with its release bars, and from the project's own
+checks on it. The layouts of the partitions are those of commit
+``a70e264`` (runs ``bank_outline`` and ``tag_outline``), byte for byte,
+and the base top's is that of commit ``e5cf6de`` (run ``top_trim``).
+Which figures are estimates is listed in `Figures and estimates`_.
 
 Outline and pins
 ----------------
@@ -181,8 +182,8 @@ level        share    ``VDD``  ``VSS``
 ============ ======== ======== ========
 
 The top's figures count every partition's power in its grid. They were
-measured by the sign-off command on the build of a clean checkout of
-commit ``f913930``, with M8 every 5.4 um; with M8 every 21.6 um the top read 2.87% and 2.99%. The
+measured by the sign-off command on the release build, with M8 every
+5.4 um, and were the same on a clean build of commit ``f913930``; with M8 every 21.6 um the top read 2.87% and 2.99%. The
 worst points of the bank are its check-bit SRAMs. In the final revision
 the tag partition reads 0.40% on ``VDD``.
 
@@ -293,20 +294,20 @@ power, so the top's power counts its own cells alone.
      - run
      - estimate because of
    * - flat insertion delay and skew
-     - 527.8 ps, 91.4 ps
-     - ``top_grid_m8``, flat analysis
+     - 527.5 ps, 91.1 ps
+     - ``top_trim``, flat analysis
      -
    * - flat setup at the slow corner
-     - -37.5 ps (open), final revision +7.3 ps
-     - ``top_grid_m8``, ``top_final_clock``, flat analysis
+     - +2.6 ps, final revision +7.3 ps
+     - ``top_trim``, ``top_final_clock``, flat analysis
      - SRAM timing
    * - flat hold at the slow and fast corners
-     - +32.8 ps, +10.4 ps; final revision +32.8 ps, +10.9 ps
-     - ``top_grid_m8``, ``top_final_clock``, flat analysis
+     - +32.8 ps, +10.9 ps; final revision +32.8 ps, +10.9 ps
+     - ``top_trim``, ``top_final_clock``, flat analysis
      - SRAM timing
    * - sign-off setup and hold, top
-     - +6.3 ps, +8.1 ps
-     - ``top_grid_m8``, timing checks only
+     - +20.4 ps, +10.4 ps
+     - ``top_trim``, release build
      - the partitions' abstracts
    * - sign-off setup and hold, data bank
      - +6.5 ps, +10.3 ps
@@ -334,10 +335,15 @@ power, so the top's power counts its own cells alone.
      - SRAM power
 
 The flat analysis reads every level's netlist and parasitics, not the
-abstracts. In the base revision it reads setup 37.5 ps short at the slow
-corner from ``u_core_regs.inj_a_en`` in the west strip to bank 3's data
-SRAMs, a path that the top's own timing meets through the bank's model;
-this is open. The final revision meets it.
+abstracts. The timing models of the partitions and of the block hold
+nominal delays, and a level that times through them derates none of their
+setup arcs, while the flat analysis derates the paths behind each input.
+Behind bank 3's injection inputs that difference is 44 ps, so the base
+top's layout keeps 50 ps more setup at every partition input (run
+``top_trim``). A chip that times the block by its model should keep a
+similar margin at the block's inputs. The worst flat setup end of the base
+revision is the input ``fill_data[52]`` at +2.6 ps, and the final revision's
+is +7.3 ps.
 
 Revisions
 ---------

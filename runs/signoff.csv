@@ -30,6 +30,24 @@ l1d_bank,setup_slack_ns,0.006505
 l1d_bank,synth_cells,14749
 l1d_bank,timed_endpoints,19243
 l1d_bank,wire_length_um,521044
+l1d_final,bench_cycles,15679
+l1d_final,bench_forward_latency_cycles,7
+l1d_final,bench_forwarded_loads,653
+l1d_final,bench_load_latency_cycles,7
+l1d_final,bench_loads_per_cycle,1.876
+l1d_final,cell_area_um2,5630.56
+l1d_final,core_area_um2,137549
+l1d_final,die_area_um2,139194
+l1d_final,excepted_endpoints,574
+l1d_final,exceptions,10
+l1d_final,hold_slack_ns,0.014737
+l1d_final,max_delays_ns,1.25
+l1d_final,period_ns,1.25
+l1d_final,power_mw,236.847
+l1d_final,setup_slack_ns,0.002205
+l1d_final,synth_cells,17401
+l1d_final,timed_endpoints,48754
+l1d_final,wire_length_um,1.11232e+06
 l1d_tag,bench_cycles,15703
 l1d_tag,bench_load_latency_cycles,7
 l1d_tag,bench_loads_per_cycle,1.876

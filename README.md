@@ -14,7 +14,7 @@ return queues, APB registers). The specification is in
 
 <img src="doc/images/l1d_routed.png" width="420" alt="routed top: the west strip, four data banks stacked north to south with the channels between them, the shorter tag partition east of the column's middle with the top's own areas beside its ends, and the M8 and M9 supply straps over all">
 
-The picture is the routed base top of commit `8ec40fe` drawn from its GDS
+The picture is the routed base top of commit `e5cf6de` drawn from its GDS
 (`make doc/images/l1d_routed.png`): the west strip with the top's logic,
 the four banks, the three channels and the vertical channel that carry the
 top's wires, the tag partition across the middle of the column with the
@@ -25,38 +25,43 @@ drop's tag partition in
 [doc/images/l1d_tag_final_routed.png](doc/images/l1d_tag_final_routed.png)
 and the top's floorplan in [doc/images/l1d_floorplan.png](doc/images/l1d_floorplan.png).
 
-**Status: the base revision is signed off level by level; the final
-revision's partition is signed off and its top is not; release 1.0 is not
-made.** Two revisions are built: the base (A0) and the final drop with
-fill forwarding, whose RTL and bench are the patches in [eco/](eco/).
+**Status: release 1.0 is made from commit `1675597` and is not signed off
+as a whole.** On the release build, a clean checkout taken to GDS by `make signoff`, the sign-off command passed `l1d_bank`, `l1d_tag`, `l1d` and `l1d_tag_final` with its release bars. `l1d_final` passed every check but `levels` in its whole run, and `levels` passes alone once the final tag partition's run is there. The own checks pass but the final tag partition's utilization. Two revisions are built: the base (A0) and the
+final drop with fill forwarding, whose RTL and bench are the patches in
+[eco/](eco/).
 
-- Base revision. `make signoff` from a clean checkout of `f913930` built
-  every level to GDS and gave SIGNOFF PASS at `l1d_bank` and `l1d_tag`. Its
-  top run failed only on the pending row of the top's IR drop, which the
-  new grid had closed (1.54% and 1.44% in that run); the run was stopped,
-  the row removed, and the top was signed off again by a whole run from a
-  clean checkout of `d8026f4` on the same build: not completed. In the clean checkout of `f913930` every check that ran before DRC passed but the stale pending row (DRC, LVS, levels, goals and the record were not reached), and two whole runs from `d8026f4` were stopped when the machine ran out of memory beside the final top's run. A timing run (+6.3 / +8.1 ps) and a power and IR run (1.54%) of the sign-off command on the same layout pass. The
-  layouts of that build are byte for byte those of the working build.
-- Final revision. `l1d_tag_final` is SIGNOFF PASS (29 checks, working
-  build, commit `75f2154`), with every base pin and SRAM where the base has
-  them; `l1d_final`: no whole run has completed on its present layout. A run of the earlier layout failed the port skew of the top's clock (81 ps against 62.5 ps) and was stopped; the layout then took a scripted clock and hold step (run `top_final_clock`), and its timing figures below are from the flow and the flat analysis.
-- Not done: one `make signoff` of both revisions from a clean checkout,
-  and `signoff run --release` on each level. Release 1.0 is therefore not
-  made, and nothing here is signed off as a release.
+The release build is one clean checkout with an empty build folder and
+home. `make signoff` started on it at `ed6a7ff` and took every level of
+both revisions to GDS, with the sign-off command's release bars at every
+level that has a record and a recording run at the final top, which had
+none (`make signoff SIGNOFF_RECORD=--release
+SIGNOFF_FLAGS_l1d_final=--record`). Three commits were pulled into the
+checkout during the run, before the base top's sign-off: the base top's
+setup step after its ECO (`e5cf6de`, which laid the top out again from
+its ECO), the tops' sign-off cores (`c2aa2be`) and a fix of a race between
+two makes on one input stamp (`1675597`). The race had stopped the final
+tag partition's run at its start, and the base top's run was killed when
+the machine ran out of memory with a second run beside it. Both were run
+again alone on the same build, as the release runs of their levels. Every
+layout stage is redone by the content of its inputs, and the partitions'
+and the final top's layouts were not touched by the pulled commits.
 
-| level | outline (die, um) | whole sign-off run | setup / hold, extracted (ps) | static IR drop |
+| level | outline (die, um) | sign-off run on the release build | setup / hold, extracted (ps) | static IR drop |
 |---|---|---|---|---|
-| `l1d_bank` (both revisions) | 195.426 x 100.440 (core 2.160 0.270 193.266 100.170) | SIGNOFF PASS, clean checkout of `f913930` | +6.5 / +10.3 (estimate at SRAM pins) | 0.61% (estimate) |
-| `l1d_tag` | 49.464 x 345.060 (core 2.160 0.270 47.304 344.790) | SIGNOFF PASS, clean checkout of `f913930` | +11.5 / +12.2 (estimate at SRAM pins) | 0.40% (estimate) |
-| `l1d` | 300.078 x 463.860 (core 1.080 1.080 298.998 462.780) | no whole run completed; slack and IR checks pass (working build, `8ec40fe`) | +6.3 / +8.1 (estimate: partitions' views) | 1.54% / 1.44% (estimate) |
-| `l1d_tag_final` | base outline | SIGNOFF PASS, 29 checks, working build, `75f2154` | +13.7 / +14.1 (estimate at SRAM pins) | 0.40% (estimate) |
-| `l1d_final` | base outline | no whole run on the present layout (see the status) | +18.13 / +15.61 (flow's extraction, after the clock step) | not measured on the present layout |
+| `l1d_bank` (both revisions) | 195.426 x 100.440 (core 2.160 0.270 193.266 100.170) | SIGNOFF PASS with the release bars, 29 checks passed | +6.5 / +10.3 (estimate at SRAM pins) | 0.61% (estimate) |
+| `l1d_tag` | 49.464 x 345.060 (core 2.160 0.270 47.304 344.790) | SIGNOFF PASS with the release bars, 29 checks passed | +11.5 / +12.2 (estimate at SRAM pins) | 0.40% (estimate) |
+| `l1d` | 300.078 x 463.860 (core 1.080 1.080 298.998 462.780) | SIGNOFF PASS with the release bars, 30 checks passed (run again alone, see above) | +20.4 / +10.4 (estimate: partitions' views) | 1.54% (estimate) |
+| `l1d_tag_final` | base outline | SIGNOFF PASS with the release bars, 30 checks passed (run again alone, see above) | +13.7 / +14.1 (estimate at SRAM pins) | 0.40% (estimate) |
+| `l1d_final` | base outline | whole run with `--record`: SIGNOFF FAIL on `levels` alone, 29 checks passed; `levels` found no passing run of the final tag partition on its GDS, since that run had stopped on the race (see above); `levels` alone, after that run passed: 2 of 2 items (`signoff run --only levels`, not a sign-off) | +2.2 / +14.7 (estimate: partitions' views) | 1.54% (estimate) |
 
 Figures marked as estimates rest on the SRAMs' typical-only timing and
 power views or, at the top, on the partitions' abstracts: the SRAMs'
 clock-to-output and setup at the slow and fast corners (derated by 10%),
 SRAM power, and therefore the IR drop and every slack on a path that
-touches an SRAM or crosses a partition's pins at the top.
+touches an SRAM or crosses a partition's pins at the top. Every figure in
+this section and the next comes from the release build (commit `1675597`,
+summary excerpt in [runs/release_1.0.rst](runs/release_1.0.rst)) unless a
+run is named.
 
 ## Targets and results
 
@@ -64,25 +69,25 @@ touches an SRAM or crosses a partition's pins at the top.
 |---|---|---|---|---|
 | load throughput, random aligned hits | at least 1.75 loads per cycle | 1.876 | 1.876 | bench `test=workload`, sign-off runs |
 | load latency without conflicts | at most 7 cycles | 7 | 7; forwarded loads 7 (653 forwarded) | bench, sign-off runs |
-| setup, slow corner, 5% OCV, 35 ps, extracted | 0 ps | bank +6.5, tag +11.5, top +6.3 ps | tag +13.7, top +18.1 (flow) ps | sign-off runs |
-| hold, fast corner, extracted | 0 ps | bank +10.3, tag +12.2, top +8.1 ps | tag +14.1, top +15.6 (flow) ps | sign-off runs |
-| static IR drop | 0.75% per partition, 1.75% top | bank 0.61%, tag 0.40%, top 1.54% / 1.44% (estimates: SRAM power) | tag 0.40%, top not measured on the present layout | sign-off runs |
+| setup, slow corner, 5% OCV, 35 ps, extracted | 0 ps | bank +6.5, tag +11.5, top +20.4 ps | tag +13.7, top +2.2 ps | sign-off runs |
+| hold, fast corner, extracted | 0 ps | bank +10.3, tag +12.2, top +10.4 ps | tag +14.1, top +14.7 ps | sign-off runs |
+| static IR drop | 0.75% per partition, 1.75% top | bank 0.61%, tag 0.40%, top 1.54% (estimates: SRAM power) | tag 0.40%, top 1.54% | sign-off runs |
 | global-route overflow | none short of free tracks | every level | tag 9 tracks over, none short | runs `l1d_closure`, `tag_final_split` |
-| clock insertion, flat | at most 595 ps | 527.8 ps | 546.8 ps | `make check-clock-tree` (`CHECK_REVISION=final`), `d8026f4` |
-| clock skew, flat | at most 100 ps | 91.4 ps | 99.4 ps | same |
-| flat timing, whole hierarchy | 0 ps | setup -37.5 ps (slow, miss, open); hold +32.8 ps (slow), +10.4 ps (fast), both modes | setup +7.3 ps; hold +32.8 ps (slow), +10.9 ps (fast), both modes | `make check-flat-timing` |
+| clock insertion, flat | at most 595 ps | 527.5 ps | 546.8 ps | `make check-clock-tree` (`CHECK_REVISION=final` for the final) |
+| clock skew, flat | at most 100 ps | 91.1 ps | 99.4 ps | same |
+| flat timing, whole hierarchy | 0 ps | setup +2.6 ps (slow); hold +32.8 ps (slow), +10.9 ps (fast), both modes | setup +7.3 ps; hold +32.8 ps (slow), +10.9 ps (fast), both modes | `make check-flat-timing` |
 | utilization, data bank | 50% | 49.7% | shared | `make check-utilization` |
 | utilization, tag partition | 45% base, 53% final | 43.0% | 47.9% (miss: 48.0 to 53.5% allowed) | `make check-utilization-l1d_tag_final` |
 | die area goals | bank 19,430 to 19,830 um2, tag 16,200 to 17,250 um2 | 19,629 and 17,068 um2 | 17,068 um2 | sign-off runs (goals) |
-| pins against the base | every pin kept | | bank (same layout), tag 4,538 of 4,538, top 1,779 of 1,779 | `make check-pins` |
+| pins against the base | every pin kept | | bank 1,962 of 1,962, tag 4,538 of 4,538, top 1,779 of 1,779 | `make check-pins` |
 | tag SRAM places against the base | unchanged | | 8 of 8 | `make check-final-macros` |
-| bank files of the final top | the signed-off ones | | not checked: it reads the final top's whole run | `make check-final-bank` |
+| bank files of the final top | the signed-off ones | | 5 of 5 identical (GDS, LEF, Liberty at three corners) | `make check-final-bank` |
 | top channels | at most 12 um | 10.920 um | 10.920 um | `make check-channels` |
 | outline | about 1.6:1 | 1.546 (300.1 x 463.9 um) | same outline | `make check-cells-outline` |
 | SLVT share | at most 25% | 0% at every level | 0% | `make check-slvt` |
 | scan chains | at most 1,000 flops | 48 of 48 chains of the routed top shifted through the partitions' chains, 23,883 flops, longest 974; bank 8 chains, longest 324; tag 8 chains, longest 822 | tag 8 chains, 7,634 flops, longest 955; 48 of 48 chains of the final top, 24,942 flops, longest 974 | `make check-scan` |
-| coverage | 90% of lines and branches | bank 100 / 100%, tag 98.9 / 96.0%, top 98.3 / 95.5% | tag 99.0 / 96.2%, top: the coverage check passed in a run stopped before its end (figures not recorded) | sign-off runs |
-| mutants, all / control | 85% / 70% per level | bank 100 / 95%, tag 96.7 / 80%, top 96.7 / 90% | tag 96.7 / 80%, top not run to the end | sign-off runs |
+| coverage | 90% of lines and branches | bank 100 / 100%, tag 98.9 / 96.0%, top 98.3 / 95.5% | tag 99.0 / 96.2%, top 98.4 / 95.6% | sign-off runs |
+| mutants, all / control | 85% / 70% per level | bank 100 / 95%, tag 96.7 / 80%, top 96.7 / 90% | tag 96.7 / 80%, top 93.3 / 90% | sign-off runs |
 
 The runs behind these figures are recorded in [runs/](runs/): the
 closure of the base in [runs/l1d_closure.rst](runs/l1d_closure.rst) and
@@ -137,43 +142,42 @@ predicts forwarded hits in every run ([doc/testbench.rst](doc/testbench.rst)).
 ## What is closed and what is open
 
 Closed: the specification, the interface and the design review tables
-([doc/design_review.rst](doc/design_review.rst)); the Murphi models
+([doc/design_review.rst](doc/design_review.rst)), with the items left to
+the built layouts judged there; the Murphi models
 ([doc/models.rst](doc/models.rst), `make model`); the RTL of every level
-and of the final drop; the self-checking testbench of both revisions;
-constraints by mode; the floorplans at the outline targets, pins, power
-grids, clock trees and scan of every level; every level of both revisions
-to GDS; sign-off of the base partitions and of the final tag partition
-(SIGNOFF PASS); the top's static IR drop (1.54% and 1.44% with the M8
-straps every 5.4 um); the final drop in the base outline with every base
-pin and tag SRAM kept; the project's own checks of the base, each seen to
-fail on a bad input (`make own-checks-selftest`, `make check-pins-selftest`);
-the pin comparison between the revisions; the hand-off views.
+and of the final drop; the self-checking testbench of both revisions, each
+of its checks seen to fail on a bad input
+([runs/final_bench_faults.rst](runs/final_bench_faults.rst) for the last
+three of the final bench); constraints by mode; the floorplans at the
+outline targets, pins, power grids, clock trees and scan of every level;
+every level of both revisions to GDS on one clean build; SIGNOFF PASS with
+the release bars at `l1d_bank`, `l1d_tag` and `l1d` and `l1d_tag_final`; the base
+revision's flat setup (-37.5 to +2.6 ps, run `top_trim`,
+[runs/l1d_flat_setup.rst](runs/l1d_flat_setup.rst)); every own check of
+both revisions but one (below), each seen to fail on a bad input (`make
+own-checks-selftest`, `make check-pins-selftest`); the pin comparison
+between the revisions; the hand-off views of both revisions (`make
+handoff`, 33 views each, on the release build).
 
 Open:
 
-- The base top's whole sign-off run (see the status above), and with it
-  one uninterrupted `make signoff` from a clean checkout.
-- Flat setup of the base revision: -37.5 ps at the slow corner from
-  `u_core_regs.inj_a_en` in the west strip to bank 3's data SRAMs. The top's
-  own timing and the sign-off command time this path by the bank's model,
-  which it meets (+6.3 ps worst at the top); the flat analysis reads the
-  bank's input about 37 ps later, behind the long, slow wire from the strip.
-  It is the top's worst path in the flow as well (run `top_grid_m8`).
-- The final top's whole sign-off run on its present layout, after the
-  clock and hold step that closed its port skew, flat skew (99.4 ps) and
-  flat hold ([runs/l1d_final.rst](runs/l1d_final.rst)), and with it the check
-  that the final top reads the bank's signed-off files.
+- The final top's sign-off. Its whole run on the release build passed 29
+  checks and failed `levels` alone, because the final tag partition's own
+  run in the same `make signoff` had stopped on the race of two makes.
+  The final tag partition's run passed when it was run again alone, and `levels` then passes on its own (`signoff run --only levels`), but no whole run of the final top has been made since. No release run of `l1d_final` was made.
+- One uninterrupted `make signoff`: the release build's run took three
+  commits during its course and two runs were repeated (see the status).
 - Utilization of the final tag partition: 47.9% against its 53% target
-  (48.0 to 53.5% allowed). The outline was set by routing, in the base and in
-  the final drop alike, and the drop added 9.5% of cell area, not 17.5%.
-- One `make signoff` of both revisions from a clean checkout, and
-  `signoff run --release` on each level: release 1.0 is not made.
-- Three checks of the final bench were not seen to fail on a faulty copy:
-  a forwarded return before the fill notice, the way-0 row check and the
-  meeting case of the two-load sweep.
-- The review items N2, N3, N11, S2, S5, S7, S8 and S11 were not judged again
-  on the built layouts. F1 to F11 were taken up by the final drop
-  (specification, Fill forwarding).
+  (48.0 to 53.5% allowed), which `make signoff` reports as a failed own
+  check. The outline was set by routing, in the base and in the final
+  drop alike, and the drop added 9.5% of cell area, not 17.5%. Cells are
+  not added to reach a size.
+- The flat setup margin of the base top is thin: +2.6 ps at the input
+  `fill_data[52]`, with a partition margin of 50 ps in the top's last
+  repair that covers the derate behind the bank's deepest input.
+- In the final bench, the forwarding parts share one run, which stops at 20
+  errors, so a fault found by an early part hides the checks of the later
+  ones ([runs/final_bench_faults.rst](runs/final_bench_faults.rst)).
 
 ## Building and testing
 
@@ -190,17 +194,23 @@ the final drop's bench joined it.
 
 `make signoff` takes every level of both revisions to GDS, runs the
 sign-off command on each and then the project's own checks, and writes
-`build/signoff-summary.txt`. The final drop is built from a copy of the
-tree in `build/final` with the patches in `eco/` applied (`make
-final-tree`). Each level's layout runs with a fixed thread count (bank 6,
-tag partitions 8, tops 8), so that a run repeats exactly: the clean build of
-`f913930` gave the working build's layouts byte for byte. A partition's
-sign-off run takes about 30 to 45 minutes and a top's about 70 to 90, most
-of it DRC; a top's run needs up to 20 GB, and two of them side by side ran
-the machine out of memory. `make own-checks CHECK_REVISION=final` runs the
-own checks on the final layouts, `make handoff REVISION=base` and
-`REVISION=final` collect every level's views into `build/handoff/`, and
-`make check-pins` compares the pins of the two revisions.
+`build/signoff-summary.txt`. `SIGNOFF_RECORD` gives every level's run its
+flags (`--record` to write `runs/signoff.csv`, `--release` for the release
+bars, which compare the figures with that file, so the two can't share a
+run), and `SIGNOFF_FLAGS_<level>` one level's own. The release build ran
+`make signoff SIGNOFF_RECORD=--release SIGNOFF_FLAGS_l1d_final=--record`.
+The final drop is built from a copy of the tree in `build/final` with the
+patches in `eco/` applied (`make final-tree`). Each level's layout runs
+with a fixed thread count (bank 6, tag partitions 8, tops 8), so that a run
+repeats exactly: the release build gave the working build's layouts byte
+for byte. On this machine a level's layout takes 7 to 18 minutes, a
+partition's sign-off run 27 to 36 and a top's 64 to 76, most of it LVS and
+DRC. A top's run needs most of the machine's 47 GB: beside a partition's
+run it ran out of memory, so the sign-off runs go one at a time. `make
+own-checks CHECK_REVISION=final` runs the own checks on the final layouts,
+`make handoff REVISION=base` and `REVISION=final` collect every level's
+views into `build/handoff/`, and `make check-pins` compares the pins of the
+two revisions.
 
 The project needs the machine's `signoff` command (version 1.6d), which is
 the sign-off of record, OpenROAD-flow-scripts with the ASAP7 platform
