@@ -189,8 +189,8 @@ time beside them, synthesis and the cell report, both partitions' flow
 through global placement with the bank's equivalence check against the
 RTL, the early constraint checks of every level (the partitions on their
 placed layouts, whose scan chains are stitched) and the floorplan check of
-the placed bank. It took 17 minutes on a clean clone of `79042ed`, before
-the final drop's bench joined it.
+the placed bank. It took 20 minutes on a clean clone of `11c2f35`, with
+an empty home.
 
 `make signoff` takes every level of both revisions to GDS, runs the
 sign-off command on each and then the project's own checks, and writes
