@@ -167,13 +167,18 @@ module l1d
   logic [3:0]                            res1_err;
   logic [3:0][255:0]                     bank_cr_data;
   logic [3:0][1:0]                       bank_cr_poison;
-  logic [3:0]                            err_valid;
-  logic [3:0]                            err_uncorrectable;
-  logic [3:0][5:0]                       err_row;
-  logic [3:0]                            err_half;
-  logic [3:0][1:0]                       err_way;
-  logic [3:0]                            err_word;
-  logic [3:0][8:0]                       err_syndrome;
+  logic [3:0]                            err_ce_valid;
+  logic [3:0][5:0]                       err_ce_row;
+  logic [3:0]                            err_ce_half;
+  logic [3:0][1:0]                       err_ce_way;
+  logic [3:0]                            err_ce_word;
+  logic [3:0][8:0]                       err_ce_syndrome;
+  logic [3:0]                            err_ue_valid;
+  logic [3:0][5:0]                       err_ue_row;
+  logic [3:0]                            err_ue_half;
+  logic [3:0][1:0]                       err_ue_way;
+  logic [3:0]                            err_ue_word;
+  logic [3:0][8:0]                       err_ue_syndrome;
   logic [3:0][1:0]                       err_corrected_count;
   logic [3:0][1:0]                       err_uncorrectable_count;
   logic [7:0]                            scan_in_unused;
@@ -198,9 +203,11 @@ module l1d
     .rst_out_n (apb_rst_n)
   );
 
+  // The core side of the bridge follows the APB side's synchronized reset, so
+  // it leaves reset only after a pclk edge has cleared the request toggle.
   reset_sync u_bridge_reset (
     .clk       (clk),
-    .rst_in_n  (presetn),
+    .rst_in_n  (apb_rst_n),
     .rst_out_n (bridge_rst_n)
   );
 
@@ -275,13 +282,18 @@ module l1d
   l1d_event_counters u_events (
     .clk                     (clk),
     .rst_n                   (core_rst_n),
-    .err_valid               (err_valid),
-    .err_uncorrectable       (err_uncorrectable),
-    .err_row                 (err_row),
-    .err_half                (err_half),
-    .err_way                 (err_way),
-    .err_word                (err_word),
-    .err_syndrome            (err_syndrome),
+    .err_ce_valid            (err_ce_valid),
+    .err_ce_row              (err_ce_row),
+    .err_ce_half             (err_ce_half),
+    .err_ce_way              (err_ce_way),
+    .err_ce_word             (err_ce_word),
+    .err_ce_syndrome         (err_ce_syndrome),
+    .err_ue_valid            (err_ue_valid),
+    .err_ue_row              (err_ue_row),
+    .err_ue_half             (err_ue_half),
+    .err_ue_way              (err_ue_way),
+    .err_ue_word             (err_ue_word),
+    .err_ue_syndrome         (err_ue_syndrome),
     .err_corrected_count     (err_corrected_count),
     .err_uncorrectable_count (err_uncorrectable_count),
     .lose                    (lose),
@@ -522,13 +534,18 @@ module l1d
     .res1_err                (res1_err[0]),
     .cr_data                 (bank_cr_data[0]),
     .cr_poison               (bank_cr_poison[0]),
-    .err_valid               (err_valid[0]),
-    .err_uncorrectable       (err_uncorrectable[0]),
-    .err_row                 (err_row[0]),
-    .err_half                (err_half[0]),
-    .err_way                 (err_way[0]),
-    .err_word                (err_word[0]),
-    .err_syndrome            (err_syndrome[0]),
+    .err_ce_valid            (err_ce_valid[0]),
+    .err_ce_row              (err_ce_row[0]),
+    .err_ce_half             (err_ce_half[0]),
+    .err_ce_way              (err_ce_way[0]),
+    .err_ce_word             (err_ce_word[0]),
+    .err_ce_syndrome         (err_ce_syndrome[0]),
+    .err_ue_valid            (err_ue_valid[0]),
+    .err_ue_row              (err_ue_row[0]),
+    .err_ue_half             (err_ue_half[0]),
+    .err_ue_way              (err_ue_way[0]),
+    .err_ue_word             (err_ue_word[0]),
+    .err_ue_syndrome         (err_ue_syndrome[0]),
     .err_corrected_count     (err_corrected_count[0]),
     .err_uncorrectable_count (err_uncorrectable_count[0])
   );
@@ -566,13 +583,18 @@ module l1d
     .res1_err                (res1_err[1]),
     .cr_data                 (bank_cr_data[1]),
     .cr_poison               (bank_cr_poison[1]),
-    .err_valid               (err_valid[1]),
-    .err_uncorrectable       (err_uncorrectable[1]),
-    .err_row                 (err_row[1]),
-    .err_half                (err_half[1]),
-    .err_way                 (err_way[1]),
-    .err_word                (err_word[1]),
-    .err_syndrome            (err_syndrome[1]),
+    .err_ce_valid            (err_ce_valid[1]),
+    .err_ce_row              (err_ce_row[1]),
+    .err_ce_half             (err_ce_half[1]),
+    .err_ce_way              (err_ce_way[1]),
+    .err_ce_word             (err_ce_word[1]),
+    .err_ce_syndrome         (err_ce_syndrome[1]),
+    .err_ue_valid            (err_ue_valid[1]),
+    .err_ue_row              (err_ue_row[1]),
+    .err_ue_half             (err_ue_half[1]),
+    .err_ue_way              (err_ue_way[1]),
+    .err_ue_word             (err_ue_word[1]),
+    .err_ue_syndrome         (err_ue_syndrome[1]),
     .err_corrected_count     (err_corrected_count[1]),
     .err_uncorrectable_count (err_uncorrectable_count[1])
   );
@@ -610,13 +632,18 @@ module l1d
     .res1_err                (res1_err[2]),
     .cr_data                 (bank_cr_data[2]),
     .cr_poison               (bank_cr_poison[2]),
-    .err_valid               (err_valid[2]),
-    .err_uncorrectable       (err_uncorrectable[2]),
-    .err_row                 (err_row[2]),
-    .err_half                (err_half[2]),
-    .err_way                 (err_way[2]),
-    .err_word                (err_word[2]),
-    .err_syndrome            (err_syndrome[2]),
+    .err_ce_valid            (err_ce_valid[2]),
+    .err_ce_row              (err_ce_row[2]),
+    .err_ce_half             (err_ce_half[2]),
+    .err_ce_way              (err_ce_way[2]),
+    .err_ce_word             (err_ce_word[2]),
+    .err_ce_syndrome         (err_ce_syndrome[2]),
+    .err_ue_valid            (err_ue_valid[2]),
+    .err_ue_row              (err_ue_row[2]),
+    .err_ue_half             (err_ue_half[2]),
+    .err_ue_way              (err_ue_way[2]),
+    .err_ue_word             (err_ue_word[2]),
+    .err_ue_syndrome         (err_ue_syndrome[2]),
     .err_corrected_count     (err_corrected_count[2]),
     .err_uncorrectable_count (err_uncorrectable_count[2])
   );
@@ -654,13 +681,18 @@ module l1d
     .res1_err                (res1_err[3]),
     .cr_data                 (bank_cr_data[3]),
     .cr_poison               (bank_cr_poison[3]),
-    .err_valid               (err_valid[3]),
-    .err_uncorrectable       (err_uncorrectable[3]),
-    .err_row                 (err_row[3]),
-    .err_half                (err_half[3]),
-    .err_way                 (err_way[3]),
-    .err_word                (err_word[3]),
-    .err_syndrome            (err_syndrome[3]),
+    .err_ce_valid            (err_ce_valid[3]),
+    .err_ce_row              (err_ce_row[3]),
+    .err_ce_half             (err_ce_half[3]),
+    .err_ce_way              (err_ce_way[3]),
+    .err_ce_word             (err_ce_word[3]),
+    .err_ce_syndrome         (err_ce_syndrome[3]),
+    .err_ue_valid            (err_ue_valid[3]),
+    .err_ue_row              (err_ue_row[3]),
+    .err_ue_half             (err_ue_half[3]),
+    .err_ue_way              (err_ue_way[3]),
+    .err_ue_word             (err_ue_word[3]),
+    .err_ue_syndrome         (err_ue_syndrome[3]),
     .err_corrected_count     (err_corrected_count[3]),
     .err_uncorrectable_count (err_uncorrectable_count[3])
   );

@@ -50,14 +50,19 @@ module l1d_bank
   output logic [255:0] cr_data,
   output logic [1:0]   cr_poison,
 
-  // error reports
-  output logic         err_valid,
-  output logic         err_uncorrectable,
-  output logic [5:0]   err_row,
-  output logic         err_half,
-  output logic [1:0]   err_way,
-  output logic         err_word,
-  output logic [8:0]   err_syndrome,
+  // error reports, first corrected and first uncorrectable word of the cycle
+  output logic         err_ce_valid,
+  output logic [5:0]   err_ce_row,
+  output logic         err_ce_half,
+  output logic [1:0]   err_ce_way,
+  output logic         err_ce_word,
+  output logic [8:0]   err_ce_syndrome,
+  output logic         err_ue_valid,
+  output logic [5:0]   err_ue_row,
+  output logic         err_ue_half,
+  output logic [1:0]   err_ue_way,
+  output logic         err_ue_word,
+  output logic [8:0]   err_ue_syndrome,
   output logic [1:0]   err_corrected_count,
   output logic [1:0]   err_uncorrectable_count
 );
@@ -78,8 +83,10 @@ module l1d_bank
   logic [1:0]   castout;
   logic [1:0]   read_corrected;
   logic [1:0]   read_uncorrectable;
-  logic [3:0]   word_error;
-  logic [3:0]   first_error;
+  logic [3:0]   word_corrected;
+  logic [3:0]   word_uncorrectable;
+  logic [3:0]   first_corrected;
+  logic [3:0]   first_uncorrectable;
 
   logic         res0_clk;
   logic         res0_live;
@@ -218,31 +225,35 @@ module l1d_bank
   for (genvar sub = 0; sub < 2; sub++) begin : g_sub
     assign read_corrected[sub] = chk_valid[sub] & |chk_corrected[sub];
     assign read_uncorrectable[sub] = chk_valid[sub] & |chk_uncorrectable[sub];
-    assign word_error[sub*2] = chk_valid[sub] & (chk_corrected[sub][0] | chk_uncorrectable[sub][0]);
-    assign word_error[sub*2+1] = chk_valid[sub] & (chk_corrected[sub][1] | chk_uncorrectable[sub][1]);
+    assign word_corrected[sub*2+1:sub*2] = {2{chk_valid[sub]}} & chk_corrected[sub];
+    assign word_uncorrectable[sub*2+1:sub*2] = {2{chk_valid[sub]}} & chk_uncorrectable[sub];
   end
 
-  // sub-bank 0 first, then word 0
-  assign first_error[0] = word_error[0];
-  assign first_error[1] = word_error[1] & ~word_error[0];
-  assign first_error[2] = word_error[2] & ~|word_error[1:0];
-  assign first_error[3] = word_error[3] & ~|word_error[2:0];
+  // sub-bank 0 first, then word 0, for each kind
+  assign first_corrected = word_corrected & ~(word_corrected - 4'd1);
+  assign first_uncorrectable = word_uncorrectable & ~(word_uncorrectable - 4'd1);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      err_valid <= 1'b0;
+      err_ce_valid <= 1'b0;
+      err_ue_valid <= 1'b0;
     end else begin
-      err_valid <= |word_error;
+      err_ce_valid <= |word_corrected;
+      err_ue_valid <= |word_uncorrectable;
     end
   end
 
   always_ff @(posedge clk) begin
-    err_uncorrectable <= (first_error[0] & chk_uncorrectable[0][0]) | (first_error[1] & chk_uncorrectable[0][1]) | (first_error[2] & chk_uncorrectable[1][0]) | (first_error[3] & chk_uncorrectable[1][1]);
-    err_row <= ({6{|first_error[1:0]}} & chk_row[0]) | ({6{|first_error[3:2]}} & chk_row[1]);
-    err_half <= |first_error[3:2];
-    err_way <= ({2{|first_error[1:0]}} & chk_way[0]) | ({2{|first_error[3:2]}} & chk_way[1]);
-    err_word <= first_error[1] | first_error[3];
-    err_syndrome <= ({CHECK_W{first_error[0]}} & chk_syndrome[0][8:0]) | ({CHECK_W{first_error[1]}} & chk_syndrome[0][17:9]) | ({CHECK_W{first_error[2]}} & chk_syndrome[1][8:0]) | ({CHECK_W{first_error[3]}} & chk_syndrome[1][17:9]);
+    err_ce_row <= ({6{|first_corrected[1:0]}} & chk_row[0]) | ({6{|first_corrected[3:2]}} & chk_row[1]);
+    err_ce_half <= |first_corrected[3:2];
+    err_ce_way <= ({2{|first_corrected[1:0]}} & chk_way[0]) | ({2{|first_corrected[3:2]}} & chk_way[1]);
+    err_ce_word <= first_corrected[1] | first_corrected[3];
+    err_ce_syndrome <= ({CHECK_W{first_corrected[0]}} & chk_syndrome[0][8:0]) | ({CHECK_W{first_corrected[1]}} & chk_syndrome[0][17:9]) | ({CHECK_W{first_corrected[2]}} & chk_syndrome[1][8:0]) | ({CHECK_W{first_corrected[3]}} & chk_syndrome[1][17:9]);
+    err_ue_row <= ({6{|first_uncorrectable[1:0]}} & chk_row[0]) | ({6{|first_uncorrectable[3:2]}} & chk_row[1]);
+    err_ue_half <= |first_uncorrectable[3:2];
+    err_ue_way <= ({2{|first_uncorrectable[1:0]}} & chk_way[0]) | ({2{|first_uncorrectable[3:2]}} & chk_way[1]);
+    err_ue_word <= first_uncorrectable[1] | first_uncorrectable[3];
+    err_ue_syndrome <= ({CHECK_W{first_uncorrectable[0]}} & chk_syndrome[0][8:0]) | ({CHECK_W{first_uncorrectable[1]}} & chk_syndrome[0][17:9]) | ({CHECK_W{first_uncorrectable[2]}} & chk_syndrome[1][8:0]) | ({CHECK_W{first_uncorrectable[3]}} & chk_syndrome[1][17:9]);
     err_corrected_count <= {1'b0, read_corrected[0]} + {1'b0, read_corrected[1]};
     err_uncorrectable_count <= {1'b0, read_uncorrectable[0]} + {1'b0, read_uncorrectable[1]};
   end

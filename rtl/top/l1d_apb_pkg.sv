@@ -20,6 +20,9 @@ package l1d_apb_pkg;
   localparam int REG_LOSE_LOAD0 = 9;
   localparam int REG_LOSE_LOAD1 = 10;
 
+  // clk cycles that the core-in-reset level outlasts the core reset
+  localparam int RESET_HOLD = 40;
+
   // highest codeword bit that injection can flip
   localparam int INJECT_LAST_BIT = 275;
 

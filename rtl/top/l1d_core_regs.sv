@@ -33,8 +33,9 @@ module l1d_core_regs
   output logic [CORE_REGS-1:0]       clear
 );
 
-  logic request_sync;
-  logic perform;
+  logic       request_sync;
+  logic       perform;
+  logic [5:0] reset_hold;
 
   // core side of the bridge, on the apb reset
   sync_2ff u_request_sync (
@@ -58,10 +59,22 @@ module l1d_core_regs
     end
   end
 
-  // working copy of the configuration, on the core reset
+  // The reset level stays up for 40 cycles after the release, five pclk
+  // periods, so that a reset of any length is seen in pclk and can be read.
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
       core_in_reset <= 1'b1;
+      reset_hold <= 6'(RESET_HOLD);
+    end else if (reset_hold != 6'd0) begin
+      reset_hold <= reset_hold - 6'd1;
+    end else begin
+      core_in_reset <= 1'b0;
+    end
+  end
+
+  // working copy of the configuration, on the core reset
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
       configured <= 1'b0;
       way_disable <= '0;
       inj_a_en <= 1'b0;
@@ -69,7 +82,6 @@ module l1d_core_regs
       inj_b_en <= 1'b0;
       inj_b_bit <= '0;
     end else begin
-      core_in_reset <= 1'b0;
       if (perform) begin
         configured <= 1'b1;
         way_disable <= request_way_disable;

@@ -5,13 +5,18 @@ module l1d_event_counters
   input  logic                          rst_n,
 
   // error reports of the four banks
-  input  logic [3:0]                    err_valid,
-  input  logic [3:0]                    err_uncorrectable,
-  input  logic [3:0][5:0]               err_row,
-  input  logic [3:0]                    err_half,
-  input  logic [3:0][1:0]               err_way,
-  input  logic [3:0]                    err_word,
-  input  logic [3:0][8:0]               err_syndrome,
+  input  logic [3:0]                    err_ce_valid,
+  input  logic [3:0][5:0]               err_ce_row,
+  input  logic [3:0]                    err_ce_half,
+  input  logic [3:0][1:0]               err_ce_way,
+  input  logic [3:0]                    err_ce_word,
+  input  logic [3:0][8:0]               err_ce_syndrome,
+  input  logic [3:0]                    err_ue_valid,
+  input  logic [3:0][5:0]               err_ue_row,
+  input  logic [3:0]                    err_ue_half,
+  input  logic [3:0][1:0]               err_ue_way,
+  input  logic [3:0]                    err_ue_word,
+  input  logic [3:0][8:0]               err_ue_syndrome,
   input  logic [3:0][1:0]               err_corrected_count,
   input  logic [3:0][1:0]               err_uncorrectable_count,
 
@@ -24,16 +29,15 @@ module l1d_event_counters
   output logic [CORE_REGS-1:0][31:0]    value
 );
 
-  logic [3:0]       report_valid;
-  logic [3:0]       report_uncorrectable;
-  logic [3:0][21:0] report_fields;
+  logic [3:0]       corrected_hit;
+  logic [3:0]       uncorrectable_hit;
+  logic [3:0][21:0] corrected_fields;
+  logic [3:0][21:0] uncorrectable_fields;
   logic [3:0][1:0]  report_corrected;
   logic [3:0][1:0]  report_uncorrectable_reads;
   logic [4:0]       lose_seen;
   logic             dropped_seen;
   logic             orphan_seen;
-  logic [3:0]       corrected_hit;
-  logic [3:0]       uncorrectable_hit;
   logic [21:0]      corrected_first;
   logic [21:0]      uncorrectable_first;
   logic [3:0]       corrected_step;
@@ -46,14 +50,16 @@ module l1d_event_counters
   // input registers
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      report_valid <= '0;
+      corrected_hit <= '0;
+      uncorrectable_hit <= '0;
       report_corrected <= '0;
       report_uncorrectable_reads <= '0;
       lose_seen <= '0;
       dropped_seen <= 1'b0;
       orphan_seen <= 1'b0;
     end else begin
-      report_valid <= err_valid;
+      corrected_hit <= err_ce_valid;
+      uncorrectable_hit <= err_ue_valid;
       report_corrected <= err_corrected_count;
       report_uncorrectable_reads <= err_uncorrectable_count;
       lose_seen <= lose;
@@ -63,25 +69,22 @@ module l1d_event_counters
   end
 
   always_ff @(posedge clk) begin
-    report_uncorrectable <= err_uncorrectable;
     for (int b = 0; b < 4; b++) begin
-      report_fields[b] <= {2'(b), 1'b0, err_row[b], err_half[b], err_way[b], err_word[b], err_syndrome[b]};
+      corrected_fields[b] <= {2'(b), 1'b0, err_ce_row[b], err_ce_half[b], err_ce_way[b], err_ce_word[b], err_ce_syndrome[b]};
+      uncorrectable_fields[b] <= {2'(b), 1'b0, err_ue_row[b], err_ue_half[b], err_ue_way[b], err_ue_word[b], err_ue_syndrome[b]};
     end
   end
 
   // first error of each kind, lowest bank first
-  assign corrected_hit = report_valid & ~report_uncorrectable;
-  assign uncorrectable_hit = report_valid & report_uncorrectable;
-
   always_comb begin
     corrected_first = '0;
     uncorrectable_first = '0;
     for (int b = 3; b >= 0; b--) begin
       if (corrected_hit[b]) begin
-        corrected_first = report_fields[b];
+        corrected_first = corrected_fields[b];
       end
       if (uncorrectable_hit[b]) begin
-        uncorrectable_first = report_fields[b];
+        uncorrectable_first = uncorrectable_fields[b];
       end
     end
   end
