@@ -84,8 +84,9 @@ include scripts/handoff.mk
 # the layout after global placement, as CI checks it
 placed = $(call layout_results,$(1))/3_3_place_gp
 
-.PHONY: all synth cells bench early ci model signoff FORCE
+.PHONY: all synth cells bench equiv early ci model signoff FORCE
 .PHONY: $(foreach level,$(LEVELS),synth-$(level) equiv-$(level) equiv-place-$(level) bench-$(level) early-$(level) signoff-$(level))
+.PHONY: $(foreach level,$(FINAL_LEVELS),synth-$(level) equiv-$(level) bench-$(level) signoff-$(level))
 
 all: synth cells
 
@@ -144,25 +145,25 @@ define equiv_rules
 build/$(1)/equiv/ref.v: build/$(1)/synth/inputs.sha
 	@mkdir -p $$(@D)
 	@echo "reference of $(1)"
-	@$$(call reference_command,$(1),$$@,$(files_$(1)),,$(blackboxes_$(1))) > $$(@D)/ref.log 2>&1 || { tail -20 $$(@D)/ref.log; exit 1; }
+	@$$(call reference_command,$(call level_top,$(1)),$$@,$(files_$(1)),,$(blackboxes_$(1))) > $$(@D)/ref.log 2>&1 || { tail -20 $$(@D)/ref.log; exit 1; }
 
 build/$(1)/equiv-scan/ref.v: build/$(1)/synth/inputs.sha
 	@mkdir -p $$(@D)
 	@echo "reference of $(1) without its scan outputs"
-	@$$(call reference_command,$(1),$$@,$(files_$(1)),scan_out,$(blackboxes_$(1))) > $$(@D)/ref.log 2>&1 || { tail -20 $$(@D)/ref.log; exit 1; }
+	@$$(call reference_command,$(call level_top,$(1)),$$@,$(files_$(1)),scan_out,$(blackboxes_$(1))) > $$(@D)/ref.log 2>&1 || { tail -20 $$(@D)/ref.log; exit 1; }
 
-equiv-$(1): build/$(1)/synth/$(1).v build/$(1)/equiv/ref.v
-	@$$(call equiv_job,$(1),$$(equiv_root),$(1)/equiv,$(1)/synth/$(1).v,$(1)/synth/stages,$(clocks_$(1)),,)
+equiv-$(1): $(call netlist,$(1)) build/$(1)/equiv/ref.v
+	@$$(call equiv_job,$(call level_top,$(1)),$$(equiv_root),$(1)/equiv,$$(call below_build,$(call netlist,$(1))),$(1)/synth/stages,$(clocks_$(1)),,)
 	($$(call equiv_command,$$(equiv_root),$(1)/equiv)) > build/$(1)/equiv/run.log 2>&1; \
 	  status=$$$$?; tail -1 build/$(1)/equiv/run.log; exit $$$$status
 
 # after placement, with scan stitched: scan_en is held at 0 and scan_out leaves both sides
 equiv-place-$(1): place-$(1) build/$(1)/equiv-scan/ref.v
-	@$$(call equiv_job,$(1),$$(equiv_root),$(1)/equiv-scan,$$(call below_build,$(call placed,$(1)).v),$(1)/synth/stages,$(clocks_$(1)),scan_en=0,scan_out)
+	@$$(call equiv_job,$(call level_top,$(1)),$$(equiv_root),$(1)/equiv-scan,$$(call below_build,$(call placed,$(1)).v),$(1)/synth/stages,$(clocks_$(1)),scan_en=0,scan_out)
 	($$(call equiv_command,$$(equiv_root),$(1)/equiv-scan)) > build/$(1)/equiv-scan/run.log 2>&1; \
 	  status=$$$$?; tail -1 build/$(1)/equiv-scan/run.log; exit $$$$status
 endef
-$(foreach level,$(LEVELS),$(eval $(call equiv_rules,$(level))))
+$(foreach level,$(LEVELS) $(FINAL_LEVELS),$(eval $(call equiv_rules,$(level))))
 
 # sign-off's checks of the sources, bench and constraints; CI places both
 # partitions, whose scan chains are stitched after global placement, so that
@@ -197,6 +198,8 @@ endef
 $(foreach level,$(FINAL_LEVELS),$(eval $(call final_check_rules,$(level))))
 
 bench: $(foreach level,$(LEVELS),bench-$(level))
+# every level's synthesized netlist against its rtl, the final levels' against the patched rtl
+equiv: $(foreach level,$(LEVELS) $(FINAL_LEVELS),equiv-$(level))
 early: $(foreach level,$(LEVELS),early-$(level))
 
 # Every level of both revisions to GDS and through the sign-off command,
@@ -207,7 +210,7 @@ early: $(foreach level,$(LEVELS),early-$(level))
 # takes 10 to 16 GB, and two beside the flat checks and a layout ran out of
 # memory, so the runs go one after the other, each beside at most one layout
 # (targets joined by '+' run side by side).
-SIGNOFF_TARGETS := views-l1d_bank views-l1d_tag final-l1d+signoff-l1d_bank views-l1d_tag_final+signoff-l1d_tag \
+SIGNOFF_TARGETS := equiv views-l1d_bank views-l1d_tag final-l1d+signoff-l1d_bank views-l1d_tag_final+signoff-l1d_tag \
   final-l1d_final+signoff-l1d_tag_final signoff-l1d signoff-l1d_final \
   check-scan check-reset check-reset-netlist check-utilization check-channels check-slvt check-clock-tree \
   check-flat-timing check-cells-outline check-final-macros check-final-bank check-utilization-l1d_tag_final \

@@ -83,7 +83,7 @@ reason = "a store names its way and is never compared with a tag, so the partiti
 
 [[retimed]]
 registers = ["u_reload_data.*", "u_line_ctl.*", "u_grant.*", "u_ld0_queue.*", "u_ld1_queue.*", "u_st_queue.*", "u_lookup0.*", "u_lookup1.*", "u_arbiter.*", "u_castout.*", "u_tag_ops.*", "u_fill_port.*", "rl_age*", "co_age*", "gnt_inject*"]
-reason = "the rtl check pairs none of these registers with the RTL's, most of them in generate blocks and arrays (3,002 unmatched, 174 only in the netlist); the equivalence checker proves the synthesized netlist equal to the RTL (make equiv-l1d_tag, EQUIVALENT) and the equiv check the final netlist equal to the synthesized one"
+reason = "the rtl check pairs none of these registers with the RTL's, most of them in generate blocks and arrays (3,002 unmatched, 174 only in the netlist); the equivalence checker proves the synthesized netlist equal to the patched RTL (make equiv-l1d_tag_final, a step of make signoff, EQUIVALENT) and the equiv check the final netlist equal to the synthesized one"
 
 # the final drop keeps the base partition's outline and pins
 [frozen]
