@@ -77,14 +77,19 @@ if {$sdc_mode eq "func"} {
   set_false_path -to [get_ports scan_out*]
 } else {
   budget scan_en 4000 $core
+  # scan_en also launches at pclk, so that its hold at the pclk chain's flip-flops is checked, since the hold
+  # false path between the clocks below drops the clk-referenced check there
+  set_input_delay {*}$apb -max 4000 -add_delay [get_ports scan_en]
+  set_input_delay {*}$apb -min 0 -add_delay [get_ports scan_en]
 }
 if {$sdc_mode eq "flow"} {
-  # scan_en reaches the pclk registers under the crossing bound below, which only the shift mode, where
-  # both clocks run together at 10 ns, times correctly; the layout leaves those endpoints to it
-  set_false_path -from [get_ports scan_en] -to [get_clocks pclk]
+  # setup of scan_en falls under the crossing bounds below at the other clock's registers, which only the
+  # shift mode, where both clocks run together at 10 ns, times correctly; the layout leaves all of its setup
+  # to that mode, with 6 ns to spare, and repairs its hold
+  set_false_path -setup -from [get_ports scan_en]
   # the layout times scan at the core period so that shift paths get hold repair; shift runs at eight core periods, hence the multicycle
-  set_multicycle_path 8 -setup -from [get_ports {scan_en scan_in*}]
-  set_multicycle_path 7 -hold -from [get_ports {scan_en scan_in*}]
+  set_multicycle_path 8 -setup -from [get_ports scan_in*]
+  set_multicycle_path 7 -hold -from [get_ports scan_in*]
   set_multicycle_path 8 -setup -to [get_ports scan_out*]
   set_multicycle_path 7 -hold -to [get_ports scan_out*]
 }
@@ -103,8 +108,9 @@ if {$sdc_mode ne "shift"} {
   set_max_delay 1250 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
   set_max_delay 1250 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
 }
-# no hold check between asynchronous clocks; in shift both clocks come from the tester at 10 ns and
-# are timed together for setup, which bounds scan_en at the pclk registers as well
+# no hold check between asynchronous clocks; in shift both clocks come from the tester at 10 ns and are
+# timed together for setup, and every scan flip-flop loads its scan input, so the only paths between them
+# that capture end at the synchronizers, and scan_en has its own hold check at pclk above
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 
