@@ -72,8 +72,8 @@ any other value                         uncorrectable, the data is returned as
 ======================================= ========================================
 
 A word whose poison bit is set after correction is uncorrectable whatever its
-syndrome, and its data is returned as corrected. Its syndrome is still
-computed and reported. A flip of a good word's poison bit is therefore a
+syndrome and is not counted as corrected. Its data is returned as corrected.
+Its syndrome is still computed and reported. A flip of a good word's poison bit is therefore a
 corrected error, and a flip of a poisoned word's poison bit leaves it
 poisoned.
 

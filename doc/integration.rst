@@ -114,9 +114,9 @@ core   ``clk``  ``rst_n``     every ready and valid output of the load,   releas
                               and transfers in flight are lost            the tags in 256 cycles, so the ports are
                                                                           ready about 290 ``clk`` cycles after
                                                                           ``rst_n`` rises
-APB    ``pclk`` ``presetn``   ``apb_pready`` and ``apb_pslverr`` are low, released two ``pclk`` edges after
-                              an access in progress is abandoned, and     ``presetn`` rises, then the APB side
-                              the core runs on                            sends its reset values to the core
+APB    ``pclk`` ``presetn``   ``apb_pready`` is low, an access in         released two ``pclk`` edges after
+                              progress is abandoned, and the core runs    ``presetn`` rises, then the APB side
+                              on                                          sends its reset values to the core
 ====== ======== ============= =========================================== ==========================================
 
 The core leaves reset only after the APB configuration has arrived, so
@@ -206,8 +206,11 @@ Load/store unit:
 * forward its own store data only to loads of the same half-line that it
   sends before the store's handshake (a load accepted at or after that
   handshake sees the store),
-* accept line events without waiting for any other port of the cache, and
-  load returns without waiting for a fill beat or a line event.
+* accept line events without waiting for any other port of the cache,
+  except that it may hold an evict notice until a store to that line that it
+  is already presenting has been accepted (``st_ready`` does not wait for a
+  line event),
+* accept load returns without waiting for a fill beat or a line event.
 
 L2:
 

@@ -259,17 +259,19 @@ For each line that L2 delivers and the cache does not drop, the order is:
 #. fill notice of the new line.
 
 The load/store unit accepts an evict notice once it will send no more stores
-to that line. Every store accepted before that handshake is written before the
-victim is read, so the castout contains it. Loads to the victim keep hitting
-after the notice and return its data, until the new line is written. The new
-line is written only after L2 has taken both castout beats, so the castout is
-always complete before the fill notice.
+to that line. Every store accepted at or before that handshake is written
+before the victim is read, so the castout contains it. Loads to the victim
+keep hitting after the notice and return its data, until the new line is
+written. The new line is written only after L2 has taken both castout beats,
+so the castout is always complete before the fill notice.
 
 A fill notice is presented only after every load that could have missed the
 line has returned. No miss of a line is therefore returned after that line's
 fill notice. A load accepted after the fill notice hits, unless the line has
 been replaced again. The load/store unit must accept line events without
-waiting for any other port of the cache.
+waiting for any other port of the cache, except that it may hold an evict
+notice until a store to that line that it is already presenting has been
+accepted. ``st_ready`` does not wait for a line event.
 
 The load/store unit keeps at most one request to L2 outstanding for a line,
 and requests a line again only after the fill notice that answers the
@@ -441,9 +443,9 @@ castout of an uncorrectable word  ``co_poison`` high on that beat
 fill beat with ``fill_poison``    both words of that half written poisoned
 ================================= ==============================================
 
-Loads do not write corrected data back, and a partial store keeps a
-correctable error whose bit it does not overwrite. Only a full store or a
-reload writes a word afresh and clears its poison bit.
+Loads do not write corrected data back, and a partial store writes its
+half-line back corrected. Only a full store or a reload writes a word afresh
+and clears its poison bit.
 
 Latency and throughput
 ----------------------

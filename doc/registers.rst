@@ -23,7 +23,9 @@ registered before use, so a transfer has at least one wait state.
 ========================================== ===============================
 access                                     ``apb_pready`` high in
 ========================================== ===============================
-APB-domain register, or any refused access second cycle of the access phase
+APB-domain register, or any refused access second cycle of the access phase, or
+                                           later under a core reset (see `Core
+                                           reset alone`_)
 core-domain register, or an INJECT write   fifth to seventh cycle of the access phase
 ========================================== ===============================
 
@@ -112,7 +114,8 @@ index     bit
 
 An accepted write stores the fields and arms one injection. The next store or
 reload write granted after the arm reaches the core takes it, with the flip
-applied to every enabled bit of the codeword written in that sub-bank. Two
+applied to every enabled bit of the codeword written in that sub-bank, or in
+each of the two halves of a reload write. Two
 enabled bits at different indices give a double error, and equal indices
 flip that one bit once, a single error. A write while an injection is still armed replaces the
 settings and leaves a single armed injection. STATUS.INJECT_ARMED reads 1
@@ -245,9 +248,11 @@ While ``rst_n`` is low (and for two ``clk`` edges after it rises):
   armed injection are cleared.
 * STATUS.CORE_RESET is 1 within three ``pclk`` cycles of the assertion.
   While it is 1, a core-domain access or an INJECT write ends with
-  ``apb_pslverr`` in the second cycle of the access phase and has no effect.
-  An access that started before it was seen completes normally. Its read
-  data is then a reset value, and a clear or an arm has no effect.
+  ``apb_pslverr`` and has no effect, in the second cycle of the access phase,
+  or in a later one when STATUS.CORE_RESET rises before the request has been
+  sent to the core. An access whose request has been sent completes
+  normally. Its read data is then a reset value, and a clear or an arm has no
+  effect.
 * WAY_DISABLE and INJECT keep their values and can be written. A WAY_DISABLE
   write is sent to the core after the release.
 
@@ -274,9 +279,12 @@ APB reset alone
 
 While ``presetn`` is low (and for two ``pclk`` edges after it rises):
 
-* ``apb_pready`` and ``apb_pslverr`` are low and ``apb_prdata`` is zero, so no
-  APB transfer completes. ``apb_pready`` is gated with the synchronized reset
-  and falls as soon as ``presetn`` falls. An access in progress is abandoned.
+* ``apb_pready`` is low, so no APB transfer completes. It is gated with the
+  synchronized reset and falls as soon as ``presetn`` falls. ``apb_pslverr``
+  and ``apb_prdata`` keep their values until the first ``pclk`` edge of the
+  reset, which clears them. An access in progress is abandoned, and a
+  core-domain write or an INJECT write so abandoned may or may not have taken
+  effect.
 * WAY_DISABLE and INJECT return to zero and the bridge returns to idle on
   both sides.
 * The core runs on. Its ports, the error log and the counters are not

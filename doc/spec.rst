@@ -171,7 +171,9 @@ sub-bank.
 The rules are these:
 
 * Among the requests for one resource the oldest wins. Age counts the cycles
-  that a request has waited at the arbiter.
+  that a request has waited at the arbiter. A load's age counts from its
+  transfer into ``u_tag``, also while it waits behind an older load of its
+  port.
 * Requests of equal age win in the order reload, castout, store, load 0,
   load 1. A reload entry's write request is made in the cycle in which its
   victim lookup ends and ranks ahead of the requests that arrive in that
