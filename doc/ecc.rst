@@ -133,6 +133,7 @@ Error reports
 
 A read is counted in ``err_corrected_count`` when one of its words was
 corrected and in ``err_uncorrectable_count`` when one was uncorrectable, so a
-read with one word of each kind is counted in both. ``err_syndrome`` is the
-syndrome of the reported word. While ``err_valid`` is low the other report
-outputs are zero.
+read with one word of each kind is counted in both. The first corrected and
+the first uncorrectable word are reported separately, each with its syndrome
+(``err_ce_syndrome``, ``err_ue_syndrome``). While ``err_ce_valid`` or
+``err_ue_valid`` is low, the other outputs of that report are zero.

@@ -112,7 +112,7 @@ core   ``clk``  ``rst_n``     every ready and valid output of the load,   releas
                               store, line-event, fill and castout ports   ``rst_n`` rises, then the APB side sends
                               is low, without waiting for a clock edge,   the configuration and ``u_tag`` clears
                               and transfers in flight are lost            the tags in 256 cycles, so the ports are
-                                                                          ready about 290 ``clk`` cycles after
+                                                                          ready about 330 ``clk`` cycles after
                                                                           ``rst_n`` rises
 APB    ``pclk`` ``presetn``   ``apb_pready`` is low, an access in         released two ``pclk`` edges after
                               progress is abandoned, and the core runs    ``presetn`` rises, then the APB side

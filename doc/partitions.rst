@@ -129,10 +129,21 @@ across the vertical channel to its own inputs on ``u_tag`` (``cr0_data`` to
 captures the result at edge 6.
 
 Each bank reports the ECC outcome of its reads (loads that hit, castout reads
-and the reads of partial stores) at edge 5: ``err_valid`` with the first
-error of the cycle (sub-bank 0 first, then word 0 first), and the number of
-reads with a corrected and with an uncorrectable word in
-``err_corrected_count`` and ``err_uncorrectable_count``.
+and the reads of partial stores) at edge 5. The first corrected and the first
+uncorrectable word of the cycle are reported on separate outputs (for each
+kind sub-bank 0 first, then word 0 first).
+
+============================ ================================ =======================================
+corrected                    uncorrectable                    meaning
+============================ ================================ =======================================
+``err_ce_valid``             ``err_ue_valid``                 a word of this kind was read
+``err_ce_row[5:0]``          ``err_ue_row[5:0]``              row of the first such word
+``err_ce_half``              ``err_ue_half``                  its sub-bank
+``err_ce_way[1:0]``          ``err_ue_way[1:0]``              its way
+``err_ce_word``              ``err_ue_word``                  its 128-bit word in the half-line
+``err_ce_syndrome[8:0]``     ``err_ue_syndrome[8:0]``         its syndrome
+``err_corrected_count[1:0]`` ``err_uncorrectable_count[1:0]`` reads with a word of this kind (0 to 2)
+============================ ================================ =======================================
 
 Error injection
 ---------------

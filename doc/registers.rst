@@ -129,7 +129,8 @@ STATUS
 ===== ================ ========================================================
 bits  field            meaning
 ===== ================ ========================================================
-0     CORE_RESET       the core domain is in reset, as seen in ``pclk``
+0     CORE_RESET       the core domain is in reset or left it less than 40
+                       ``clk`` cycles ago, as seen in ``pclk``
 1     CONFIG_PENDING   the core does not yet hold the current WAY_DISABLE and
                        INJECT fields
 2     INJECT_ARMED     an injection is armed in the core and not yet taken
@@ -145,8 +146,10 @@ CE_LOG and UE_LOG
 CE_LOG holds the first corrected error and UE_LOG the first uncorrectable
 error since the core reset or since the register was last cleared. Later
 errors of the same kind are counted but not logged. When several banks report
-in one cycle, the lowest bank number is logged. Within a bank the first error
-of the cycle is reported (sub-bank 0 before sub-bank 1, word 0 before word 1).
+in one cycle, the lowest bank number is logged. Within a bank the first
+corrected and the first uncorrectable word of the cycle are reported
+separately (sub-bank 0 before sub-bank 1, word 0 before word 1), so one read
+can fill both registers.
 
 ===== ============ ============================================================
 bits  field        meaning
@@ -199,17 +202,21 @@ error log, counters, working copy of the
 configuration
 ``u_tag`` and ``u_bank0`` to ``u_bank3``  clk      ``rst_n``, held until the
                                                    configuration has arrived
-core side of the APB bridge (request      clk      ``presetn``
-synchronizer, acknowledge, snapshot)
+core side of the APB bridge (request      clk      ``presetn`` as
+synchronizer, acknowledge, snapshot)               synchronized in ``pclk``
 APB slave, APB-domain registers           pclk     ``presetn``
 ========================================= ======== ===========================
 
-Each of the three reset inputs to a clock (``rst_n`` in ``clk``, ``presetn``
-in ``pclk`` and ``presetn`` in ``clk``) has its own synchronizer, with
-asynchronous assertion and release two clock edges after the input rises.
-All other flip-flops reset synchronously from these. The core side of the
-bridge is on ``presetn`` so that a core reset alone never leaves the two
-halves of a handshake out of step.
+Three synchronizers, each with asynchronous assertion and release two clock
+edges after its input rises, take ``rst_n`` into ``clk``, ``presetn`` into
+``pclk``, and the synchronized ``presetn`` on into ``clk``. All other
+flip-flops reset synchronously from these. The core side of the bridge is on
+the APB reset so that a core reset alone never leaves the two halves of a
+handshake out of step, and on the synchronized one so that it leaves reset
+only after a ``pclk`` edge has cleared the APB side's request toggle. While
+``pclk`` is stopped after ``presetn`` has been low, the core side stays in
+reset, so no configuration reaches the core, and after a core reset the ports
+do not become ready.
 
 ================================ ========= ========================================
 crossing                         direction method
@@ -246,7 +253,8 @@ While ``rst_n`` is low (and for two ``clk`` edges after it rises):
   dropped and counted in FILL_ORPHAN.
 * The error log, every counter, the working copy of the configuration and the
   armed injection are cleared.
-* STATUS.CORE_RESET is 1 within three ``pclk`` cycles of the assertion.
+* STATUS.CORE_RESET is 1 within three ``pclk`` cycles of the assertion and
+  for at least five ``pclk`` cycles, so a reset of any length can be read.
   While it is 1, a core-domain access or an INJECT write ends with
   ``apb_pslverr`` and has no effect, in the second cycle of the access phase,
   or in a later one when STATUS.CORE_RESET rises before the request has been
@@ -262,7 +270,8 @@ After ``rst_n`` rises, the cache starts in this order:
 step  event                                                       typical time
 ===== =========================================================== ===============
 1     core reset released by its synchronizer                     2 ``clk``
-2     STATUS.CORE_RESET falls in ``pclk``                         2 to 3 ``pclk``
+2     STATUS.CORE_RESET falls in ``pclk``                         40 ``clk``, then
+                                                                  2 to 3 ``pclk``
 3     APB side sends WAY_DISABLE and the INJECT fields (no arm)   1 ``pclk`` and
                                                                   3 ``clk``
 4     ``u_tag`` and the banks leave reset                         1 ``clk``
@@ -270,7 +279,7 @@ step  event                                                       typical time
 6     ready rises on the load, store and fill ports               2 ``clk``
 ===== =========================================================== ===============
 
-At 800 and 100 MHz the ports are ready about 290 ``clk`` cycles after
+At 800 and 100 MHz the ports are ready about 330 ``clk`` cycles after
 ``rst_n`` rises. If ``presetn`` is low at that time, step 3 waits for it, and
 the cache stays in reset until the configuration has arrived.
 

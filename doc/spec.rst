@@ -517,9 +517,10 @@ injection-armed levels cross into ``pclk`` through the same wrapper. In
 bridge, its timing and the status bits are specified in :doc:`registers`.
 
 Each reset input has its own ``reset_sync`` in each domain that it resets,
-with asynchronous assertion and release two edges after the input rises. All
-other registers reset synchronously, because no ASAP7 scan flip-flop has an
-asynchronous reset.
+with asynchronous assertion and release two edges after its input rises. The
+one of ``presetn`` in ``clk``, for the core side of the bridge, takes the
+output of the one in ``pclk``. All other registers reset synchronously,
+because no ASAP7 scan flip-flop has an asynchronous reset.
 
 Resets
 ------
@@ -529,8 +530,8 @@ be asserted alone at any time. What each does alone, at the ports and in the
 registers, is specified once in :doc:`registers` (Resets). In short, a core
 reset empties the cache and abandons every transfer on the load, store,
 line-event, fill and castout ports, and APB accesses to core-domain registers
-are refused while it lasts. An APB reset returns the APB registers to their
-reset values, and the core runs on.
+are refused until shortly after it ends. An APB reset returns the APB
+registers to their reset values, and the core runs on.
 
 After the core reset is released and the configuration has arrived, ``u_tag``
 clears all tags in a sweep of 256 cycles that writes tag zero with state I in
