@@ -254,7 +254,7 @@ While ``rst_n`` is low (and for two ``clk`` edges after it rises):
 * The error log, every counter, the working copy of the configuration and the
   armed injection are cleared.
 * STATUS.CORE_RESET is 1 within three ``pclk`` cycles of the assertion and
-  for at least five ``pclk`` cycles, so a reset of any length can be read.
+  for at least four ``pclk`` cycles, so a reset of any length can be read.
   While it is 1, a core-domain access or an INJECT write ends with
   ``apb_pslverr`` and has no effect, in the second cycle of the access phase,
   or in a later one when STATUS.CORE_RESET rises before the request has been

@@ -555,7 +555,8 @@ chains are stitched after placement.
 Chains are shifted at 100 MHz with ``scan_en`` high. In ``shift`` both clocks
 come from the tester at 10 ns and are timed together for setup, so the 4 ns
 budget of ``scan_en`` holds at the ``pclk`` registers as well as at the
-``clk`` registers.
+``clk`` registers. Its hold is checked at the registers of each clock with a
+minimum delay of 0 referenced to that clock.
 
 Clock gates are ASAP7 ICG cells behind the ``clock_gate`` wrapper, with the
 test enable tied to ``scan_en``, so that every gated register shifts. They are
