@@ -7,8 +7,8 @@ PARTITIONS := l1d_bank l1d_tag
 SIGNOFF_CORES := 4
 # cores of each level's whole sign-off run: the top's DRC reads 292 windows,
 # one core each, about 3.4 minutes a window
-SIGNOFF_RUN_CORES_l1d_bank := 8
-SIGNOFF_RUN_CORES_l1d_tag := 10
+SIGNOFF_RUN_CORES_l1d_bank := 7
+SIGNOFF_RUN_CORES_l1d_tag := 8
 SIGNOFF_RUN_CORES_l1d := 14
 SIGNOFF_RUN_CORES_l1d_tag_final := 10
 SIGNOFF_RUN_CORES_l1d_final := 14
@@ -208,9 +208,10 @@ early: $(foreach level,$(LEVELS),early-$(level))
 # partition's, which takes its pins from the bank's abstract, and each final
 # level follows its base level, whose routed pins it keeps. A sign-off run
 # takes 10 to 16 GB, and two beside the flat checks and a layout ran out of
-# memory, so the runs go one after the other, each beside at most one layout
-# (targets joined by '+' run side by side).
-SIGNOFF_TARGETS := equiv views-l1d_bank views-l1d_tag final-l1d+signoff-l1d_bank views-l1d_tag_final+signoff-l1d_tag \
+# memory, so at most two partition runs, or one partition run and a layout,
+# go side by side, and each top's run goes alone (targets joined by '+' run
+# side by side).
+SIGNOFF_TARGETS := equiv views-l1d_bank views-l1d_tag final-l1d+views-l1d_tag_final signoff-l1d_bank+signoff-l1d_tag \
   final-l1d_final+signoff-l1d_tag_final signoff-l1d signoff-l1d_final \
   check-scan check-reset check-reset-netlist check-utilization check-channels check-slvt check-clock-tree \
   check-flat-timing check-cells-outline check-final-macros check-final-bank check-utilization-l1d_tag_final \
