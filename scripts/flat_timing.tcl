@@ -22,4 +22,22 @@ foreach {kind delay} {setup max hold min} {
     set failed 1
   }
 }
+# scan_en at each clock's registers, whose hold the shift mode must check
+if {$mode eq "shift"} {
+  foreach clock {clk pclk} {
+    set ends [find_timing_paths -path_delay min -from [get_ports scan_en] -to [get_clocks $clock] -group_path_count 1]
+    if {![llength $ends]} {
+      flat_fail "flat timing" "no hold check from scan_en to the $clock registers in $mode at $corner"
+    }
+    set slack [get_property [lindex $ends 0] slack]
+    if {![string is double -strict $slack]} {
+      flat_fail "flat timing" "unreadable hold slack $slack from scan_en to $clock"
+    }
+    puts [format "FIGURE flat_hold_slack_scan_en_%s_%s_%s_ps %.1f (limit 0)" $clock $mode $corner $slack]
+    report_checks -path_delay min -from [get_ports scan_en] -to [get_clocks $clock] -format full_clock_expanded -digits 1
+    if {$slack < 0} {
+      set failed 1
+    }
+  }
+}
 exit $failed
