@@ -86,7 +86,7 @@
       "+test=notice,victim_order +seed=5",
       "+test=reload_hits +seed=6",
       "+test=backpressure +seed=7",
-      "+test=errors +seed=8",
+      "+test=errors,mixed_errors +seed=8",
       "+test=way_disable +seed=11",
       "+test=core_reset,log_reset +seed=10",
       "+test=apb_reset +seed=12",

@@ -78,7 +78,7 @@ run parts                                                     seed
 5   ``notice``, ``victim_order``                              5
 6   ``reload_hits``                                           6
 7   ``backpressure``                                          7
-8   ``errors``                                                8
+8   ``errors``, ``mixed_errors``                              8
 9   ``way_disable``, ``apb_reset``                            11
 10  ``core_reset``, ``log_reset``                             10
 11  ``models``, ``castout_wait``, ``store_order``,            13
@@ -147,6 +147,8 @@ part                       stimulus and checks
 ``tag_bits``               every tag bit high and low in both tag copies
 ``victim_order``           pseudo-LRU order in full sets
 ``log_reset``              UE_LOG reads that meet a core reset
+``mixed_errors``           a corrected and an uncorrectable word in the reads of one
+                           bank, in CE_LOG and UE_LOG
 ``forward_race``           a load in every cycle across a half's beat, the reload
                            write and the fill notice, with an invalid, clean and
                            dirty victim
@@ -166,10 +168,10 @@ part                       stimulus and checks
 Arbiter, tag and error-log cases
 --------------------------------
 
-The last six parts check rules whose effect at the ports is a single
-cycle, a single way or a single register read. Their expected values are
-derived below from :doc:`spec` (Requests and arbitration, Victim
-selection) and :doc:`registers`.
+The parts from ``store_age`` to ``log_reset`` check rules whose effect at
+the ports is a single cycle, a single way or a single register read. Their
+expected values are derived below from :doc:`spec` (Requests and
+arbitration, Victim selection) and :doc:`registers`.
 
 ``store_age`` sends a partial store S0, then a store S1 and a load L to the
 same sub-bank, both with their handshakes two edges after S0's. S0 writes in
@@ -226,6 +228,24 @@ UE_LOG while ``rst_n`` falls 0 to 31 core cycles after the read's setup
 phase. A read that completes must return the logged value or zero, the
 reset value, and never VALID low with fields set. Both outcomes must occur
 in the sweep, so that one reset is known to have met the read's snapshot.
+
+Mixed-error case
+----------------
+
+The part below checks the error logs for a read that holds both kinds of
+error.
+
+``mixed_errors`` makes one word of a half-line uncorrectable with both
+injections in a full store, then flips one bit of the other word with a
+partial store of byte 0. The partial store writes the bad word back
+poisoned with check bits over its data, so its syndrome is zero. A load of
+the half-line must then log the corrected word in CE_LOG and the poisoned
+word in UE_LOG, and a further partial store must log both again through its
+read. Four cases cover both orders of word 0 and word 1 and both halves. A
+second sweep places a single error in one half and a double error in the
+other, and loads both halves on the two ports in one cycle, in both
+arrangements of the sub-banks. The read counts in both CE_COUNT and
+UE_COUNT in every case.
 
 Castouts from every bank
 ------------------------
@@ -335,8 +355,11 @@ Mutants
 
 The sign-off command's mutant check runs all twelve runs on each drawn
 mutant. The forwarding parts were seen to fail on the base revision, where
-every load of a buffered half misses. Each check of the last six parts was seen to fail on a copy of the
-RTL with the fault that it targets, outside the repository. The castout case
+every load of a buffered half misses. Each check of the parts from
+``store_age`` to ``log_reset`` was seen to fail on a copy of the RTL with
+the fault that it targets, outside the repository. ``mixed_errors`` was
+seen to fail on the RTL of release 1.0, which has the fault that it
+targets. The castout case
 was seen to fail in the same way on copies in which a pair drops the data or
 the poison of its odd bank, or only one poison bit of it, and on copies in
 which only one pair reaches the castout buffer. The request check was seen

@@ -3441,6 +3441,75 @@ module l1d_tb;
       fail("log_reset: the resets never met the read's snapshot");
   endtask
 
+  // one corrected and one uncorrectable word in the reads of one bank
+  task automatic test_mixed_errors();
+    line_t lines[$];
+    int    bad;
+    int    good;
+    bit    half;
+    int    bit_good;
+    int    bit_a;
+    int    bit_b;
+
+    pool_of(lines, 8, 1, 44, 1, 32'hD00);
+    fill_lines(lines, ST_EXCLUSIVE, 0);
+    wait_present(lines, 2000);
+    learn_ways(lines);
+    clear_counters();
+
+    // A double flip by a full store, then a single flip in the other word by a
+    // partial store, which writes the bad word back poisoned with clean check bits.
+    for (int i = 0; i < 4; i++) begin
+      bad = i % 2;
+      good = 1 - bad;
+      half = 1'(i / 2);
+      bit_a = 128 * bad + 7 + i;
+      bit_b = 128 * bad + 100 + i;
+      bit_good = 128 * good + 30 + i;
+      inject(1, bit_a, 1, bit_b);
+      store_one(lines[i], half, 32'hFFFFFFFF);
+      inject(1, bit_good, 0, 0);
+      store_one(lines[i], half, 32'h00000001);
+      apb_write(REG_CE_LOG, 32'h0, 1'b0);
+      apb_write(REG_UE_LOG, 32'h0, 1'b0);
+      load_one(lines[i], half);
+      expect_log(REG_CE_LOG, lines[i], half, 1'(good), flip_syndrome(bit_good));
+      expect_log(REG_UE_LOG, lines[i], half, 1'(bad), 9'h0);
+
+      // the read of a partial store logs both as well
+      apb_write(REG_CE_LOG, 32'h0, 1'b0);
+      apb_write(REG_UE_LOG, 32'h0, 1'b0);
+      store_one(lines[i], half, 32'h00010000);
+      wait_clk(16);
+      expect_log(REG_CE_LOG, lines[i], half, 1'(good), flip_syndrome(bit_good));
+      expect_log(REG_UE_LOG, lines[i], half, 1'(bad), 9'h0);
+      store_one(lines[i], half, 32'hFFFFFFFF);
+    end
+    check_counters();
+
+    // two loads of one line in one cycle, one per sub-bank
+    for (int i = 0; i < 4; i++) begin
+      half = 1'(i % 2);
+      bad = i / 2;
+      good = 1 - bad;
+      bit_good = 128 * good + 60 + i;
+      bit_a = 128 * bad + 20 + i;
+      bit_b = 128 * bad + 110 + i;
+      inject(1, bit_good, 0, 0);
+      store_one(lines[4 + i], half, 32'hFFFFFFFF);
+      inject(1, bit_a, 1, bit_b);
+      store_one(lines[4 + i], !half, 32'hFFFFFFFF);
+      apb_write(REG_CE_LOG, 32'h0, 1'b0);
+      apb_write(REG_UE_LOG, 32'h0, 1'b0);
+      ld_directed[0].push_back({lines[4 + i], 1'b0});
+      ld_directed[1].push_back({lines[4 + i], 1'b1});
+      drain(800);
+      expect_log(REG_CE_LOG, lines[4 + i], half, 1'(good), flip_syndrome(bit_good));
+      expect_log(REG_UE_LOG, lines[4 + i], !half, 1'(bad), flip_syndrome(bit_a) ^ flip_syndrome(bit_b));
+    end
+    check_counters();
+  endtask
+
   initial begin
     rst_n = 1'b1;
     presetn = 1'b1;
@@ -3543,6 +3612,7 @@ module l1d_tb;
         "store_age":    test_store_age();
         "fill_copies":  test_fill_copies();
         "log_reset":    test_log_reset();
+        "mixed_errors": test_mixed_errors();
         default:        fail($sformatf("unknown test %s", name));
       endcase
     end

@@ -431,9 +431,10 @@ package l1d_tb_pkg;
 
     if (inc_way[matched_inc] < 0)
       inc_way[matched_inc] = int'(way);
+    // a read with both kinds counts in both counters
     if (|matched.bad)
       expect_ue_count++;
-    else if (|matched.single)
+    if (|matched.single)
       expect_ce_count++;
     legal = 1;
   endfunction
@@ -478,7 +479,7 @@ package l1d_tb_pkg;
     if (partial) begin
       if (|previous.bad)
         expect_ue_count++;
-      else if (|previous.single)
+      if (|previous.single)
         expect_ce_count++;
     end
 
@@ -845,7 +846,7 @@ package l1d_tb_pkg;
                        data[w*128 +: 128], want[w*128 +: 128]));
     if (|bad)
       expect_ue_count++;
-    else if (|single)
+    if (|single)
       expect_ce_count++;
     entry.pending[half] = 0;
     if (entry.pending == 2'b00)
