@@ -80,7 +80,7 @@ run parts                                                     seed
 7   ``backpressure``                                          7
 8   ``errors``, ``mixed_errors``                              8
 9   ``way_disable``, ``apb_reset``                            11
-10  ``core_reset``, ``log_reset``                             10
+10  ``core_reset``, ``log_reset``, ``reset_pulse``            10
 11  ``models``, ``castout_wait``, ``store_order``,            13
     ``upgrade``, ``poison_code``
 12  ``forward_race``, ``forward_pair``, ``forward_stores``,   14
@@ -147,6 +147,8 @@ part                       stimulus and checks
 ``tag_bits``               every tag bit high and low in both tag copies
 ``victim_order``           pseudo-LRU order in full sets
 ``log_reset``              UE_LOG reads that meet a core reset
+``reset_pulse``            ``rst_n`` pulses of 1 ps to 5 ns under back-to-back STATUS
+                           reads
 ``mixed_errors``           a corrected and an uncorrectable word in the reads of one
                            bank, in CE_LOG and UE_LOG
 ``forward_race``           a load in every cycle across a half's beat, the reload
@@ -229,11 +231,21 @@ phase. A read that completes must return the logged value or zero, the
 reset value, and never VALID low with fields set. Both outcomes must occur
 in the sweep, so that one reset is known to have met the read's snapshot.
 
-Mixed-error case
-----------------
+Reset and mixed-error cases
+---------------------------
 
-The part below checks the error logs for a read that holds both kinds of
-error.
+The parts below check that a core reset of any length shows in STATUS, as
+:doc:`registers` (Resets) allows, and the error logs for a read that holds
+both kinds of error.
+
+``reset_pulse`` reads STATUS back to back, with ``apb_psel`` held high so
+that each setup phase follows the last access phase, and drives ``rst_n``
+low for 1 ps to 5 ns at a random time. Every pulse must show CORE_RESET at
+1 in a read that ends after the assertion. A read that begins later than
+43 ``clk`` cycles and three ``pclk`` cycles after the release must show 0.
+This is the release synchronizer, the 40 cycles that the core-in-reset
+level is held, and the two-flop synchronizer into ``pclk``. After each
+pulse the cache must restart with the tag sweep. There are 30 pulses.
 
 ``mixed_errors`` makes one word of a half-line uncorrectable with both
 injections in a full store, then flips one bit of the other word with a
@@ -357,9 +369,9 @@ The sign-off command's mutant check runs all twelve runs on each drawn
 mutant. The forwarding parts were seen to fail on the base revision, where
 every load of a buffered half misses. Each check of the parts from
 ``store_age`` to ``log_reset`` was seen to fail on a copy of the RTL with
-the fault that it targets, outside the repository. ``mixed_errors`` was
-seen to fail on the RTL of release 1.0, which has the fault that it
-targets. The castout case
+the fault that it targets, outside the repository. ``reset_pulse`` and
+``mixed_errors`` were seen to fail on the RTL of release 1.0, which has the
+faults that they target. The castout case
 was seen to fail in the same way on copies in which a pair drops the data or
 the poison of its odd bank, or only one poison bit of it, and on copies in
 which only one pair reaches the castout buffer. The request check was seen

@@ -3441,6 +3441,91 @@ module l1d_tb;
       fail("log_reset: the resets never met the read's snapshot");
   endtask
 
+  // rst_n pulses of 1 ps to 5 ns under back-to-back STATUS reads
+  real status_start[$];
+  real status_end[$];
+  bit  status_core_reset[$];
+  bit  status_reading;
+
+  // psel stays high, so each read's setup phase follows the last access phase
+  task automatic read_status_stream();
+    int waited;
+    @(posedge pclk);
+    apb_psel <= 1'b1;
+    apb_penable <= 1'b0;
+    apb_pwrite <= 1'b0;
+    apb_paddr <= REG_STATUS;
+    while (status_reading) begin
+      status_start.push_back($realtime);
+      @(posedge pclk);
+      apb_penable <= 1'b1;
+      waited = 0;
+      do begin
+        @(posedge pclk);
+        waited++;
+      end while (apb_pready !== 1'b1 && waited < 100);
+      if (apb_pready !== 1'b1)
+        fail("a STATUS read got no pready in 100 pclk cycles");
+      status_end.push_back($realtime);
+      status_core_reset.push_back(apb_prdata[0]);
+      apb_penable <= 1'b0;
+    end
+    apb_psel <= 1'b0;
+  endtask
+
+  task automatic test_reset_pulse();
+    real asserted;
+    real released;
+    real lag_ns;
+    real width_ns;
+    bit  seen;
+
+    // release synchronizer, core reset hold and the level's synchronizer into pclk
+    lag_ns = (2 + core_reset_hold_cycles + 1) * period_ns + 3 * 2.0 * pclk_half_ns;
+    for (int pulse = 0; pulse < 30; pulse++) begin
+      status_start = {};
+      status_end = {};
+      status_core_reset = {};
+      status_reading = 1;
+      fork
+        read_status_stream();
+        begin
+          #(20.0 + $urandom_range(0, 20000) / 1000.0);
+          width_ns = $urandom_range(1, 5000) / 1000.0;
+          asserted = $realtime;
+          rst_n = 1'b0;
+          model_reset();
+          lsu_reset();
+          #(width_ns);
+          rst_n = 1'b1;
+          released = $realtime;
+          reset_release_cycle = cycle;
+          watch_first_ready = 1;
+          #(lag_ns + 80.0);
+          status_reading = 0;
+        end
+      join
+
+      seen = 0;
+      foreach (status_end[i]) begin
+        if (status_end[i] > asserted && status_core_reset[i]) begin
+          seen = 1;
+          note($sformatf("CORE_RESET read as 1 in a read begun %0.3f ns after the release",
+                         status_start[i] - released));
+        end
+        if (status_start[i] > released + lag_ns && status_core_reset[i])
+          fail($sformatf("STATUS.CORE_RESET reads 1 in a read begun %0.3f ns after a %0.3f ns core reset ended",
+                         status_start[i] - released, width_ns));
+      end
+      if (!seen)
+        fail($sformatf("no STATUS read showed CORE_RESET after a %0.3f ns core reset at %0.3f ns",
+                       width_ns, asserted));
+      wait_ready();
+      check_sweep_hold();
+    end
+    apb_expect(REG_STATUS, 32'h0, 32'h7);
+  endtask
+
   // one corrected and one uncorrectable word in the reads of one bank
   task automatic test_mixed_errors();
     line_t lines[$];
@@ -3612,6 +3697,7 @@ module l1d_tb;
         "store_age":    test_store_age();
         "fill_copies":  test_fill_copies();
         "log_reset":    test_log_reset();
+        "reset_pulse":  test_reset_pulse();
         "mixed_errors": test_mixed_errors();
         default:        fail($sformatf("unknown test %s", name));
       endcase

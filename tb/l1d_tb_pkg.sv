@@ -81,6 +81,9 @@ package l1d_tb_pkg;
   // a way disable change may take this long to reach victim selection
   int mask_lag_cycles = 400;
 
+  // the core-in-reset level outlasts the synchronized release of rst_n by this many cycles
+  int core_reset_hold_cycles = 40;
+
   function automatic void fail(string msg);
     errors++;
     $display("ERROR cycle %0d: %s", cycle, msg);
