@@ -79,7 +79,7 @@ run parts                                                     seed
 6   ``reload_hits``                                           6
 7   ``backpressure``                                          7
 8   ``errors``, ``mixed_errors``                              8
-9   ``way_disable``, ``apb_reset``                            11
+9   ``bridge_reset``, ``way_disable``, ``apb_reset``          11
 10  ``core_reset``, ``log_reset``, ``reset_pulse``            10
 11  ``models``, ``castout_wait``, ``store_order``,            13
     ``upgrade``, ``poison_code``
@@ -90,10 +90,11 @@ run parts                                                     seed
 === ========================================================= ======
 
 These are the runs of the final drop. The sign-off command allows twelve
-runs, so there ``apb_reset`` shares run 9. The base revision runs
-``way_disable`` alone in run 9, ``apb_reset`` alone with seed 12 in run 11,
-``models`` and its companions in run 12, and no forwarding part; its bench
-is the base files without the patch in ``eco/``.
+runs, so there ``bridge_reset`` and ``apb_reset`` share run 9. The base
+revision runs ``way_disable`` alone in run 9, ``bridge_reset`` and
+``apb_reset`` with seed 12 in run 11, ``models`` and its companions in run
+12, and no forwarding part. Its bench is the base files without the patch in
+``eco/``.
 Run 1 prints ``FIGURE loads_per_cycle`` and run 2 ``FIGURE
 load_latency_cycles``. Run 12 prints ``FIGURE forwarded_loads`` and
 ``FIGURE forward_latency_cycles``, the longest forwarded load among those
@@ -147,6 +148,8 @@ part                       stimulus and checks
 ``tag_bits``               every tag bit high and low in both tag copies
 ``victim_order``           pseudo-LRU order in full sets
 ``log_reset``              UE_LOG reads that meet a core reset
+``bridge_reset``           power-ups with ``pclk`` stopped and ``presetn`` pulses that
+                           no ``pclk`` edge sees, after a pending bridge command
 ``reset_pulse``            ``rst_n`` pulses of 1 ps to 5 ns under back-to-back STATUS
                            reads
 ``mixed_errors``           a corrected and an uncorrectable word in the reads of one
@@ -234,9 +237,33 @@ in the sweep, so that one reset is known to have met the read's snapshot.
 Reset and mixed-error cases
 ---------------------------
 
-The parts below check that a core reset of any length shows in STATUS, as
-:doc:`registers` (Resets) allows, and the error logs for a read that holds
-both kinds of error.
+The three parts below check the resets of :doc:`registers` (Resets) for
+any length and with the other clock idle, and the error logs for a read that
+holds both kinds of error.
+
+``bridge_reset`` stops ``pclk`` low and holds ``rst_n`` and ``presetn`` low
+for 12 ``clk`` cycles. ``rst_n`` rises first and ``presetn`` at the same
+instant or 1 to 400 cycles later, chosen at random. No load, store or fill
+port may become ready in the 1,000 cycles after ``presetn`` rises. Once
+``pclk`` runs again the ports must open, with WAY_DISABLE and INJECT at zero
+and STATUS reading 0 in its three bits. When the part comes first in its
+run, its first power-up is the one at time 0. The simulator starts every
+flip-flop at zero, so that power-up shows a fault only from random or
+all-ones start values. Each later power-up therefore follows a way disable
+write and an INJECT write with both enables, so that the APB side holds the
+last command when ``pclk`` stops. A core side that leaves reset on its own
+performs that command again and opens the ports. Which value the request
+toggle holds is not visible at the ports, so every other power-up is
+preceded by one more core-domain read. There are six power-ups.
+
+The second half of ``bridge_reset`` runs with both clocks. It clears
+LOSE_LOAD1 and sends nine pairs of loads, one per port to one sub-bank at the
+same edge, so that port 1 loses nine cycles. ``presetn`` then falls 0 to 1
+ns after a rising ``pclk`` edge and stays low for 0.5 to 3 ns. No ``pclk``
+edge sees it low, and LOSE_LOAD1 must still read 9. In a second sweep an
+INJECT write with two bits of one word is taken by a full store before the
+pulse, and STATUS.INJECT_ARMED must read 0 after it. Both sweeps have four
+rounds, with the extra read in every other one.
 
 ``reset_pulse`` reads STATUS back to back, with ``apb_psel`` held high so
 that each setup phase follows the last access phase, and drives ``rst_n``
@@ -369,9 +396,9 @@ The sign-off command's mutant check runs all twelve runs on each drawn
 mutant. The forwarding parts were seen to fail on the base revision, where
 every load of a buffered half misses. Each check of the parts from
 ``store_age`` to ``log_reset`` was seen to fail on a copy of the RTL with
-the fault that it targets, outside the repository. ``reset_pulse`` and
-``mixed_errors`` were seen to fail on the RTL of release 1.0, which has the
-faults that they target. The castout case
+the fault that it targets, outside the repository. ``bridge_reset``,
+``reset_pulse`` and ``mixed_errors`` were seen to fail on the RTL of
+release 1.0, which has the faults that they target. The castout case
 was seen to fail in the same way on copies in which a pair drops the data or
 the poison of its odd bank, or only one poison bit of it, and on copies in
 which only one pair reaches the castout buffer. The request check was seen

@@ -189,11 +189,14 @@ module l1d_tb;
   end
 
   // pclk at 10 ns drifts against clk, so every phase is met
+  bit pclk_running = 1'b1;
+
+  // a stopped pclk rests low
   initial begin
     pclk_half_ns = 5.013;
     pclk = 1'b0;
     #(3.3);
-    forever #(pclk_half_ns) pclk = ~pclk;
+    forever #(pclk_half_ns) if (pclk_running || pclk) pclk = ~pclk;
   end
 
   always @(negedge clk)
@@ -3441,6 +3444,106 @@ module l1d_tb;
       fail("log_reset: the resets never met the read's snapshot");
   endtask
 
+  // power-up with pclk stopped: no port may open before the apb side has run
+  task automatic power_up_pclk_stopped(input int lag);
+    longint released;
+    pclk_running = 0;
+    wait (pclk === 1'b0);
+    #(0.5);
+    rst_n = 1'b0;
+    presetn = 1'b0;
+    model_reset();
+    lsu_reset();
+    mask_change(4'b0000, cycle);
+    wait_clk(12);
+    #(period_ns * 0.21);
+    rst_n = 1'b1;
+    reset_release_cycle = cycle;
+    watch_first_ready = 1;
+    wait_clk(lag);
+    presetn = 1'b1;
+    released = cycle;
+    wait_clk(1000);
+    if (!watch_first_ready)
+      fail($sformatf("a port was ready %0d cycles after presetn rose (%0d after rst_n), with pclk stopped",
+                     first_ready_cycle - released, lag));
+    pclk_running = 1;
+    wait_ready();
+    check_sweep_hold();
+    apb_expect(REG_WAY_DISABLE, 32'h0, '1);
+    apb_expect(REG_INJECT, 32'h0, '1);
+    settle_config();
+    apb_expect(REG_STATUS, 32'h0, 32'h7);
+  endtask
+
+  // presetn low for 0.5 to 3 ns just after a pclk edge, seen by no pclk edge
+  task automatic presetn_glitch();
+    @(posedge pclk);
+    #($urandom_range(0, 1000) / 1000.0);
+    presetn = 1'b0;
+    #($urandom_range(500, 3000) / 1000.0);
+    presetn = 1'b1;
+  endtask
+
+  // stale bridge requests across power-ups and short apb resets
+  task automatic test_bridge_reset();
+    line_t     lines[$];
+    bit [31:0] data;
+    bit        err;
+
+    // The toggle's value is not visible, so every other round adds one
+    // core-domain read to change its parity before the power-up.
+    for (int round = 0; round < 6; round++) begin
+      if (round % 2)
+        apb_read(REG_LOSE_LOAD0, data, err);
+      set_way_disable(4'b0110);
+      apb_write(REG_INJECT, {1'b1, 6'b0, 9'd90, 1'b1, 6'b0, 9'd3}, 1'b0);
+      power_up_pclk_stopped(round == 0 ? 0 : $urandom_range(1, 400));
+    end
+
+    // nothing armed after the last power-up
+    pool_of(lines, 9, 2, 120, 1, 32'hE00);
+    fill_lines(lines, ST_EXCLUSIVE, 0);
+    wait_present(lines, 3000);
+    learn_ways(lines);
+    store_one(lines[0], 0, 32'hFFFFFFFF);
+    load_one(lines[0], 0);
+    check_counters();
+
+    // conflicts counted before the glitch stay counted
+    for (int round = 0; round < 4; round++) begin
+      if (round % 2)
+        apb_read(REG_LOSE_LOAD0, data, err);
+      apb_write(REG_LOSE_LOAD1, 32'h0, 1'b0);
+      for (int i = 0; i < 9; i++) begin
+        ld_directed[0].push_back({lines[2 * i], 1'b0});
+        ld_directed[1].push_back({lines[2 * i + 1], 1'b0});
+        drain(200);
+        wait_clk(4);
+      end
+      wait_clk(16);
+      presetn_glitch();
+      settle_config();
+      apb_expect(REG_LOSE_LOAD1, 9, '1);
+    end
+
+    // an injection taken before the glitch is not armed again
+    for (int round = 0; round < 4; round++) begin
+      if (round % 2)
+        apb_read(REG_LOSE_LOAD0, data, err);
+      arm_inject(10 + round, 100 + round);
+      flip_store(lines[2 + round], 1'(round / 2), 1'b0);
+      wait_clk(60);
+      apb_expect(REG_STATUS, 32'h0, 32'h4);
+      presetn_glitch();
+      settle_config();
+      apb_expect(REG_STATUS, 32'h0, 32'h4);
+      store_one(lines[2 + round], 1'(round / 2), 32'hFFFFFFFF);
+      load_one(lines[2 + round], 1'(round / 2));
+    end
+    check_counters();
+  endtask
+
   // rst_n pulses of 1 ps to 5 ns under back-to-back STATUS reads
   real status_start[$];
   real status_end[$];
@@ -3631,17 +3734,6 @@ module l1d_tb;
     mask_change(4'b0000, 0);
     $display("test %s seed %0d clk %0.3f ns", test, seed, period_ns);
 
-    // a falling edge after time 0, so that synchronizers of any start value reset
-    #(0.25);
-    rst_n = 1'b0;
-    presetn = 1'b0;
-    #(20.0);
-    presetn = 1'b1;
-    #(7.0);
-    core_reset_release();
-    wait_ready();
-    check_sweep_hold();
-
     // A run may name several tests, separated by commas, each after a
     // reset of both domains, so that the directed cases share one run.
     names = {};
@@ -3656,6 +3748,21 @@ module l1d_tb;
           start = i + 1;
         end
       end
+    end
+
+    // a falling edge after time 0, so that synchronizers of any start value reset
+    if (names[0] == "bridge_reset")
+      power_up_pclk_stopped($urandom_range(0, 400));
+    else begin
+      #(0.25);
+      rst_n = 1'b0;
+      presetn = 1'b0;
+      #(20.0);
+      presetn = 1'b1;
+      #(7.0);
+      core_reset_release();
+      wait_ready();
+      check_sweep_hold();
     end
     foreach (names[index]) begin
       string name;
@@ -3697,6 +3804,7 @@ module l1d_tb;
         "store_age":    test_store_age();
         "fill_copies":  test_fill_copies();
         "log_reset":    test_log_reset();
+        "bridge_reset": test_bridge_reset();
         "reset_pulse":  test_reset_pulse();
         "mixed_errors": test_mixed_errors();
         default:        fail($sformatf("unknown test %s", name));
