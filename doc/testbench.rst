@@ -268,8 +268,9 @@ rounds, with the extra read in every other one.
 ``reset_pulse`` reads STATUS back to back, with ``apb_psel`` held high so
 that each setup phase follows the last access phase, and drives ``rst_n``
 low for 1 ps to 5 ns at a random time. Every pulse must show CORE_RESET at
-1 in a read that ends after the assertion. A read that begins later than
-43 ``clk`` cycles and three ``pclk`` cycles after the release must show 0.
+1 in a read that ends after the assertion. A read whose access phase
+begins later than 43 ``clk`` cycles and three ``pclk`` cycles after the
+release must show 0.
 This is the release synchronizer, the 40 cycles that the core-in-reset
 level is held, and the two-flop synchronizer into ``pclk``. After each
 pulse the cache must restart with the tag sweep. There are 30 pulses.

@@ -3545,7 +3545,7 @@ module l1d_tb;
   endtask
 
   // rst_n pulses of 1 ps to 5 ns under back-to-back STATUS reads
-  real status_start[$];
+  real status_access[$];
   real status_end[$];
   bit  status_core_reset[$];
   bit  status_reading;
@@ -3559,9 +3559,9 @@ module l1d_tb;
     apb_pwrite <= 1'b0;
     apb_paddr <= REG_STATUS;
     while (status_reading) begin
-      status_start.push_back($realtime);
       @(posedge pclk);
       apb_penable <= 1'b1;
+      status_access.push_back($realtime);
       waited = 0;
       do begin
         @(posedge pclk);
@@ -3586,7 +3586,7 @@ module l1d_tb;
     // release synchronizer, core reset hold and the level's synchronizer into pclk
     lag_ns = (2 + core_reset_hold_cycles + 1) * period_ns + 3 * 2.0 * pclk_half_ns;
     for (int pulse = 0; pulse < 30; pulse++) begin
-      status_start = {};
+      status_access = {};
       status_end = {};
       status_core_reset = {};
       status_reading = 1;
@@ -3613,12 +3613,12 @@ module l1d_tb;
       foreach (status_end[i]) begin
         if (status_end[i] > asserted && status_core_reset[i]) begin
           seen = 1;
-          note($sformatf("CORE_RESET read as 1 in a read begun %0.3f ns after the release",
-                         status_start[i] - released));
+          note($sformatf("CORE_RESET read as 1 in an access phase begun %0.3f ns after the release",
+                         status_access[i] - released));
         end
-        if (status_start[i] > released + lag_ns && status_core_reset[i])
-          fail($sformatf("STATUS.CORE_RESET reads 1 in a read begun %0.3f ns after a %0.3f ns core reset ended",
-                         status_start[i] - released, width_ns));
+        if (status_access[i] > released + lag_ns && status_core_reset[i])
+          fail($sformatf("STATUS.CORE_RESET reads 1 in an access phase begun %0.3f ns after a %0.3f ns core reset ended",
+                         status_access[i] - released, width_ns));
       end
       if (!seen)
         fail($sformatf("no STATUS read showed CORE_RESET after a %0.3f ns core reset at %0.3f ns",
