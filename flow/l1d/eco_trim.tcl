@@ -38,11 +38,21 @@ proc cell_state {} {
   return $state
 }
 
+extracted 5_4_trim_before
+
+# Port budgets count from the tree's mean arrival, which the ECO's clock
+# balance moved, so the constraints are read again on the extracted layout,
+# as sign-off reads them. With the budgets of the global route the step
+# read +13.1 ps of hold, where the constraints read afresh on the same
+# layout gave -8.6 ps at a store data input (st_data[116]).
+set ::clock_tree_built 1
+source $results/1_2_yosys.sdc
+set_propagated_clock [all_clocks]
+puts "trim: budgets read again, setup [sta::format_time [sta::worst_slack_cmd max] 2] ps, hold [sta::format_time [sta::worst_slack_cmd min] 2] ps"
+
 # partition inputs
 set partition_clocks [get_pins -of_objects [get_cells {u_bank* u_tag}] -filter "name == clk"]
 set_clock_uncertainty -setup [expr {35 + $partition_margin}] $partition_clocks
-
-extracted 5_4_trim_before
 report_checks -path_delay max -corner slow -group_path_count 3 -format full_clock_expanded -digits 1 \
   > $reports/5_4_trim_before_paths.txt
 if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
@@ -90,10 +100,14 @@ if {[llength $removed]} {
   remove_buffers {*}$removed
 }
 
-# setup by sizing and buffering, then hold without breaking setup
-repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_size_down -skip_buffer_removal \
-  -skip_gate_cloning -skip_pin_swap -verbose
-repair_timing -hold -hold_margin $hold_margin -verbose
+# Setup by sizing and buffering, then hold without breaking setup, twice:
+# hold padding on shared input nets took a load port's hazard path behind
+# st_addr to -2.4 ps, which a second setup repair takes back.
+foreach round {1 2} {
+  repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_size_down -skip_buffer_removal \
+    -skip_gate_cloning -skip_pin_swap -verbose
+  repair_timing -hold -hold_margin $hold_margin -verbose
+}
 
 # new and resized cells legalized around the locked rest
 set locked {}
