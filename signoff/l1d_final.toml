@@ -69,6 +69,11 @@ modes = ["shift"]
 reason = "held inactive by the tester while the chains shift; the synchronizers have no scan flip-flops"
 
 [[crossing]]
+scheme = "reset"
+from = ["u_apb_reset.stage2"]
+reason = "the APB reset as synchronized in pclk resets the core side of the bridge through its own synchronizer, asserted at once and released two clk edges after it rises, so that the core side leaves reset only after a pclk edge has cleared the request toggle; in shift presetn is held inactive by the tester"
+
+[[crossing]]
 scheme = "synchroniser"
 from = ["u_apb.request", "u_core_regs.acknowledge", "u_core_regs.core_in_reset", "u_core_regs.configured", "u_core_regs.inject_armed"]
 reason = "handshake toggles and core status into the other domain's two-flop synchronizers"
