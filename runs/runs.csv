@@ -82,3 +82,6 @@ tag_final_pins,l1d_tag_final,route,2.45,,14.93,,0,,27458,,"every signal pin copi
 top_final_trim,l1d_final,route,16.14,,-1.11,,0,,17401,dbc7345,"final top, base pins; hold buffers out on 24 ends from ln_ready; sign-off slack passes; flat skew 154.0 ps, flat hold -1.1 ps; port skew 81 ps at sign-off; l1d_final"
 top_final_clock,l1d_final,route,18.13,,15.61,,0,,17401,,"21 delay cells on nine early leaves of port registers, hold repair; flat skew 99.4 ps, flat setup +7.3 ps, flat hold +10.9 ps; l1d_final"
 top_trim,l1d,route,22.78,,13.65,,0,,17371,e5cf6de,"setup step after the ECO with 50 ps more uncertainty at every partition input (-27.22 ps with it); 11 cells resized, 253 hold buffers; flat setup -37.5 to +2.6 ps, flat hold +32.8 / +10.9 ps, skew 91.1 ps; l1d_flat_setup"
+bank_trim,l1d_bank,route,-7.52,,13.94,,0,2963,14743,a40371a,"separate error reports (40 outputs); setup step after the ECO routes a detoured slew-buffer net again: flow setup -73.7 to -7.5 ps; SIGNOFF PASS +6.1 / +12.2 ps; l1d_repairs"
+tag_slew,l1d_tag,route,4.60,,14.40,,0,,24682,8d28b54,"slew step after the ECO, 8 cells resized and 7 buffers, hold repaired only below the ECO's result; SIGNOFF PASS +3.7 / +13.4 ps; l1d_repairs"
+top_budgets,l1d,route,8.49,,13.11,,0,,17482,8d28b54,"port budgets read again on the extracted layout, setup and hold repaired twice; figures with the partitions' views; flat setup -6.3 ps at fill_last, flat hold +13.1 ps; l1d_repairs"
