@@ -478,9 +478,9 @@ a port. ``scan_en`` reaches the flops through a buffer tree.
 ========== ============== ========== =====================================
 level      ports          chains     flops per chain
 ========== ============== ========== =====================================
-l1d_bank   ``[7:0]``      8          323 or 324
+l1d_bank   ``[7:0]``      8          326 or 327
 l1d_tag    ``[7:0]``      8          821 or 822
-l1d        ``[47:40]``    7 + 1      973 or 974 (``clk``), 134 (``pclk``)
+l1d        ``[47:40]``    7 + 1      986 or 987 (``clk``), 134 (``pclk``)
 ========== ============== ========== =====================================
 
 At the top, bank *b* takes ``scan_in`` and ``scan_out`` bits ``[b*8+:8]``

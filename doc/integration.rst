@@ -140,15 +140,15 @@ Scan is full and mux-D, shifted at 100 MHz with ``scan_en`` high in both
 clock domains. The block has 48 chains, each in one clock domain and none
 longer than 1,000 flip-flops. In functional operation ``scan_en`` must be
 held at 0. All 48 chains of the routed top were shifted through the
-partitions' netlists (``make check-scan``), 23,881 flip-flops in all.
+partitions' netlists (``make check-scan``), 24,053 flip-flops in all.
 
 ======== ================================ ======== ===========================
 chains   registers                        clock    length (flip-flops)
 ======== ================================ ======== ===========================
-0 to 31  ``u_bank0`` to ``u_bank3``, 8    ``clk``  at most 324
+0 to 31  ``u_bank0`` to ``u_bank3``, 8    ``clk``  at most 327
          each
 32 to 39 ``u_tag``                        ``clk``  at most 822
-40 to 46 the top's own ``clk`` registers  ``clk``  at most 974
+40 to 46 the top's own ``clk`` registers  ``clk``  at most 987
 47       the top's own ``pclk`` registers ``pclk`` 134
 ======== ================================ ======== ===========================
 
