@@ -14,7 +14,7 @@ return queues, APB registers). The specification is in
 
 <img src="doc/images/l1d_routed.png" width="420" alt="routed top: the west strip, four data banks stacked north to south with the channels between them, the shorter tag partition east of the column's middle with the top's own areas beside its ends, and the M8 and M9 supply straps over all">
 
-The picture is the routed base top of commit `e5cf6de` drawn from its GDS
+The picture is the routed base top of commit `2bae895` drawn from its GDS
 (`make doc/images/l1d_routed.png`): the west strip with the top's logic,
 the four banks, the three channels and the vertical channel that carry the
 top's wires, the tag partition across the middle of the column with the
@@ -23,71 +23,66 @@ um and M9 every 10.8 um. The routed data bank is in
 [doc/images/l1d_bank_routed.png](doc/images/l1d_bank_routed.png), the final
 drop's tag partition in
 [doc/images/l1d_tag_final_routed.png](doc/images/l1d_tag_final_routed.png)
-and the top's floorplan in [doc/images/l1d_floorplan.png](doc/images/l1d_floorplan.png).
+and the top's floorplan in [doc/images/l1d_floorplan.png](doc/images/l1d_floorplan.png),
+drawn from earlier layouts (commits `cd566ba` and `1f82098`).
 
-**Status: release 1.0 is made from commit `1675597` and is not signed off
-as a whole.** On the release build, a clean checkout taken to GDS by `make signoff`, the sign-off command passed `l1d_bank`, `l1d_tag`, `l1d` and `l1d_tag_final` with its release bars. `l1d_final` passed every check but `levels` in its whole run, and `levels` passes alone once the final tag partition's run is there. The own checks pass but the final tag partition's utilization. Two revisions are built: the base (A0) and the
-final drop with fill forwarding, whose RTL and bench are the patches in
-[eco/](eco/).
+**Status: every level of both revisions is signed off (SIGNOFF PASS) on
+the repairs of release 1.0, commit `2bae895`.** The repairs are the APB
+bridge's reset, STATUS.CORE_RESET after a short core reset, the error logs
+of a read with both kinds of error, the hold check of `scan_en` at the
+`pclk` scan flip-flops and the equivalence of the final levels
+([runs/l1d_repairs.rst](runs/l1d_repairs.rst)). Every level was laid out
+again in one build folder and signed off with `--record`, the runs one or
+two at a time, as that record lists. The own checks pass but the base
+top's flat setup (-6.3 ps, below). Two revisions are built: the base (A0)
+and the final drop with fill forwarding, whose RTL and bench are the
+patches in [eco/](eco/). Release 1.0 was made from commit `1675597`
+([runs/release_1.0.rst](runs/release_1.0.rst)).
 
-The release build is one clean checkout with an empty build folder and
-home. `make signoff` started on it at `ed6a7ff` and took every level of
-both revisions to GDS, with the sign-off command's release bars at every
-level that has a record and a recording run at the final top, which had
-none (`make signoff SIGNOFF_RECORD=--release
-SIGNOFF_FLAGS_l1d_final=--record`). Three commits were pulled into the
-checkout during the run, before the base top's sign-off: the base top's
-setup step after its ECO (`e5cf6de`, which laid the top out again from
-its ECO), the tops' sign-off cores (`c2aa2be`) and a fix of a race between
-two makes on one input stamp (`1675597`). The race had stopped the final
-tag partition's run at its start, and the base top's run was killed when
-the machine ran out of memory with a second run beside it. Both were run
-again alone on the same build, as the release runs of their levels. Every
-layout stage is redone by the content of its inputs, and the partitions'
-and the final top's layouts were not touched by the pulled commits.
-
-| level | outline (die, um) | sign-off run on the release build | setup / hold, extracted (ps) | static IR drop |
+| level | outline (die, um) | whole sign-off run | setup / hold, extracted (ps) | static IR drop |
 |---|---|---|---|---|
-| `l1d_bank` (both revisions) | 195.426 x 100.440 (core 2.160 0.270 193.266 100.170) | SIGNOFF PASS with the release bars, 29 checks passed | +6.5 / +10.3 (estimate at SRAM pins) | 0.61% (estimate) |
-| `l1d_tag` | 49.464 x 345.060 (core 2.160 0.270 47.304 344.790) | SIGNOFF PASS with the release bars, 29 checks passed | +11.5 / +12.2 (estimate at SRAM pins) | 0.40% (estimate) |
-| `l1d` | 300.078 x 463.860 (core 1.080 1.080 298.998 462.780) | SIGNOFF PASS with the release bars, 30 checks passed (run again alone, see above) | +20.4 / +10.4 (estimate: partitions' views) | 1.54% (estimate) |
-| `l1d_tag_final` | base outline | SIGNOFF PASS with the release bars, 30 checks passed (run again alone, see above) | +13.7 / +14.1 (estimate at SRAM pins) | 0.40% (estimate) |
-| `l1d_final` | base outline | whole run with `--record`: SIGNOFF FAIL on `levels` alone, 29 checks passed; `levels` found no passing run of the final tag partition on its GDS, since that run had stopped on the race (see above); `levels` alone, after that run passed: 2 of 2 items (`signoff run --only levels`, not a sign-off) | +2.2 / +14.7 (estimate: partitions' views) | 1.54% (estimate) |
+| `l1d_bank` (both revisions) | 195.426 x 100.440 (core 2.160 0.270 193.266 100.170) | SIGNOFF PASS, 28 checks passed (commit `985beac`) | +6.1 / +12.2 (estimate at SRAM pins) | 0.61% (estimate) |
+| `l1d_tag` | 49.464 x 345.060 (core 2.160 0.270 47.304 344.790) | SIGNOFF PASS, 28 checks passed (`8d28b54`) | +3.7 / +13.4 (estimate at SRAM pins) | 0.40% (estimate) |
+| `l1d` | 300.078 x 463.860 (core 1.080 1.080 298.998 462.780) | SIGNOFF PASS, 29 checks passed (`2bae895`) | +13.3 / +13.3 (estimate: partitions' views) | 1.54% (estimate) |
+| `l1d_tag_final` | base outline | SIGNOFF PASS, 29 checks passed (`8d28b54`) | +7.9 / +13.9 (estimate at SRAM pins) | 0.40% (estimate) |
+| `l1d_final` | base outline | SIGNOFF PASS, 30 checks passed (`2bae895`) | +56.0 / +11.0 (estimate: partitions' views) | 1.54% (estimate) |
 
 Figures marked as estimates rest on the SRAMs' typical-only timing and
 power views or, at the top, on the partitions' abstracts: the SRAMs'
 clock-to-output and setup at the slow and fast corners (derated by 10%),
 SRAM power, and therefore the IR drop and every slack on a path that
 touches an SRAM or crosses a partition's pins at the top. Every figure in
-this section and the next comes from the release build (commit `1675597`,
-summary excerpt in [runs/release_1.0.rst](runs/release_1.0.rst)) unless a
-run is named.
+this section and the next comes from these runs (sign-off figures in
+[runs/signoff.csv](runs/signoff.csv), summary excerpt in
+[runs/l1d_repairs.rst](runs/l1d_repairs.rst)) unless a run is named. No
+release run (`--release`) was made on them.
 
 ## Targets and results
 
 | target | limit | base revision | final revision | source |
 |---|---|---|---|---|
 | load throughput, random aligned hits | at least 1.75 loads per cycle | 1.876 | 1.876 | bench `test=workload`, sign-off runs |
-| load latency without conflicts | at most 7 cycles | 7 | 7; forwarded loads 7 (653 forwarded) | bench, sign-off runs |
-| setup, slow corner, 5% OCV, 35 ps, extracted | 0 ps | bank +6.5, tag +11.5, top +20.4 ps | tag +13.7, top +2.2 ps | sign-off runs |
-| hold, fast corner, extracted | 0 ps | bank +10.3, tag +12.2, top +10.4 ps | tag +14.1, top +14.7 ps | sign-off runs |
+| load latency without conflicts | at most 7 cycles | 7 | 7; forwarded loads 7 (634 forwarded) | bench, sign-off runs |
+| setup, slow corner, 5% OCV, 35 ps, extracted | 0 ps | bank +6.1, tag +3.7, top +13.3 ps | tag +7.9, top +56.0 ps | sign-off runs |
+| hold, fast corner, extracted | 0 ps | bank +12.2, tag +13.4, top +13.3 ps | tag +13.9, top +11.0 ps | sign-off runs |
 | static IR drop | 0.75% per partition, 1.75% top | bank 0.61%, tag 0.40%, top 1.54% (estimates: SRAM power) | tag 0.40%, top 1.54% | sign-off runs |
-| global-route overflow | none short of free tracks | every level | tag 9 tracks over, none short | runs `l1d_closure`, `tag_final_split` |
-| clock insertion, flat | at most 595 ps | 527.5 ps | 546.8 ps | `make check-clock-tree` (`CHECK_REVISION=final` for the final) |
-| clock skew, flat | at most 100 ps | 91.1 ps | 99.4 ps | same |
-| flat timing, whole hierarchy | 0 ps | setup +2.6 ps (slow); hold +32.8 ps (slow), +10.9 ps (fast), both modes | setup +7.3 ps; hold +32.8 ps (slow), +10.9 ps (fast), both modes | `make check-flat-timing` |
-| utilization, data bank | 50% | 49.7% | shared | `make check-utilization` |
-| utilization, tag partition | 45% base, 53% final | 43.0% | 47.9% (miss: 48.0 to 53.5% allowed) | `make check-utilization-l1d_tag_final` |
+| global-route overflow | none short of free tracks | not read on this build; every level routed with no router violation, and sign-off passed routing and DRC | same | runs `l1d_closure`, `tag_final_split` for the earlier figures |
+| clock insertion, flat | at most 595 ps | 570.3 ps | 519.5 ps | `make check-clock-tree` (`CHECK_REVISION=final` for the final) |
+| clock skew, flat | at most 100 ps | 86.5 ps | 64.9 ps | same |
+| flat timing, whole hierarchy | 0 ps | **setup -6.3 ps (miss)** at the slow corner, `fill_last` into the tag partition; hold +42.6 ps (slow), +13.1 ps (fast), both modes; `scan_en` hold in shift +54.8 ps at the `clk` and +639.2 ps at the `pclk` registers (fast) | setup +22.3 ps; hold +34.1 ps (slow), +3.1 ps (fast), both modes; `scan_en` hold in shift +68.3 / +412.6 ps (fast) | `make check-flat-timing` |
+| utilization, data bank | 50% | 49.2% | shared | `make check-utilization` |
+| utilization, tag partition | 45% base, 53% final | 43.2% | 48.0% (48.0 to 53.5% allowed) | `make check-utilization-l1d_tag_final` |
 | die area goals | bank 19,430 to 19,830 um2, tag 16,200 to 17,250 um2 | 19,629 and 17,068 um2 | 17,068 um2 | sign-off runs (goals) |
-| pins against the base | every pin kept | | bank 1,962 of 1,962, tag 4,538 of 4,538, top 1,779 of 1,779 | `make check-pins` |
+| pins against the base | every pin kept | | bank 1,981 of 1,981, tag 4,538 of 4,538, top 1,779 of 1,779 | `make check-pins` |
 | tag SRAM places against the base | unchanged | | 8 of 8 | `make check-final-macros` |
 | bank files of the final top | the signed-off ones | | 5 of 5 identical (GDS, LEF, Liberty at three corners) | `make check-final-bank` |
 | top channels | at most 12 um | 10.920 um | 10.920 um | `make check-channels` |
 | outline | about 1.6:1 | 1.546 (300.1 x 463.9 um) | same outline | `make check-cells-outline` |
 | SLVT share | at most 25% | 0% at every level | 0% | `make check-slvt` |
-| scan chains | at most 1,000 flops | 48 of 48 chains of the routed top shifted through the partitions' chains, 23,883 flops, longest 974; bank 8 chains, longest 324; tag 8 chains, longest 822 | tag 8 chains, 7,634 flops, longest 955; 48 of 48 chains of the final top, 24,942 flops, longest 974 | `make check-scan` |
+| scan chains | at most 1,000 flops | 48 of 48 chains of the routed top shifted through the partitions' chains, 24,053 flops, longest 987; bank 8 chains, 2,609 flops, longest 327; tag 8 chains, 6,575 flops, longest 822 | tag 8 chains, 7,634 flops, longest 955; 48 of 48 chains of the final top, 25,112 flops, longest 987 | `make check-scan` |
+| equivalence, synthesized netlist against RTL | proved | bank, tag, top EQUIVALENT | tag, top EQUIVALENT against the patched RTL | `make equiv` |
 | coverage | 90% of lines and branches | bank 100 / 100%, tag 98.9 / 96.0%, top 98.3 / 95.5% | tag 99.0 / 96.2%, top 98.4 / 95.6% | sign-off runs |
-| mutants, all / control | 85% / 70% per level | bank 100 / 95%, tag 96.7 / 80%, top 96.7 / 90% | tag 96.7 / 80%, top 93.3 / 90% | sign-off runs |
+| mutants, all / control | 85% / 70% per level | bank 100 / 90%, tag 96.7 / 80%, top 96.7 / 95% | tag 96.7 / 80%, top 93.3 / 95% | sign-off runs |
 
 The runs behind these figures are recorded in [runs/](runs/): the
 closure of the base in [runs/l1d_closure.rst](runs/l1d_closure.rst) and
@@ -100,26 +95,26 @@ all runs in [runs/runs.csv](runs/runs.csv) and the sign-off figures in
 
 ### Cells
 
-| level | synthesized cells | estimate | routed instances |
+| level | synthesized cells | estimate | routed cells |
 |---|---|---|---|
-| `l1d_bank` (x4) | 14,749 | 20,000 | 22,646 |
-| `l1d_tag` | 24,682 | 20,000 | 38,007 |
-| `l1d_tag_final` | 27,458 | 23,500 | 40,144 |
-| `l1d` own | 17,376 | 17,000 | |
-| `l1d_final` own | 17,401 | 17,000 | |
-| total, base | 101,054 | about 110,000 | |
-| total, final | 103,855 | about 110,000 | |
+| `l1d_bank` (x4) | 14,743 | 20,000 | 21,870 |
+| `l1d_tag` | 24,682 | 20,000 | 38,282 |
+| `l1d_tag_final` | 27,458 | 23,500 | 39,823 |
+| `l1d` own | 17,477 | 17,000 | |
+| `l1d_final` own | 17,484 | 17,000 | |
+| total, base | 101,131 | about 110,000 | |
+| total, final | 103,914 | about 110,000 | |
 
 The bank is 26% under its estimate in cells, but not in area. The
 estimate came from the area that 50% utilization admits (3,529 um2) at an
-average of 0.176 um2 a cell. The bank's cells average 0.203 um2 (2,991
-um2 for 14,749 cells), since 2,590 of them are scan flip-flops of 0.365
+average of 0.176 um2 a cell. The bank's cells average 0.201 um2 (2,963
+um2 for 14,743 cells), since 2,609 of them are scan flip-flops of 0.365
 um2, about a third of its cell area, and those cells fill its outline to
 the 50% target. The tag partition is 23% over its base estimate and 17%
 over its final one; the final drop adds the forwarding logic and a second
 set of reload entries, and drops the reload registers (review item F10,
 specification, Reload buffer of the final drop). Synthesized, the base
-block has 101,054 cells and the final one 103,855, 92% and 94% of the
+block has 101,131 cells and the final one 103,914, 92% and 94% of the
 plan's 110,000.
 
 ## RTL
@@ -129,8 +124,15 @@ after it, each from a trial route or a review and each given in its
 commit and in [runs/l1d_tag_outline.rst](runs/l1d_tag_outline.rst): the
 castout read data of the four banks is ORed in pairs beside the inner
 banks' pins (`l1d_tag_read_pair`), and the reload poison bits have a
-register for each half of the bank column. The base RTL has not changed
-since commit `a839474`.
+register for each half of the bank column. Release 1.0 was built from the
+RTL of commit `a839474`. Commit `cbf0878` then mended three of its faults
+([runs/l1d_repairs.rst](runs/l1d_repairs.rst)): the core side of the APB
+bridge takes its reset from the synchronized APB reset, the core-in-reset
+level outlasts the core reset by 40 `clk` cycles so that STATUS.CORE_RESET
+shows a reset of any length, and each bank reports its first corrected and
+its first uncorrectable word separately, so that CE_LOG and UE_LOG each
+take the first error of their own kind. The bank's error report is two
+sets of outputs (`err_ce_*`, `err_ue_*`), 40 bits in place of 21.
 
 The final drop is the patch `eco/rtl.patch` on that RTL and
 `eco/tb.patch` on the bench, which `make` applies to a copy of the tree in
@@ -145,39 +147,58 @@ Closed: the specification, the interface and the design review tables
 ([doc/design_review.rst](doc/design_review.rst)), with the items left to
 the built layouts judged there; the Murphi models
 ([doc/models.rst](doc/models.rst), `make model`); the RTL of every level
-and of the final drop; the self-checking testbench of both revisions, each
-of its checks seen to fail on a bad input
-([runs/final_bench_faults.rst](runs/final_bench_faults.rst) for the last
-three of the final bench); constraints by mode; the floorplans at the
-outline targets, pins, power grids, clock trees and scan of every level;
-every level of both revisions to GDS on one clean build; SIGNOFF PASS with
-the release bars at `l1d_bank`, `l1d_tag` and `l1d` and `l1d_tag_final`; the base
-revision's flat setup (-37.5 to +2.6 ps, run `top_trim`,
-[runs/l1d_flat_setup.rst](runs/l1d_flat_setup.rst)); every own check of
-both revisions but one (below), each seen to fail on a bad input (`make
-own-checks-selftest`, `make check-pins-selftest`); the pin comparison
-between the revisions; the hand-off views of both revisions (`make
-handoff`, 33 views each, on the release build).
+and of the final drop, with the five repairs of release 1.0; the
+self-checking testbench of both revisions, each of its checks seen to fail
+on a bad input ([runs/final_bench_faults.rst](runs/final_bench_faults.rst)
+for the last three of the final bench, [runs/l1d_repairs.rst](runs/l1d_repairs.rst)
+for `bridge_reset`, `reset_pulse` and `mixed_errors` on the RTL of release
+1.0); constraints by mode, with the hold of `scan_en` checked at both
+clocks' scan flip-flops in `shift`; the floorplans at the outline targets,
+pins, power grids, clock trees and scan of every level; SIGNOFF PASS at
+all five levels on the repaired build; the equivalence of every level's
+synthesized netlist with its RTL, the final levels' with the patched RTL,
+in `make signoff`; every own check of both revisions but the base top's
+flat setup (below), each seen to fail on a bad input (`make
+own-checks-selftest`, `make check-pins-selftest`; the flat analysis's
+`scan_en` checks on the constraints of release 1.0); the pin comparison
+between the revisions.
 
 Open:
 
-- The final top's sign-off. Its whole run on the release build passed 29
-  checks and failed `levels` alone, because the final tag partition's own
-  run in the same `make signoff` had stopped on the race of two makes.
-  The final tag partition's run passed when it was run again alone, and `levels` then passes on its own (`signoff run --only levels`), but no whole run of the final top has been made since. No release run of `l1d_final` was made.
-- One uninterrupted `make signoff`: the release build's run took three
-  commits during its course and two runs were repeated (see the status).
-- Utilization of the final tag partition: 47.9% against its 53% target
-  (48.0 to 53.5% allowed), which `make signoff` reports as a failed own
-  check. The outline was set by routing, in the base and in the final
-  drop alike, and the drop added 9.5% of cell area, not 17.5%. Cells are
-  not added to reach a size.
-- The flat setup margin of the base top is thin: +2.6 ps at the input
-  `fill_data[52]`, with a partition margin of 50 ps in the top's last
-  repair that covers the derate behind the bank's deepest input.
+- Flat setup of the base top: -6.3 ps at the slow corner, from the input
+  `fill_last` into the tag partition's fill port, which `make signoff`
+  reports as a failed own check. The partition's own path from its pin is
+  425 ps with 59 ps of hold buffers, and the flat analysis derates it
+  where the partition's view does not; the top holds only the path's input
+  buffer. The sign-off command, which times the top with the views,
+  passes. The final revision's flat timing passes (+22.3 ps).
+- No release run (`--release`) was made on the repaired build, and the
+  runs were made one or two at a time in one build folder rather than by
+  one uninterrupted `make signoff` from a clean checkout
+  ([runs/l1d_repairs.rst](runs/l1d_repairs.rst), Sign-off runs). The
+  hand-off views (`make handoff`) were not collected again.
+- Surviving mutants, each left with a reason and no test that catches it:
+  - both tops: mutant 29 (the reset of the APB side's acknowledge
+    synchronizer stuck inactive), which by reasoning, not proof, can at
+    most keep the bridge busy one cycle after an APB reset, and the length
+    of an access is not specified; control mutant 104 in
+    `l1d_tag_req_queue` (`accept` stuck at 1 for the store queue's age);
+  - final top: mutant 19, the core-in-reset hold of 44 cycles in place of
+    40, which moves the fall of STATUS.CORE_RESET by 5 ns, within the
+    2 to 3 `pclk` cycles that the registers document allows, so no bound
+    taken from the document catches it;
+  - bank: control mutants 96 and 108 in `l1d_bank_sub.sv`;
+  - tag partitions: mutant 31 (32 in the final drop) and control mutants
+    95, 98, 100 and 108 (110), all in logic that the repairs did not touch.
+- The utilization of the final tag partition is 48.0%, at the lower end
+  of its 48.0 to 53.5% range. The outline was set by routing in the base
+  and final drop alike, and cells are not added to reach a size.
 - In the final bench, the forwarding parts share one run, which stops at 20
   errors, so a fault found by an early part hides the checks of the later
   ones ([runs/final_bench_faults.rst](runs/final_bench_faults.rst)).
+- The testbench's power-up checks of the bridge reset see the fault
+  through a pending command, since the simulator starts every flip-flop at
+  zero; castout reads with mixed errors are not tested.
 
 ## Building and testing
 
@@ -192,9 +213,10 @@ placed layouts, whose scan chains are stitched) and the floorplan check of
 the placed bank. It took 20 minutes on a clean clone of `11c2f35`, with
 an empty home.
 
-`make signoff` takes every level of both revisions to GDS, runs the
-sign-off command on each and then the project's own checks, and writes
-`build/signoff-summary.txt`. `SIGNOFF_RECORD` gives every level's run its
+`make signoff` proves every level's synthesized netlist equal to its RTL
+(`make equiv`, the final levels against the patched RTL), takes every
+level of both revisions to GDS, runs the sign-off command on each and then
+the project's own checks, and writes `build/signoff-summary.txt`. `SIGNOFF_RECORD` gives every level's run its
 flags (`--record` to write `runs/signoff.csv`, `--release` for the release
 bars, which compare the figures with that file, so the two can't share a
 run), and `SIGNOFF_FLAGS_<level>` one level's own. The release build ran
@@ -204,9 +226,10 @@ patches in `eco/` applied (`make final-tree`). Each level's layout runs
 with a fixed thread count (bank 6, tag partitions 8, tops 8), so that a run
 repeats exactly: the release build gave the working build's layouts byte
 for byte. On this machine a level's layout takes 7 to 18 minutes, a
-partition's sign-off run 27 to 36 and a top's 64 to 76, most of it LVS and
-DRC. A top's run needs most of the machine's 47 GB: beside a partition's
-run it ran out of memory, so the sign-off runs go one at a time. `make
+partition's sign-off run 16 to 36 and a top's 28 to 76, most of it LVS and
+DRC. A partition's run takes up to 15 GB and a top's most of the machine's
+47 GB. The two base partitions' runs go side by side and each top's run
+alone; two partitions' runs beside the flat checks ran out of memory. `make
 own-checks CHECK_REVISION=final` runs the own checks on the final layouts,
 `make handoff REVISION=base` and `REVISION=final` collect every level's
 views into `build/handoff/`, and `make check-pins` compares the pins of the
