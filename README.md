@@ -210,7 +210,7 @@ time beside them, synthesis and the cell report, both partitions' flow
 through global placement with the bank's equivalence check against the
 RTL, the early constraint checks of every level (the partitions on their
 placed layouts, whose scan chains are stitched) and the floorplan check of
-the placed bank. It took 20 minutes on a clean clone of `11c2f35`, with
+the placed bank. It took 14 minutes on a clean clone of `80e0029`, with
 an empty home.
 
 `make signoff` proves every level's synthesized netlist equal to its RTL
