@@ -161,7 +161,8 @@ in `make signoff`; every own check of both revisions but the base top's
 flat setup (below), each seen to fail on a bad input (`make
 own-checks-selftest`, `make check-pins-selftest`; the flat analysis's
 `scan_en` checks on the constraints of release 1.0); the pin comparison
-between the revisions.
+between the revisions; the hand-off views of both revisions (`make
+handoff`, 33 views each, on this build).
 
 Open:
 
@@ -175,8 +176,7 @@ Open:
 - No release run (`--release`) was made on the repaired build, and the
   runs were made one or two at a time in one build folder rather than by
   one uninterrupted `make signoff` from a clean checkout
-  ([runs/l1d_repairs.rst](runs/l1d_repairs.rst), Sign-off runs). The
-  hand-off views (`make handoff`) were not collected again.
+  ([runs/l1d_repairs.rst](runs/l1d_repairs.rst), Sign-off runs).
 - Surviving mutants, each left with a reason and no test that catches it:
   - both tops: mutant 29 (the reset of the APB side's acknowledge
     synchronizer stuck inactive), which by reasoning, not proof, can at
