@@ -191,6 +191,18 @@ final revision: 48 of 48 chains (25,112 flip-flops, longest 987), flat
 insertion 519.5 ps and skew 64.9 ps, flat setup +22.3 ps and hold +3.1 ps,
 pins 1,981, 4,538 and 1,779 kept.
 
+On commit ``fa5b9bf``, which changes none of their inputs, every level's
+whole run was made once more with the release bars, which compare the
+figures with the record above, on the same build::
+
+   sign-off summary of commit fa5b9bf, 2026-12-22 03:02 UTC
+
+   signoff-l1d_bank             pass           16  SIGNOFF PASS
+   signoff-l1d_tag              pass           21  SIGNOFF PASS
+   signoff-l1d_tag_final        pass           19  SIGNOFF PASS
+   signoff-l1d                  pass           30  SIGNOFF PASS
+   signoff-l1d_final            pass           28  SIGNOFF PASS
+
 The surviving mutants are listed in the README. At the top, mutant 29
 (the reset of the APB side's acknowledge synchronizer stuck inactive)
 survives: the synchronizer's input is 0 by the first ``pclk`` edge of

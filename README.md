@@ -54,8 +54,12 @@ SRAM power, and therefore the IR drop and every slack on a path that
 touches an SRAM or crosses a partition's pins at the top. Every figure in
 this section and the next comes from these runs (sign-off figures in
 [runs/signoff.csv](runs/signoff.csv), summary excerpt in
-[runs/l1d_repairs.rst](runs/l1d_repairs.rst)) unless a run is named. No
-release run (`--release`) was made on them.
+[runs/l1d_repairs.rst](runs/l1d_repairs.rst)) unless a run is named.
+Afterwards every level's whole run with the release bars (`--release`,
+which compares the figures with that record) passed on commit `fa5b9bf`,
+on the same build: `l1d_bank` 29 checks, `l1d_tag` 29, `l1d_tag_final`
+30, `l1d` 30 and `l1d_final` 31 (`sh scripts/signoff_summary.sh` with
+`SIGNOFF_RECORD=--release`, 16 to 30 minutes a run).
 
 ## Targets and results
 
@@ -155,7 +159,7 @@ for `bridge_reset`, `reset_pulse` and `mixed_errors` on the RTL of release
 1.0); constraints by mode, with the hold of `scan_en` checked at both
 clocks' scan flip-flops in `shift`; the floorplans at the outline targets,
 pins, power grids, clock trees and scan of every level; SIGNOFF PASS at
-all five levels on the repaired build; the equivalence of every level's
+all five levels on the repaired build, with the release bars too; the equivalence of every level's
 synthesized netlist with its RTL, the final levels' with the patched RTL,
 in `make signoff`; every own check of both revisions but the base top's
 flat setup (below), each seen to fail on a bad input (`make
@@ -173,9 +177,9 @@ Open:
   where the partition's view does not; the top holds only the path's input
   buffer. The sign-off command, which times the top with the views,
   passes. The final revision's flat timing passes (+22.3 ps).
-- No release run (`--release`) was made on the repaired build, and the
-  runs were made one or two at a time in one build folder rather than by
-  one uninterrupted `make signoff` from a clean checkout
+- The sign-off runs, the recording ones and the release ones alike, were
+  made one or two at a time in one build folder rather than by one
+  uninterrupted `make signoff` from a clean checkout
   ([runs/l1d_repairs.rst](runs/l1d_repairs.rst), Sign-off runs).
 - Surviving mutants, each left with a reason and no test that catches it:
   - both tops: mutant 29 (the reset of the APB side's acknowledge
