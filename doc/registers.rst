@@ -259,8 +259,10 @@ While ``rst_n`` is low (and for two ``clk`` edges after it rises):
   ``apb_pslverr`` and has no effect, in the second cycle of the access phase,
   or in a later one when STATUS.CORE_RESET rises before the request has been
   sent to the core. An access whose request has been sent completes
-  normally. Its read data is then a reset value, and a clear or an arm has no
-  effect.
+  normally, and the core performs it when the request arrives, which may be
+  before, during or after the reset. Its read data is then the value before
+  the reset or a reset value, and an arm that arrives after the release is
+  in force (STATUS.INJECT_ARMED reads 1).
 * WAY_DISABLE and INJECT keep their values and can be written. A WAY_DISABLE
   write is sent to the core after the release.
 
