@@ -13,20 +13,21 @@ if {![info exists sdc_mode]} {
 # that only the flat analysis needs. A path that just meets that budget has the derated delay inside the
 # partition, so the margin is its derate. Sign-off's modes time the partition against the budgets as given.
 # Outputs need no margin: the level above derates the view's clock-to-output arcs as its own cells.
-proc flow_input_delay {delay} {
-  global sdc_mode
+proc flow_input_delay {mode delay} {
   set share [expr {1250 - 35 - $delay}]
-  if {$sdc_mode ne "flow" || $share <= 0} {
+  if {$mode ne "flow" || $share <= 0} {
     return $delay
   }
   return [expr {$delay + round(0.05 * ($share + 230))}]
 }
 
 proc budget {ports delay reference} {
+  # the constraints may be sourced inside a procedure, so the mode is read from the caller
+  upvar 1 sdc_mode mode
   set inputs [get_ports -quiet $ports -filter "direction == input"]
   set outputs [get_ports -quiet $ports -filter "direction == output"]
   if {[llength $inputs]} {
-    set_input_delay {*}$reference -max [flow_input_delay $delay] $inputs
+    set_input_delay {*}$reference -max [flow_input_delay $mode $delay] $inputs
     set_input_delay {*}$reference -min 0 $inputs
   }
   if {[llength $outputs]} {
