@@ -84,7 +84,7 @@ include scripts/handoff.mk
 # the layout after global placement, as CI checks it
 placed = $(call layout_results,$(1))/3_3_place_gp
 
-.PHONY: all synth cells bench equiv early ci model signoff FORCE
+.PHONY: all synth cells bench equiv early ci model signoff own-checks-revision-final FORCE
 .PHONY: $(foreach level,$(LEVELS),synth-$(level) equiv-$(level) equiv-place-$(level) bench-$(level) early-$(level) signoff-$(level))
 .PHONY: $(foreach level,$(FINAL_LEVELS),synth-$(level) equiv-$(level) bench-$(level) signoff-$(level))
 
@@ -215,9 +215,13 @@ SIGNOFF_TARGETS := equiv views-l1d_bank views-l1d_tag final-l1d+views-l1d_tag_fi
   final-l1d_final+signoff-l1d_tag_final signoff-l1d signoff-l1d_final \
   check-scan check-reset check-reset-netlist check-utilization check-channels check-slvt check-clock-tree \
   check-flat-timing check-cells-outline check-final-macros check-final-bank check-utilization-l1d_tag_final \
-  check-cells-final check-pins
+  check-cells-final check-pins own-checks-revision-final
 signoff:
 	sh scripts/signoff_summary.sh $(SIGNOFF_TARGETS)
+
+# the own checks on the final drop's layouts (flat timing, clock tree, scan and the rest), in build/checks-final
+own-checks-revision-final:
+	$(MAKE) -k own-checks CHECK_REVISION=final
 
 model:
 	$(MAKE) -C murphi model
