@@ -764,6 +764,15 @@ The hit way to the banks is the tightest ordinary crossing, because it fans
 out to the way select of all eight sub-banks, and the bank's 565 ps covers
 that buffer tree as well as the 4-to-1 select and the setup.
 
+The top times a path into a partition through the setup check of the
+partition's timing view, which holds the path's delays inside the partition
+at their nominal values, while the flat analysis derates the data there late
+and the clock early, by 5% each. Each partition's layout therefore closes its
+inputs against an input delay later by 5% of the input's share of the period
+and of the clock's insertion inside the partition (230 ps): 40 ps on an
+input of 650 ps, 36 ps on the fill and castout inputs. Sign-off times the
+partitions against the budgets above.
+
 Clock insertion and skew
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
