@@ -5,29 +5,11 @@ if {![info exists sdc_mode]} {
   set sdc_mode flow
 }
 
-# The level above times a path into this partition through the setup check of the partition's timing
-# view, which holds the path's delays inside the partition, data and clock, at their nominal values, while
-# the flat analysis of the whole hierarchy derates the data late and the clock early by 5%. The layout
-# therefore closes each input against a budget 5% later, of the input's share of the period and of the
-# clock's insertion inside the partition (230 ps), so that neither setup nor hold repair spends the margin
-# that only the flat analysis needs. A path that just meets that budget has the derated delay inside the
-# partition, so the margin is its derate. Sign-off's modes time the partition against the budgets as given.
-# Outputs need no margin: the level above derates the view's clock-to-output arcs as its own cells.
-proc flow_input_delay {mode delay} {
-  set share [expr {1250 - 35 - $delay}]
-  if {$mode ne "flow" || $share <= 0} {
-    return $delay
-  }
-  return [expr {$delay + round(0.05 * ($share + 230))}]
-}
-
 proc budget {ports delay reference} {
-  # the constraints may be sourced inside a procedure, so the mode is read from the caller
-  upvar 1 sdc_mode mode
   set inputs [get_ports -quiet $ports -filter "direction == input"]
   set outputs [get_ports -quiet $ports -filter "direction == output"]
   if {[llength $inputs]} {
-    set_input_delay {*}$reference -max [flow_input_delay $mode $delay] $inputs
+    set_input_delay {*}$reference -max $delay $inputs
     set_input_delay {*}$reference -min 0 $inputs
   }
   if {[llength $outputs]} {

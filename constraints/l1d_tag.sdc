@@ -12,7 +12,10 @@ if {![info exists sdc_mode]} {
 # clock's insertion inside the partition (230 ps), so that neither setup nor hold repair spends the margin
 # that only the flat analysis needs. A path that just meets that budget has the derated delay inside the
 # partition, so the margin is its derate. Sign-off's modes time the partition against the budgets as given.
-# Outputs need no margin: the level above derates the view's clock-to-output arcs as its own cells.
+# Outputs need no margin: the level above derates the view's clock-to-output arcs as its own cells. The
+# data bank's layout keeps its budgets as given: its paths from its pins had 9.8 ps or more in the flat
+# analysis without the margin, and with it (40 ps on every input) the bank missed setup by 93 ps before its
+# ECO and left 52 router violations.
 proc flow_input_delay {mode delay} {
   set share [expr {1250 - 35 - $delay}]
   if {$mode ne "flow" || $share <= 0} {
