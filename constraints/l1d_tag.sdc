@@ -5,32 +5,11 @@ if {![info exists sdc_mode]} {
   set sdc_mode flow
 }
 
-# The level above times a path into this partition through the setup check of the partition's timing
-# view, which holds the path's delays inside the partition, data and clock, at their nominal values, while
-# the flat analysis of the whole hierarchy derates the data late and the clock early by 5%. The layout
-# therefore closes each input against a budget 5% later, of the input's share of the period and of the
-# clock's insertion inside the partition (230 ps), so that neither setup nor hold repair spends the margin
-# that only the flat analysis needs. A path that just meets that budget has the derated delay inside the
-# partition, so the margin is its derate. Sign-off's modes time the partition against the budgets as given.
-# Outputs need no margin: the level above derates the view's clock-to-output arcs as its own cells. The
-# data bank's layout keeps its budgets as given: its paths from its pins had 9.8 ps or more in the flat
-# analysis without the margin, and with it (40 ps on every input) the bank missed setup by 93 ps before its
-# ECO and left 52 router violations.
-proc flow_input_delay {mode delay} {
-  set share [expr {1250 - 35 - $delay}]
-  if {$mode ne "flow" || $share <= 0} {
-    return $delay
-  }
-  return [expr {$delay + round(0.05 * ($share + 230))}]
-}
-
 proc budget {ports delay reference} {
-  # the constraints may be sourced inside a procedure, so the mode is read from the caller
-  upvar 1 sdc_mode mode
   set inputs [get_ports -quiet $ports -filter "direction == input"]
   set outputs [get_ports -quiet $ports -filter "direction == output"]
   if {[llength $inputs]} {
-    set_input_delay {*}$reference -max [flow_input_delay $mode $delay] $inputs
+    set_input_delay {*}$reference -max $delay $inputs
     set_input_delay {*}$reference -min 0 $inputs
   }
   if {[llength $outputs]} {
@@ -100,6 +79,18 @@ if {$sdc_mode eq "shift"} {
   # before this partition's clock pin cancels out. The top's 680 ps grow by 40 ps for the stub between
   # the top's pins and these.
   budget {fill_valid fill_ready fill_addr* fill_half fill_last fill_state* fill_poison fill_data* co_*} [expr {680 + 40}] $core
+  # The top times a path from these inputs through the setup check of this partition's timing view, which
+  # holds the path's delays inside the partition, data and clock, at their nominal values, while the flat
+  # analysis of the whole hierarchy derates the data late and the clock early by 5%. Their budgets hold back
+  # only the stub, so the layout closes them 5% later, of their share of the period (1,250 - 35 - 720 ps) and
+  # of the clock's insertion inside the partition (about 230 ps), so that neither setup nor hold repair
+  # spends the margin that only the flat analysis needs. Sign-off's modes time them against the budget above.
+  # The other inputs' budgets hold the top's 400 ps of wiring or 50 ps for the hop, which their flat paths
+  # don't use up.
+  if {$sdc_mode eq "flow"} {
+    set_input_delay {*}$core -max [expr {680 + 40 + round(0.05 * (1250 - 35 - 720 + 230))}] \
+      [get_ports {fill_valid fill_addr* fill_half fill_last fill_state* fill_poison fill_data* co_ready}]
+  }
   # The top's fill and castout pins face this partition's east edge across a narrow gap, and its tree holds its
   # registers' mean within 10 ps of this partition's. These inputs may therefore change 40 ps before this
   # partition's mean, and these outputs must hold 40 ps past it, so that the partition pays for their hold

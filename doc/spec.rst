@@ -767,15 +767,15 @@ that buffer tree as well as the 4-to-1 select and the setup.
 The top times a path into a partition through the setup check of the
 partition's timing view, which holds the path's delays inside the partition
 at their nominal values, while the flat analysis derates the data there late
-and the clock early, by 5% each. The tag partition's layout therefore closes
-its inputs against an input delay later by 5% of the input's share of the
-period and of the clock's insertion inside the partition (230 ps): 40 ps on
-an input of 650 ps, 36 ps on the fill and castout inputs. The data bank's
-layout keeps the budgets as given: its paths from its pins had 9.8 ps or
-more in the flat analysis without the margin, since their sources use less
-than their shares, and with it (40 ps on every input) the bank missed setup
-by 93 ps before its ECO and did not route clean. Sign-off times both
-partitions against the budgets above.
+and the clock early, by 5% each. The fill and castout inputs of ``u_tag``
+hold back only the 40 ps stub, so the partition's layout closes them 36 ps
+later, 5% of their 495 ps share and of the clock's insertion inside the
+partition (about 230 ps). Every other partition input's budget holds the
+top's wiring share or the hop, which its flat path does not use up: before
+this margin, those paths kept 69.5 ps or more at ``u_tag`` and 9.8 ps or
+more at the banks in the flat analysis, and the bank's layout missed setup
+by 93 ps and did not route clean with 40 ps added to every input. Sign-off
+times the partitions against the budgets above.
 
 Clock insertion and skew
 ~~~~~~~~~~~~~~~~~~~~~~~~
