@@ -88,9 +88,9 @@ corner and without derates.
 =========================== ======== =========================================
 figure                      value    sink
 =========================== ======== =========================================
-insertion delay, latest     527.8 ps ``u_bank0/u_sub0.u_data1.u_ram/clk``
-insertion delay, earliest   436.4 ps ``u_tag/u_copy1_way3.u_ram/clk``
-skew                        91.4 ps  limit 100 ps
+insertion delay, latest     544.8 ps ``u_tag/u_copy0_way3.u_ram/clk``
+insertion delay, earliest   475.5 ps ``u_load0.tag_addr[7]`` (clock pin)
+skew                        69.3 ps  limit 100 ps
 =========================== ======== =========================================
 
 The block's Liberty views carry the clock tree's delays at each corner,
@@ -297,36 +297,36 @@ power, so the top's power counts its own cells alone.
      - run
      - estimate because of
    * - flat insertion delay and skew
-     - 527.5 ps, 91.1 ps
-     - ``top_trim``, flat analysis
+     - 544.8 ps, 69.3 ps; final revision 533.7 ps, 67.9 ps
+     - ``make signoff`` of ``12cafbc``, flat analysis
      -
    * - flat setup at the slow corner
-     - +2.6 ps, final revision +7.3 ps
-     - ``top_trim``, ``top_final_clock``, flat analysis
+     - +5.6 ps, final revision -2.4 ps (a miss, into bank 3)
+     - ``make signoff`` of ``12cafbc``, flat analysis
      - SRAM timing
    * - flat hold at the slow and fast corners
-     - +32.8 ps, +10.9 ps; final revision +32.8 ps, +10.9 ps
-     - ``top_trim``, ``top_final_clock``, flat analysis
+     - +42.1 ps, -0.3 ps (a miss, at ``st_data[52]``); final revision +29.0 ps, +1.7 ps
+     - ``make signoff`` of ``12cafbc``, flat analysis
      - SRAM timing
    * - sign-off setup and hold, top
-     - +20.4 ps, +10.4 ps
-     - ``top_trim``, release build
+     - +6.8 ps, +12.3 ps; final revision +30.7 ps, -1.1 ps (a miss, at ``st_be[11]``)
+     - ``make signoff`` of ``12cafbc``
      - the partitions' abstracts
    * - sign-off setup and hold, data bank
-     - +6.5 ps, +10.3 ps
-     - ``bank_outline``
+     - +6.1 ps, +12.2 ps
+     - ``make signoff`` of ``12cafbc``
      - SRAM timing
    * - sign-off setup and hold, tag partition
-     - +11.5 ps, +12.2 ps
-     - ``tag_outline``
+     - +17.5 ps, +11.9 ps; final revision +17.6 ps, +7.8 ps
+     - ``make signoff`` of ``12cafbc``
      - SRAM timing
    * - static IR drop of every level
      - see `Power`_
      - the three runs
      - SRAM power, and at the top the partitions' abstracts
    * - sign-off power of the bank, the tag partition and the block
-     - 57.5, 28.9 and 265.7 mW
-     - the three runs
+     - 57.5, 29.1 and 266.6 mW
+     - ``make signoff`` of ``12cafbc``
      - SRAM power; the block's figure counts each partition with its own run
    * - power of one data SRAM and of one check-bit SRAM
      - 4.30 and 2.59 mW
@@ -343,10 +343,15 @@ nominal delays, and a level that times through them derates none of their
 setup arcs, while the flat analysis derates the paths behind each input.
 Behind bank 3's injection inputs that difference is 44 ps, so the base
 top's layout keeps 50 ps more setup at every partition input (run
-``top_trim``). A chip that times the block by its model should keep a
-similar margin at the block's inputs. The worst flat setup end of the base
-revision is the input ``fill_data[52]`` at +2.6 ps, and the final revision's
-is +7.3 ps.
+``top_trim``), and the tag partition's layout keeps 36 ps more setup at its
+fill and castout inputs (specification, Partition budgets). A chip that
+times the block by its model should keep a similar margin at the block's
+inputs, and a similar hold margin: the store inputs' budget counts from a
+register clock pin inside the tag partition, and the base revision's flat
+hold misses by 0.3 ps at ``st_data[52]`` at the fast corner. The worst flat
+setup end of the base revision is the input ``st_addr[33]`` at +5.6 ps,
+and the final revision misses by 2.4 ps from ``u_core_regs.configured``
+into bank 3's castout stage.
 
 Revisions
 ---------
@@ -369,8 +374,8 @@ layout is shared, and all 4,538 pins of the tag partition and all 1,779
 of the top have the same direction, layers and rectangles in both, with
 no pin added. The tag partition's eight SRAMs stand where the base has
 them. Integration can therefore place either revision's views in the same
-place of the chip. The final tag partition's power is 29.05 mW against
-28.88 mW in the base, an estimate that rests on the SRAMs' typical power.
+place of the chip. The final tag partition's power is 28.81 mW against
+29.14 mW in the base, an estimate that rests on the SRAMs' typical power.
 
 Pin comparison
 --------------

@@ -85,3 +85,9 @@ top_trim,l1d,route,22.78,,13.65,,0,,17371,e5cf6de,"setup step after the ECO with
 bank_trim,l1d_bank,route,-7.52,,13.94,,0,2963,14743,a40371a,"separate error reports (40 outputs); setup step after the ECO routes a detoured slew-buffer net again: flow setup -73.7 to -7.5 ps; SIGNOFF PASS +6.1 / +12.2 ps; l1d_repairs"
 tag_slew,l1d_tag,route,4.60,,14.40,,0,,24682,8d28b54,"slew step after the ECO, 8 cells resized and 7 buffers, hold repaired only below the ECO's result; SIGNOFF PASS +3.7 / +13.4 ps; l1d_repairs"
 top_budgets,l1d,route,8.49,,13.11,,0,,17482,8d28b54,"port budgets read again on the extracted layout, setup and hold repaired twice; figures with the partitions' views; flat setup -6.3 ps at fill_last, flat hold +13.1 ps; l1d_repairs"
+margin_all,l1d_bank,route,-93.10,,,,52,,14743,c681bbe,"flow-mode setup margin on every bank input (40 ps); 16 route violations after the ECO, extraction stopped (RCX-0577); dropped; l1d_flat_margin"
+tag_margin_all,l1d_tag,route,-71.00,,,,0,,,4e34d55,"flow-mode setup margin on every tag input; slew step rerouted rl1_data[205] (531.8 ps slew); flat setup +15.0 ps, flat hold +0.6 ps; dropped; l1d_flat_margin"
+tag_fill_margin,l1d_tag,route,0.71,,11.86,,0,,,df0a876,"36 ps flow-mode margin on fill and castout inputs alone; flat setup +15.3 ps; SIGNOFF FAIL on one slew 0.348 ns; l1d_flat_margin"
+tag_slew_rounds,l1d_tag,route,17.53,,11.94,,0,5416,24718,12cafbc,"slew step repeated up to three rounds; make signoff from a clean checkout: SIGNOFF PASS +17.5 / +11.9 ps; base flat setup +5.6 ps, flat hold -0.3 ps (st_data[52]); l1d_flat_margin"
+top_on_tag_margin,l1d,route,6.78,,12.33,,0,6245,17477,12cafbc,"base top laid out again on the new tag views; SIGNOFF PASS +6.8 / +12.3 ps; l1d_flat_margin"
+final_top_on_tag_margin,l1d_final,route,30.70,,-1.15,,0,5592,17484,12cafbc,"final top laid out again on the new final tag views; SIGNOFF FAIL: hold -1.1 ps (st_be[11]), slew 0.354 ns (u_tag/rl3_data[172]); flat setup -2.4 ps into bank 3; l1d_flat_margin"

@@ -2,19 +2,19 @@ name,figure,value
 l1d,bench_cycles,15703
 l1d,bench_load_latency_cycles,7
 l1d,bench_loads_per_cycle,1.876
-l1d,cell_area_um2,5602.93
+l1d,cell_area_um2,6244.73
 l1d,core_area_um2,137549
 l1d,die_area_um2,139194
 l1d,excepted_endpoints,7510
 l1d,exceptions,10
-l1d,hold_slack_ns,0.013343
+l1d,hold_slack_ns,0.012326
 l1d,max_delays_ns,1.25
 l1d,period_ns,1.25
-l1d,power_mw,265.755
-l1d,setup_slack_ns,0.013299
+l1d,power_mw,266.647
+l1d,setup_slack_ns,0.006775
 l1d,synth_cells,17477
 l1d,timed_endpoints,49200
-l1d,wire_length_um,998128
+l1d,wire_length_um,981847
 l1d_bank,bench_cycles,15703
 l1d_bank,bench_load_latency_cycles,7
 l1d_bank,bench_loads_per_cycle,1.876
@@ -35,48 +35,48 @@ l1d_final,bench_forward_latency_cycles,7
 l1d_final,bench_forwarded_loads,634
 l1d_final,bench_load_latency_cycles,7
 l1d_final,bench_loads_per_cycle,1.876
-l1d_final,cell_area_um2,5381.46
+l1d_final,cell_area_um2,5592.25
 l1d_final,core_area_um2,137549
 l1d_final,die_area_um2,139194
 l1d_final,excepted_endpoints,7510
 l1d_final,exceptions,10
-l1d_final,hold_slack_ns,0.010959
+l1d_final,hold_slack_ns,-0.001147
 l1d_final,max_delays_ns,1.25
 l1d_final,period_ns,1.25
-l1d_final,power_mw,265.214
-l1d_final,setup_slack_ns,0.055978
+l1d_final,power_mw,265.186
+l1d_final,setup_slack_ns,0.030703
 l1d_final,synth_cells,17484
 l1d_final,timed_endpoints,49200
-l1d_final,wire_length_um,1.08196e+06
+l1d_final,wire_length_um,1.06322e+06
 l1d_tag,bench_cycles,15703
 l1d_tag,bench_load_latency_cycles,7
 l1d_tag,bench_loads_per_cycle,1.876
-l1d_tag,cell_area_um2,5325.93
+l1d_tag,cell_area_um2,5415.64
 l1d_tag,core_area_um2,15553
 l1d_tag,die_area_um2,17068
 l1d_tag,excepted_endpoints,18
 l1d_tag,exceptions,4
-l1d_tag,hold_slack_ns,0.013416
+l1d_tag,hold_slack_ns,0.011936
 l1d_tag,period_ns,1.25
-l1d_tag,power_mw,28.8983
-l1d_tag,setup_slack_ns,0.003747
-l1d_tag,synth_cells,24682
+l1d_tag,power_mw,29.1387
+l1d_tag,setup_slack_ns,0.017531
+l1d_tag,synth_cells,24718
 l1d_tag,timed_endpoints,38670
-l1d_tag,wire_length_um,724242
+l1d_tag,wire_length_um,712817
 l1d_tag_final,bench_cycles,15679
 l1d_tag_final,bench_forward_latency_cycles,7
 l1d_tag_final,bench_forwarded_loads,634
 l1d_tag_final,bench_load_latency_cycles,7
 l1d_tag_final,bench_loads_per_cycle,1.876
-l1d_tag_final,cell_area_um2,5934.37
+l1d_tag_final,cell_area_um2,5930.21
 l1d_tag_final,core_area_um2,15553
 l1d_tag_final,die_area_um2,17068
 l1d_tag_final,excepted_endpoints,18
 l1d_tag_final,exceptions,4
-l1d_tag_final,hold_slack_ns,0.013912
+l1d_tag_final,hold_slack_ns,0.007829
 l1d_tag_final,period_ns,1.25
-l1d_tag_final,power_mw,28.9452
-l1d_tag_final,setup_slack_ns,0.007855
-l1d_tag_final,synth_cells,27458
+l1d_tag_final,power_mw,28.8143
+l1d_tag_final,setup_slack_ns,0.017629
+l1d_tag_final,synth_cells,27482
 l1d_tag_final,timed_endpoints,45017
-l1d_tag_final,wire_length_um,638055
+l1d_tag_final,wire_length_um,633469

@@ -26,40 +26,43 @@ drop's tag partition in
 and the top's floorplan in [doc/images/l1d_floorplan.png](doc/images/l1d_floorplan.png),
 drawn from earlier layouts (commits `cd566ba` and `1f82098`).
 
-**Status: every level of both revisions is signed off (SIGNOFF PASS) on
-the repairs of release 1.0, commit `2bae895`.** The repairs are the APB
-bridge's reset, STATUS.CORE_RESET after a short core reset, the error logs
-of a read with both kinds of error, the hold check of `scan_en` at the
-`pclk` scan flip-flops and the equivalence of the final levels
-([runs/l1d_repairs.rst](runs/l1d_repairs.rst)). Every level was laid out
-again in one build folder and signed off with `--record`, the runs one or
-two at a time, as that record lists. The own checks pass but the base
-top's flat setup (-6.3 ps, below). Two revisions are built: the base (A0)
-and the final drop with fill forwarding, whose RTL and bench are the
-patches in [eco/](eco/). Release 1.0 was made from commit `1675597`
+**Status: not signed off.** One `make signoff SIGNOFF_RECORD=--record`
+from a clean checkout of commit `12cafbc` in an empty build folder gave
+SIGNOFF PASS at `l1d_bank`, `l1d_tag`, `l1d_tag_final` and `l1d`, and
+SIGNOFF FAIL at `l1d_final` (hold -1.1 ps at the fast corner, slew 0.354
+ns against 0.32 at `u_tag/rl3_data[172]`); of the own checks, the flat timing
+failed in both revisions (base: hold -0.3 ps at the fast corner, setup
++5.6 ps; final: setup -2.4 ps at the slow corner) and so did the final tag
+partition's utilization (47.98% against 48.0 to 53.5%); the other own
+checks passed as listed below. Each miss
+stands in [signoff/pending](signoff/pending) with its figure and cause,
+and the run is recorded in
+[runs/l1d_flat_margin.rst](runs/l1d_flat_margin.rst). In that run the
+lock check found no locked limits beside the clean checkout (N/A);
+`signoff run --only lock` on every level in the working tree passed. Two
+revisions are built: the base (A0) and the final drop with fill
+forwarding, whose RTL and bench are the patches in [eco/](eco/). Release
+1.0 was made from commit `1675597`
 ([runs/release_1.0.rst](runs/release_1.0.rst)).
 
-| level | outline (die, um) | whole sign-off run | setup / hold, extracted (ps) | static IR drop |
+| level | outline (die, um) | whole sign-off run (`12cafbc`) | setup / hold, extracted (ps) | static IR drop |
 |---|---|---|---|---|
-| `l1d_bank` (both revisions) | 195.426 x 100.440 (core 2.160 0.270 193.266 100.170) | SIGNOFF PASS, 28 checks passed (commit `985beac`) | +6.1 / +12.2 (estimate at SRAM pins) | 0.61% (estimate) |
-| `l1d_tag` | 49.464 x 345.060 (core 2.160 0.270 47.304 344.790) | SIGNOFF PASS, 28 checks passed (`8d28b54`) | +3.7 / +13.4 (estimate at SRAM pins) | 0.40% (estimate) |
-| `l1d` | 300.078 x 463.860 (core 1.080 1.080 298.998 462.780) | SIGNOFF PASS, 29 checks passed (`2bae895`) | +13.3 / +13.3 (estimate: partitions' views) | 1.54% (estimate) |
-| `l1d_tag_final` | base outline | SIGNOFF PASS, 29 checks passed (`8d28b54`) | +7.9 / +13.9 (estimate at SRAM pins) | 0.40% (estimate) |
-| `l1d_final` | base outline | SIGNOFF PASS, 30 checks passed (`2bae895`) | +56.0 / +11.0 (estimate: partitions' views) | 1.54% (estimate) |
+| `l1d_bank` (both revisions) | 195.426 x 100.440 (core 2.160 0.270 193.266 100.170) | SIGNOFF PASS, 27 checks passed | +6.1 / +12.2 (estimate at SRAM pins) | 0.61% (estimate) |
+| `l1d_tag` | 49.464 x 345.060 (core 2.160 0.270 47.304 344.790) | SIGNOFF PASS, 27 checks passed | +17.5 / +11.9 (estimate at SRAM pins) | 0.40% (estimate) |
+| `l1d` | 300.078 x 463.860 (core 1.080 1.080 298.998 462.780) | SIGNOFF PASS, 28 checks passed | +6.8 / +12.3 (estimate: partitions' views) | 1.54% (estimate) |
+| `l1d_tag_final` | base outline | SIGNOFF PASS, 28 checks passed | +17.6 / +7.8 (estimate at SRAM pins) | 0.40% (estimate) |
+| `l1d_final` | base outline | **SIGNOFF FAIL**, 27 passed, slack and electrical failed | +30.7 / **-1.1** (estimate: partitions' views) | 1.54% (estimate) |
 
 Figures marked as estimates rest on the SRAMs' typical-only timing and
 power views or, at the top, on the partitions' abstracts: the SRAMs'
 clock-to-output and setup at the slow and fast corners (derated by 10%),
 SRAM power, and therefore the IR drop and every slack on a path that
 touches an SRAM or crosses a partition's pins at the top. Every figure in
-this section and the next comes from these runs (sign-off figures in
-[runs/signoff.csv](runs/signoff.csv), summary excerpt in
-[runs/l1d_repairs.rst](runs/l1d_repairs.rst)) unless a run is named.
-Afterwards every level's whole run with the release bars (`--release`,
-which compares the figures with that record) passed on commit `fa5b9bf`,
-on the same build: `l1d_bank` 29 checks, `l1d_tag` 29, `l1d_tag_final`
-30, `l1d` 30 and `l1d_final` 31 (`sh scripts/signoff_summary.sh` with
-`SIGNOFF_RECORD=--release`, 16 to 30 minutes a run).
+this section and the next comes from the `make signoff` run of `12cafbc`
+above (sign-off figures in [runs/signoff.csv](runs/signoff.csv), summary
+excerpt in [runs/l1d_flat_margin.rst](runs/l1d_flat_margin.rst)) unless a
+run is named. The release bars (`--release`) were last run on the layouts
+of commit `fa5b9bf`, not on these.
 
 ## Targets and results
 
@@ -67,15 +70,15 @@ on the same build: `l1d_bank` 29 checks, `l1d_tag` 29, `l1d_tag_final`
 |---|---|---|---|---|
 | load throughput, random aligned hits | at least 1.75 loads per cycle | 1.876 | 1.876 | bench `test=workload`, sign-off runs |
 | load latency without conflicts | at most 7 cycles | 7 | 7; forwarded loads 7 (634 forwarded) | bench, sign-off runs |
-| setup, slow corner, 5% OCV, 35 ps, extracted | 0 ps | bank +6.1, tag +3.7, top +13.3 ps | tag +7.9, top +56.0 ps | sign-off runs |
-| hold, fast corner, extracted | 0 ps | bank +12.2, tag +13.4, top +13.3 ps | tag +13.9, top +11.0 ps | sign-off runs |
+| setup, slow corner, 5% OCV, 35 ps, extracted | 0 ps | bank +6.1, tag +17.5, top +6.8 ps | tag +17.6, top +30.7 ps | sign-off runs |
+| hold, fast corner, extracted | 0 ps | bank +12.2, tag +11.9, top +12.3 ps | tag +7.8, top **-1.1 ps (miss)** at `st_be[11]`, 4 endpoints | sign-off runs |
 | static IR drop | 0.75% per partition, 1.75% top | bank 0.61%, tag 0.40%, top 1.54% (estimates: SRAM power) | tag 0.40%, top 1.54% | sign-off runs |
 | global-route overflow | none short of free tracks | not read on this build; every level routed with no router violation, and sign-off passed routing and DRC | same | runs `l1d_closure`, `tag_final_split` for the earlier figures |
-| clock insertion, flat | at most 595 ps | 570.3 ps | 519.5 ps | `make check-clock-tree` (`CHECK_REVISION=final` for the final) |
-| clock skew, flat | at most 100 ps | 86.5 ps | 64.9 ps | same |
-| flat timing, whole hierarchy | 0 ps | **setup -6.3 ps (miss)** at the slow corner, `fill_last` into the tag partition; hold +42.6 ps (slow), +13.1 ps (fast), both modes; `scan_en` hold in shift +54.8 ps at the `clk` and +639.2 ps at the `pclk` registers (fast) | setup +22.3 ps; hold +34.1 ps (slow), +3.1 ps (fast), both modes; `scan_en` hold in shift +68.3 / +412.6 ps (fast) | `make check-flat-timing` |
+| clock insertion, flat | at most 595 ps | 544.8 ps | 533.7 ps | `make check-clock-tree` (`CHECK_REVISION=final` for the final) |
+| clock skew, flat | at most 100 ps | 69.3 ps | 67.9 ps | same |
+| flat timing, whole hierarchy | 0 ps | setup +5.6 ps at the slow corner (`st_addr[33]`, top only; fill and castout inputs +50.9 ps or more); **hold -0.3 ps (miss)** at the fast corner, `st_data[52]` into the store buffer, both modes; hold +42.1 ps (slow); `scan_en` hold in shift +50.9 ps at the `clk` and +332.8 ps at the `pclk` registers (fast; shift mode from `make -k own-checks` on copies of the same layouts) | **setup -2.4 ps (miss)** at the slow corner, `u_core_regs.configured` into bank 3; hold +29.0 ps (slow), +1.7 ps (fast), both modes; `scan_en` hold in shift +23.3 / +387.5 ps (fast) | `make check-flat-timing` |
 | utilization, data bank | 50% | 49.2% | shared | `make check-utilization` |
-| utilization, tag partition | 45% base, 53% final | 43.2% | 48.0% (48.0 to 53.5% allowed) | `make check-utilization-l1d_tag_final` |
+| utilization, tag partition | 45% base, 53% final | 43.9% | **47.98% (miss)**, 48.0 to 53.5% allowed | `make check-utilization-l1d_tag_final` |
 | die area goals | bank 19,430 to 19,830 um2, tag 16,200 to 17,250 um2 | 19,629 and 17,068 um2 | 17,068 um2 | sign-off runs (goals) |
 | pins against the base | every pin kept | | bank 1,981 of 1,981, tag 4,538 of 4,538, top 1,779 of 1,779 | `make check-pins` |
 | tag SRAM places against the base | unchanged | | 8 of 8 | `make check-final-macros` |
@@ -86,7 +89,7 @@ on the same build: `l1d_bank` 29 checks, `l1d_tag` 29, `l1d_tag_final`
 | scan chains | at most 1,000 flops | 48 of 48 chains of the routed top shifted through the partitions' chains, 24,053 flops, longest 987; bank 8 chains, 2,609 flops, longest 327; tag 8 chains, 6,575 flops, longest 822 | tag 8 chains, 7,634 flops, longest 955; 48 of 48 chains of the final top, 25,112 flops, longest 987 | `make check-scan` |
 | equivalence, synthesized netlist against RTL | proved | bank, tag, top EQUIVALENT | tag, top EQUIVALENT against the patched RTL | `make equiv` |
 | coverage | 90% of lines and branches | bank 100 / 100%, tag 98.9 / 96.0%, top 98.3 / 95.5% | tag 99.0 / 96.2%, top 98.4 / 95.6% | sign-off runs |
-| mutants, all / control | 85% / 70% per level | bank 100 / 90%, tag 96.7 / 80%, top 96.7 / 95% | tag 96.7 / 80%, top 93.3 / 95% | sign-off runs |
+| mutants, all / control | 85% / 70% per level | bank 100 / 90%, tag 96.7 / 80%, top 96.7 / 90% | tag 96.7 / 80%, top 93.3 / 90% | sign-off runs |
 
 The runs behind these figures are recorded in [runs/](runs/): the
 closure of the base in [runs/l1d_closure.rst](runs/l1d_closure.rst) and
@@ -102,23 +105,23 @@ all runs in [runs/runs.csv](runs/runs.csv) and the sign-off figures in
 | level | synthesized cells | estimate | routed cells |
 |---|---|---|---|
 | `l1d_bank` (x4) | 14,743 | 20,000 | 21,870 |
-| `l1d_tag` | 24,682 | 20,000 | 38,282 |
-| `l1d_tag_final` | 27,458 | 23,500 | 39,823 |
+| `l1d_tag` | 24,718 | 20,000 | 39,118 |
+| `l1d_tag_final` | 27,482 | 23,500 | 40,433 |
 | `l1d` own | 17,477 | 17,000 | |
 | `l1d_final` own | 17,484 | 17,000 | |
-| total, base | 101,131 | about 110,000 | |
-| total, final | 103,914 | about 110,000 | |
+| total, base | 101,167 | about 110,000 | |
+| total, final | 103,938 | about 110,000 | |
 
 The bank is 26% under its estimate in cells, but not in area. The
 estimate came from the area that 50% utilization admits (3,529 um2) at an
 average of 0.176 um2 a cell. The bank's cells average 0.201 um2 (2,963
 um2 for 14,743 cells), since 2,609 of them are scan flip-flops of 0.365
 um2, about a third of its cell area, and those cells fill its outline to
-the 50% target. The tag partition is 23% over its base estimate and 17%
+the 50% target. The tag partition is 24% over its base estimate and 17%
 over its final one; the final drop adds the forwarding logic and a second
 set of reload entries, and drops the reload registers (review item F10,
 specification, Reload buffer of the final drop). Synthesized, the base
-block has 101,131 cells and the final one 103,914, 92% and 94% of the
+block has 101,167 cells and the final one 103,938, 92% and 94% of the
 plan's 110,000.
 
 ## RTL
@@ -159,44 +162,52 @@ for `bridge_reset`, `reset_pulse` and `mixed_errors` on the RTL of release
 1.0); constraints by mode, with the hold of `scan_en` checked at both
 clocks' scan flip-flops in `shift`; the floorplans at the outline targets,
 pins, power grids, clock trees and scan of every level; SIGNOFF PASS at
-all five levels on the repaired build, with the release bars too; the equivalence of every level's
+`l1d_bank`, `l1d_tag`, `l1d_tag_final` and `l1d` in one `make signoff`
+from a clean checkout of `12cafbc`; the equivalence of every level's
 synthesized netlist with its RTL, the final levels' with the patched RTL,
-in `make signoff`; every own check of both revisions but the base top's
-flat setup (below), each seen to fail on a bad input (`make
+in `make signoff`; the base top's flat setup (+5.6 ps); every own check of
+both revisions but the two below, each seen to fail on a bad input (`make
 own-checks-selftest`, `make check-pins-selftest`; the flat analysis's
 `scan_en` checks on the constraints of release 1.0); the pin comparison
-between the revisions; the hand-off views of both revisions (`make
-handoff`, 33 views each, on this build).
+between the revisions (every pin kept, in that run).
 
 Open:
 
-- Flat setup of the base top: -6.3 ps at the slow corner, from the input
-  `fill_last` into the tag partition's fill port, which `make signoff`
-  reports as a failed own check. The partition's own path from its pin is
-  425 ps with 59 ps of hold buffers, and the flat analysis derates it
-  where the partition's view does not; the top holds only the path's input
-  buffer. The sign-off command, which times the top with the views,
-  passes. The final revision's flat timing passes (+22.3 ps).
-- The sign-off runs, the recording ones and the release ones alike, were
-  made one or two at a time in one build folder rather than by one
-  uninterrupted `make signoff` from a clean checkout
-  ([runs/l1d_repairs.rst](runs/l1d_repairs.rst), Sign-off runs).
+- The design is not signed off. In the `make signoff` run of `12cafbc`,
+  each miss listed in [signoff/pending](signoff/pending):
+  - `l1d_final` SIGNOFF FAIL: hold -1.1 ps at the fast corner in both
+    modes, `st_be[11]` into the store buffer (4 endpoints, 3.3 ps in
+    all), and slew 0.354 ns against 0.32 at the slow corner at
+    `u_tag/rl3_data[172]` and the top's wire buffer behind it (8 pins);
+    the final top was laid out again on the new final tag partition;
+  - flat hold of the base top: -0.3 ps at the fast corner, `st_data[52]`
+    into the store buffer (2 endpoints). The store inputs' budget counts
+    from a register clock pin inside the tag partition, whose clock path
+    the flat analysis derates early while the top's layout times it from
+    the partition's nominal view; the top's own sign-off reads +12.3 ps;
+  - flat setup of the final top: -2.4 ps at the slow corner,
+    `u_core_regs.configured` into bank 3's castout stage, through two
+    hold buffers behind the bank's pin, the same cause at a bank input;
+  - utilization of the final tag partition: 47.98% against 48.0 to
+    53.5%. The outline was set by routing in the base and final drop
+    alike, and cells are not added to reach a size.
+- The hand-off views (`make handoff`) were not collected from the layouts
+  of `12cafbc`, and the release bars were not run on them.
 - Surviving mutants, each left with a reason and no test that catches it:
   - both tops: mutant 29 (the reset of the APB side's acknowledge
     synchronizer stuck inactive), which by reasoning, not proof, can at
     most keep the bridge busy one cycle after an APB reset, and the length
-    of an access is not specified; control mutant 104 in
-    `l1d_tag_req_queue` (`accept` stuck at 1 for the store queue's age);
-  - final top: mutant 19, the core-in-reset hold of 44 cycles in place of
-    40, which moves the fall of STATUS.CORE_RESET by 5 ns, within the
-    2 to 3 `pclk` cycles that the registers document allows, so no bound
-    taken from the document catches it;
+    of an access is not specified; control mutants 103 and 104 in
+    `l1d_tag_req_queue` (the clear of a load queue's `held_age` stuck,
+    and `accept` stuck at 1 for the store queue's age); 103 survived for
+    the first time in the run of `12cafbc` and has no test yet;
+  - final top: mutant 19, bit 2 of WAY_DISABLE's core-reset value
+    inverted in `l1d_core_regs`, first seen surviving in the run of
+    `12cafbc`, with no test yet (the mutant of that number in earlier runs
+    was the core-in-reset hold of 44 cycles in place of 40);
   - bank: control mutants 96 and 108 in `l1d_bank_sub.sv`;
   - tag partitions: mutant 31 (32 in the final drop) and control mutants
     95, 98, 100 and 108 (110), all in logic that the repairs did not touch.
-- The utilization of the final tag partition is 48.0%, at the lower end
-  of its 48.0 to 53.5% range. The outline was set by routing in the base
-  and final drop alike, and cells are not added to reach a size.
 - In the final bench, the forwarding parts share one run, which stops at 20
   errors, so a fault found by an early part hides the checks of the later
   ones ([runs/final_bench_faults.rst](runs/final_bench_faults.rst)).
@@ -214,13 +225,15 @@ time beside them, synthesis and the cell report, both partitions' flow
 through global placement with the bank's equivalence check against the
 RTL, the early constraint checks of every level (the partitions on their
 placed layouts, whose scan chains are stitched) and the floorplan check of
-the placed bank. It took 14 minutes on a clean clone of `80e0029`, with
-an empty home.
+the placed bank. It passed in 33 minutes on a clean clone of `12cafbc`,
+with an empty home, on 6 cores beside a sign-off run.
 
 `make signoff` proves every level's synthesized netlist equal to its RTL
 (`make equiv`, the final levels against the patched RTL), takes every
 level of both revisions to GDS, runs the sign-off command on each and then
-the project's own checks, and writes `build/signoff-summary.txt`. `SIGNOFF_RECORD` gives every level's run its
+the project's own checks of both revisions (the final's as
+`own-checks-revision-final`), and writes `build/signoff-summary.txt`. It
+took about 5.5 hours from an empty build folder on this machine. `SIGNOFF_RECORD` gives every level's run its
 flags (`--record` to write `runs/signoff.csv`, `--release` for the release
 bars, which compare the figures with that file, so the two can't share a
 run), and `SIGNOFF_FLAGS_<level>` one level's own. The release build ran
