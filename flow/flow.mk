@@ -180,13 +180,15 @@ route-$(1): cts-$(1)
 	$$(call layout_after,$(1),5_2_route,route_trial)
 
 # Timing ECO with filler cells in place of the flow's filler stage, then
+# the level's own step after it (eco_trim.tcl), which writes its result
+# over the ECO's database, so a change to either script redoes both, then
 # database, DEF and GDS. The flow's GDS merge is always out of date, and
 # each merge stamps a new date into the file, so a finished level is left
 # alone: a top built after a partition's sign-off had given the partition
 # a GDS that no run of its own had judged.
 final-$(1): route-$(1)
 	@db=$(call layout_results,$(1))/5_2_route.odb; eco=$(call layout_results,$(1))/5_3_fillcell.odb; \
-	digest=$$$$(cat $(FLOW_DIR)/common/eco_route.tcl $(wildcard $(call layout_scripts,$(1))/eco_*.tcl) $(layout_eco_settings) | sha256sum | cut -d' ' -f1); \
+	digest=$$$$(cat $(FLOW_DIR)/common/eco_route.tcl $(sort $(wildcard $(call layout_scripts,$(1))/eco_*.tcl $(FLOW_DIR)/$(1)/eco_*.tcl)) $(layout_eco_settings) | sha256sum | cut -d' ' -f1); \
 	[ ! -f $$$$eco ] || [ -f $$$$eco.hooks ] || echo $$$$digest > $$$$eco.hooks; \
 	if [ ! -f $$$$eco ] || [ $$$$db -nt $$$$eco ] || [ "$$$$(cat $$$$eco.hooks)" != "$$$$digest" ]; then \
 	  rm -f $$$$eco; echo $$$$digest > $$$$eco.hooks; \
