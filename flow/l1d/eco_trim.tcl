@@ -50,6 +50,17 @@ source $results/1_2_yosys.sdc
 set_propagated_clock [all_clocks]
 puts "trim: budgets read again, setup [sta::format_time [sta::worst_slack_cmd max] 2] ps, hold [sta::format_time [sta::worst_slack_cmd min] 2] ps"
 
+# Core inputs' hold. The flat analysis times the port budgets from a
+# register clock pin inside a partition, whose clock path it derates
+# early, and the top's own timing from one of its own registers: at the
+# fast corner it read a store input's hold 12.6 ps worse than the top's
+# sign-off (st_data[52], -0.3 against +12.3 ps). Here the core inputs
+# launch that much earlier for hold.
+set input_hold_margin 13
+set core_inputs [get_ports {ld* st_* ln_* fill_* co_*} -filter "direction == input"]
+set_input_delay {*}$core -min [expr {-$input_hold_margin}] $core_inputs
+puts "trim: core inputs $input_hold_margin ps early for hold, hold [sta::format_time [sta::worst_slack_cmd min] 2] ps"
+
 # partition inputs
 set partition_clocks [get_pins -of_objects [get_cells {u_bank* u_tag}] -filter "name == clk"]
 set_clock_uncertainty -setup [expr {35 + $partition_margin}] $partition_clocks
