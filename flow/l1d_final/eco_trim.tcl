@@ -1,4 +1,4 @@
-# Clock and hold steps on the routed final top, after its ECO.
+# Clock, timing and slew steps on the routed final top, after its ECO.
 #
 # The request registers of load port 0 came out on seven leaves of the
 # register tree up to 81 ps before the mean clock of the port registers,
@@ -9,6 +9,17 @@
 # events' capture registers sit on an early leaf, and padding put in ahead
 # of the clock balance cost setup there without buying hold (the end from
 # ln_ready missed by 3 ps at sign-off with 138 ps of hold to spare).
+#
+# The port budgets are then read again on this layout, as sign-off reads
+# them, the core inputs launch early for hold and the partitions' inputs
+# take the setup margin of the base top's step (flow/l1d/eco_trim.tcl),
+# for the reasons given there. Without them the final top's sign-off read
+# -1.1 ps of hold at st_be[11], and the flat analysis -2.4 ps of setup
+# from u_core_regs.configured into bank 3, whose path inside the bank runs
+# through two hold buffers behind the pin. Last, slew is repaired on the
+# routed wires, as in the tag partition's step (flow/l1d_tag/eco_trim.tcl):
+# sign-off read 0.354 ns at the reload output u_tag/rl3_data[172] and the
+# top's wire buffer it drives.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_fillcell.odb 5_1_grt.sdc
 set_propagated_clock [all_clocks]
@@ -19,6 +30,8 @@ set reports $::env(REPORTS_DIR)
 set block [ord::get_db_block]
 set setup_margin 10
 set hold_margin $::env(ECO_HOLD_MARGIN)
+set input_hold_margin 13
+set partition_margin 50
 # port registers within this much of their mean clock, in the flow's
 # derated view (sign-off allows 62.5 ps nominal)
 set port_skew_target 40.0
@@ -119,6 +132,20 @@ puts "trim: $inserted clock delay cells"
 # The new cells' nets have no wires yet, so timing from here to the route
 # reads them without wire load.
 
+# budgets read again, with the delay cells in the tree; core inputs early
+# for hold; partition inputs with the setup margin
+set ::clock_tree_built 1
+source $results/1_2_yosys.sdc
+set_propagated_clock [all_clocks]
+puts "trim: budgets read again, setup [sta::format_time [sta::worst_slack_cmd max] 2] ps, hold [sta::format_time [sta::worst_slack_cmd min] 2] ps"
+set core_inputs [get_ports {ld* st_* ln_* fill_* co_*} -filter "direction == input"]
+set_input_delay {*}$core -min [expr {-$input_hold_margin}] $core_inputs
+set partition_clocks [get_pins -of_objects [get_cells {u_bank* u_tag}] -filter "name == clk"]
+set_clock_uncertainty -setup [expr {35 + $partition_margin}] $partition_clocks
+puts "trim: core inputs $input_hold_margin ps early for hold, partition inputs $partition_margin ps for setup: setup [sta::format_time [sta::worst_slack_cmd max] 2] ps, hold [sta::format_time [sta::worst_slack_cmd min] 2] ps"
+report_checks -path_delay max -corner slow -group_path_count 3 -format full_clock_expanded -digits 1 \
+  > $reports/5_4_trim_before_paths.txt
+
 # hold, then the hold buffers that setup can't afford
 repair_timing -hold -hold_margin $hold_margin -verbose
 
@@ -161,6 +188,13 @@ foreach name $removed {
 }
 if {[llength $removed]} {
   remove_buffers {*}$removed
+}
+
+# setup by sizing and buffering, then hold without breaking setup, twice
+foreach round {1 2} {
+  repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_size_down -skip_buffer_removal \
+    -skip_gate_cloning -skip_pin_swap -verbose
+  repair_timing -hold -hold_margin $hold_margin -verbose
 }
 
 # new and resized cells legalized around the locked rest
@@ -209,4 +243,64 @@ global_route -end_incremental -congestion_report_file $reports/congestion_trim.r
 detailed_route -output_drc $reports/5_4_trim_drc.rpt -droute_end_iter 64 -verbose 1
 filler_placement $::env(FILL_CELLS)
 extracted 5_4_trim_after
+report_check_types -max_slew -max_capacitance -violators > $reports/5_4_trim_after_slew.txt
+
+# Slew with a margin on the routed wires, then hold where that took it
+# below its level before, without breaking setup; the nets of each changed
+# cell routed again, up to three rounds while a violation remains.
+set hold_before [sta::format_time [sta::worst_slack_cmd min] 3]
+for {set round 1} {$round <= 3} {incr round} {
+  set slews [sta::max_slew_violation_count]
+  set caps [sta::max_capacitance_violation_count]
+  puts "trim: slew round $round starts with $slews slew and $caps capacitance violations"
+  if {$slews == 0 && $caps == 0} {
+    break
+  }
+  remove_fillers
+  set before [cell_state]
+  global_route -start_incremental
+  repair_design -slew_margin 10
+  repair_timing -hold -hold_margin [expr {min($hold_margin, $hold_before)}] -hold_missed_only -verbose
+
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+        && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  set after [cell_state]
+  set rerouted {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [dict get $after $name]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set rerouted [$net getName] $net
+      }
+    }
+  }
+  foreach net [dict values $rerouted] {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "trim: slew round $round, [dict size $rerouted] nets routed again"
+  global_route -end_incremental -congestion_report_file $reports/congestion_trim_slew.rpt
+  detailed_route -output_drc $reports/5_4_trim_slew_drc.rpt -droute_end_iter 64 -verbose 1
+  filler_placement $::env(FILL_CELLS)
+  extracted 5_4_trim_slew
+  report_check_types -max_slew -max_capacitance -violators > $reports/5_4_trim_after_slew.txt
+}
+report_checks -path_delay max -corner slow -group_path_count 3 -format full_clock_expanded -digits 1 \
+  > $reports/5_4_trim_after_paths.txt
 write_db $results/5_3_fillcell.odb
