@@ -91,3 +91,8 @@ tag_fill_margin,l1d_tag,route,0.71,,11.86,,0,,,df0a876,"36 ps flow-mode margin o
 tag_slew_rounds,l1d_tag,route,17.53,,11.94,,0,5416,24718,12cafbc,"slew step repeated up to three rounds; make signoff from a clean checkout: SIGNOFF PASS +17.5 / +11.9 ps; base flat setup +5.6 ps, flat hold -0.3 ps (st_data[52]); l1d_flat_margin"
 top_on_tag_margin,l1d,route,6.78,,12.33,,0,6245,17477,12cafbc,"base top laid out again on the new tag views; SIGNOFF PASS +6.8 / +12.3 ps; l1d_flat_margin"
 final_top_on_tag_margin,l1d_final,route,30.70,,-1.15,,0,5592,17484,12cafbc,"final top laid out again on the new final tag views; SIGNOFF FAIL: hold -1.1 ps (st_be[11]), slew 0.354 ns (u_tag/rl3_data[172]); flat setup -2.4 ps into bank 3; l1d_flat_margin"
+tag_final_port_slew_first,l1d_tag_final,route,-0.24,,15.05,,0,,27482,,"slew step of its own with the output ports held to 0.32 ns; 0 slew violations, setup -0.24 ps at rl3_data[146] behind a new slew buffer (flow); setup repair added; l1d_top_trim"
+tag_final_port_slew,l1d_tag_final,route,19.63,,8.51,,0,5932,27482,b7f388f,"setup repaired in each slew round, two rounds (flow +5.22 / +15.05 ps); SIGNOFF PASS +19.6 / +8.5 ps; utilization 48.0%; l1d_top_trim"
+top_input_hold,l1d,route,6.70,,12.44,,0,6277,17477,189661e,"core inputs 13 ps early for the trim step's hold repair; SIGNOFF PASS +6.7 / +12.4 ps; flat setup +7.5 ps, flat hold +9.6 ps (was -0.3); l1d_top_trim"
+final_top_trim_first,l1d_final,route,0.44,,15.09,,0,,17484,,"final top's trim with budgets read again, core inputs' hold margin, partitions' setup margin and slew rounds, on the final tag views of 12cafbc: 8 slew violations at u_tag/rl3_data pins left after three rounds (flow, with the 50 ps partition margin); l1d_top_trim"
+final_top_trim,l1d_final,route,23.31,,12.44,,0,5245,17484,681e76e,"the same on the new final tag views, no slew violation (flow +1.09 / +13.33 ps with the margins); SIGNOFF PASS +23.3 / +12.4 ps; flat setup +11.7 ps, flat hold +4.1 ps; l1d_top_trim"
