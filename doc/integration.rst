@@ -297,28 +297,28 @@ power, so the top's power counts its own cells alone.
      - run
      - estimate because of
    * - flat insertion delay and skew
-     - 544.8 ps, 69.3 ps; final revision 533.7 ps, 67.9 ps
-     - ``make signoff`` of ``12cafbc``, flat analysis
+     - 544.8 ps, 69.3 ps; final revision 495.2 ps, 72.8 ps
+     - own checks on the layouts of ``681e76e``, flat analysis
      -
    * - flat setup at the slow corner
-     - +5.6 ps, final revision -2.4 ps (a miss, into bank 3)
-     - ``make signoff`` of ``12cafbc``, flat analysis
+     - +7.5 ps, final revision +11.7 ps
+     - own checks on the layouts of ``681e76e``, flat analysis
      - SRAM timing
    * - flat hold at the slow and fast corners
-     - +42.1 ps, -0.3 ps (a miss, at ``st_data[52]``); final revision +29.0 ps, +1.7 ps
-     - ``make signoff`` of ``12cafbc``, flat analysis
+     - +42.1 ps, +9.6 ps; final revision +41.5 ps, +4.1 ps
+     - own checks on the layouts of ``681e76e``, flat analysis
      - SRAM timing
    * - sign-off setup and hold, top
-     - +6.8 ps, +12.3 ps; final revision +30.7 ps, -1.1 ps (a miss, at ``st_be[11]``)
-     - ``make signoff`` of ``12cafbc``
+     - +6.7 ps, +12.4 ps; final revision +23.3 ps, +12.4 ps
+     - sign-off runs on the layouts of ``681e76e``
      - the partitions' abstracts
    * - sign-off setup and hold, data bank
      - +6.1 ps, +12.2 ps
-     - ``make signoff`` of ``12cafbc``
+     - sign-off runs on the layouts of ``681e76e``
      - SRAM timing
    * - sign-off setup and hold, tag partition
-     - +17.5 ps, +11.9 ps; final revision +17.6 ps, +7.8 ps
-     - ``make signoff`` of ``12cafbc``
+     - +17.5 ps, +11.9 ps; final revision +19.6 ps, +8.5 ps
+     - sign-off runs on the layouts of ``681e76e``
      - SRAM timing
    * - static IR drop of every level
      - see `Power`_
@@ -326,7 +326,7 @@ power, so the top's power counts its own cells alone.
      - SRAM power, and at the top the partitions' abstracts
    * - sign-off power of the bank, the tag partition and the block
      - 57.5, 29.1 and 266.6 mW
-     - ``make signoff`` of ``12cafbc``
+     - sign-off runs on the layouts of ``681e76e``
      - SRAM power; the block's figure counts each partition with its own run
    * - power of one data SRAM and of one check-bit SRAM
      - 4.30 and 2.59 mW
@@ -341,17 +341,21 @@ The flat analysis reads every level's netlist and parasitics, not the
 abstracts. The timing models of the partitions and of the block hold
 nominal delays, and a level that times through them derates none of their
 setup arcs, while the flat analysis derates the paths behind each input.
-Behind bank 3's injection inputs that difference is 44 ps, so the base
-top's layout keeps 50 ps more setup at every partition input (run
-``top_trim``), and the tag partition's layout keeps 36 ps more setup at its
-fill and castout inputs (specification, Partition budgets). A chip that
-times the block by its model should keep a similar margin at the block's
-inputs, and a similar hold margin: the store inputs' budget counts from a
-register clock pin inside the tag partition, and the base revision's flat
-hold misses by 0.3 ps at ``st_data[52]`` at the fast corner. The worst flat
-setup end of the base revision is the input ``st_addr[33]`` at +5.6 ps,
-and the final revision misses by 2.4 ps from ``u_core_regs.configured``
-into bank 3's castout stage.
+Behind bank 3's injection inputs that difference is 44 ps, so both tops'
+layouts keep 50 ps more setup at every partition input (run ``top_trim``
+and the final top's trim step), and the tag partition's layout keeps 36 ps
+more setup at its fill and castout inputs (specification, Partition
+budgets). The port budgets count from the register clock pin nearest the
+mean clock arrival, which in the flat analysis lies inside the tag
+partition and is derated early, so the flat analysis read a store input's
+hold 12.6 ps worse than the top's own timing; both tops' layouts repair the
+core inputs' hold with the inputs 13 ps early. A chip that times the block
+by its model should keep similar margins at the block's inputs, and at its
+outputs: the outputs' budgets have the same reference, and the final
+revision's worst flat hold end is the output ``ld1_ret_data[228]`` at
++4.1 ps. The worst flat setup end of the base revision is the input
+``st_addr[33]`` at +7.5 ps, and of the final revision ``ln_ready`` at
++11.7 ps.
 
 Revisions
 ---------

@@ -777,6 +777,16 @@ more at the banks in the flat analysis, and the bank's layout missed setup
 by 93 ps and did not route clean with 40 ps added to every input. Sign-off
 times the partitions against the budgets above.
 
+The block's own port budgets count from the register clock pin nearest the
+mean clock arrival. In the flat analysis that pin lies inside ``u_tag``,
+whose clock path there is derated early, while the top's layout and its
+sign-off take one of the top's own registers. The flat analysis read a
+store input's hold 12.6 ps worse than the top's sign-off, so the layouts of
+both tops repair the hold of the core inputs with those inputs launched
+13 ps early, and they keep 50 ps more setup at every partition input, for
+the derate of the path inside the partition. Sign-off times the block
+against its budgets as given.
+
 Clock insertion and skew
 ~~~~~~~~~~~~~~~~~~~~~~~~
 

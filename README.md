@@ -14,55 +14,60 @@ return queues, APB registers). The specification is in
 
 <img src="doc/images/l1d_routed.png" width="420" alt="routed top: the west strip, four data banks stacked north to south with the channels between them, the shorter tag partition east of the column's middle with the top's own areas beside its ends, and the M8 and M9 supply straps over all">
 
-The picture is the routed base top of commit `2bae895` drawn from its GDS
-(`make doc/images/l1d_routed.png`): the west strip with the top's logic,
+The picture is the routed base top of the layouts of commit `681e76e`,
+drawn from its GDS (`make doc/images/l1d_routed.png`): the west strip with the top's logic,
 the four banks, the three channels and the vertical channel that carry the
 top's wires, the tag partition across the middle of the column with the
 top's own areas beside its ends, and the top's supply straps, M8 every 5.4
-um and M9 every 10.8 um. The routed data bank is in
-[doc/images/l1d_bank_routed.png](doc/images/l1d_bank_routed.png), the final
-drop's tag partition in
-[doc/images/l1d_tag_final_routed.png](doc/images/l1d_tag_final_routed.png)
-and the top's floorplan in [doc/images/l1d_floorplan.png](doc/images/l1d_floorplan.png),
-drawn from earlier layouts (commits `cd566ba` and `1f82098`).
+um and M9 every 10.8 um. The final drop's routed tag partition, from the
+same layouts, is in
+[doc/images/l1d_tag_final_routed.png](doc/images/l1d_tag_final_routed.png);
+the routed data bank in
+[doc/images/l1d_bank_routed.png](doc/images/l1d_bank_routed.png) and the
+top's floorplan in [doc/images/l1d_floorplan.png](doc/images/l1d_floorplan.png)
+are drawn from earlier layouts (commits `cd566ba` and `1f82098`).
 
-**Status: not signed off.** One `make signoff SIGNOFF_RECORD=--record`
-from a clean checkout of commit `12cafbc` in an empty build folder gave
-SIGNOFF PASS at `l1d_bank`, `l1d_tag`, `l1d_tag_final` and `l1d`, and
-SIGNOFF FAIL at `l1d_final` (hold -1.1 ps at the fast corner, slew 0.354
-ns against 0.32 at `u_tag/rl3_data[172]`); of the own checks, the flat timing
-failed in both revisions (base: hold -0.3 ps at the fast corner, setup
-+5.6 ps; final: setup -2.4 ps at the slow corner) and so did the final tag
-partition's utilization (47.98% against 48.0 to 53.5%); the other own
-checks passed as listed below. Each miss
-stands in [signoff/pending](signoff/pending) with its figure and cause,
-and the run is recorded in
-[runs/l1d_flat_margin.rst](runs/l1d_flat_margin.rst). In that run the
-lock check found no locked limits beside the clean checkout (N/A);
-`signoff run --only lock` on every level in the working tree passed. Two
+**Status: not signed off.** On the layouts of commit `681e76e`, made in
+one working build folder, every level of both revisions gave SIGNOFF PASS
+in its own sign-off run, and every own check of both revisions passed. Those
+runs were made one or two levels at a time in that folder, not as one
+`make signoff` from a clean checkout in an empty build folder, which is
+the run that signs the design off; that run has not been made on these
+commits. The last one, of commit `12cafbc`
+([runs/l1d_flat_margin.rst](runs/l1d_flat_margin.rst)), failed at
+`l1d_final` (hold -1.1 ps, slew 0.354 ns) and in the flat timing of both
+revisions and the final tag partition's utilization; the layout steps
+that mend them, and the runs on their layouts, are in
+[runs/l1d_top_trim.rst](runs/l1d_top_trim.rst). The pending list
+([signoff/pending](signoff/pending)) is empty, since no check fails. The
+lock check passed in every level's run, which ran in the working tree. Two
 revisions are built: the base (A0) and the final drop with fill
 forwarding, whose RTL and bench are the patches in [eco/](eco/). Release
 1.0 was made from commit `1675597`
 ([runs/release_1.0.rst](runs/release_1.0.rst)).
 
-| level | outline (die, um) | whole sign-off run (`12cafbc`) | setup / hold, extracted (ps) | static IR drop |
+| level | outline (die, um) | whole sign-off run (layouts of `681e76e`) | setup / hold, extracted (ps) | static IR drop |
 |---|---|---|---|---|
-| `l1d_bank` (both revisions) | 195.426 x 100.440 (core 2.160 0.270 193.266 100.170) | SIGNOFF PASS, 27 checks passed | +6.1 / +12.2 (estimate at SRAM pins) | 0.61% (estimate) |
-| `l1d_tag` | 49.464 x 345.060 (core 2.160 0.270 47.304 344.790) | SIGNOFF PASS, 27 checks passed | +17.5 / +11.9 (estimate at SRAM pins) | 0.40% (estimate) |
-| `l1d` | 300.078 x 463.860 (core 1.080 1.080 298.998 462.780) | SIGNOFF PASS, 28 checks passed | +6.8 / +12.3 (estimate: partitions' views) | 1.54% (estimate) |
-| `l1d_tag_final` | base outline | SIGNOFF PASS, 28 checks passed | +17.6 / +7.8 (estimate at SRAM pins) | 0.40% (estimate) |
-| `l1d_final` | base outline | **SIGNOFF FAIL**, 27 passed, slack and electrical failed | +30.7 / **-1.1** (estimate: partitions' views) | 1.54% (estimate) |
+| `l1d_bank` (both revisions) | 195.426 x 100.440 (core 2.160 0.270 193.266 100.170) | SIGNOFF PASS, 28 checks passed | +6.1 / +12.2 (estimate at SRAM pins) | 0.61% (estimate) |
+| `l1d_tag` | 49.464 x 345.060 (core 2.160 0.270 47.304 344.790) | SIGNOFF PASS, 28 checks passed | +17.5 / +11.9 (estimate at SRAM pins) | 0.40% (estimate) |
+| `l1d` | 300.078 x 463.860 (core 1.080 1.080 298.998 462.780) | SIGNOFF PASS, 29 checks passed | +6.7 / +12.4 (estimate: partitions' views) | 1.54% (estimate) |
+| `l1d_tag_final` | base outline | SIGNOFF PASS, 29 checks passed | +19.6 / +8.5 (estimate at SRAM pins) | 0.40% (estimate) |
+| `l1d_final` | base outline | SIGNOFF PASS, 30 checks passed | +23.3 / +12.4 (estimate: partitions' views) | 1.54% (estimate) |
 
 Figures marked as estimates rest on the SRAMs' typical-only timing and
 power views or, at the top, on the partitions' abstracts: the SRAMs'
 clock-to-output and setup at the slow and fast corners (derated by 10%),
 SRAM power, and therefore the IR drop and every slack on a path that
 touches an SRAM or crosses a partition's pins at the top. Every figure in
-this section and the next comes from the `make signoff` run of `12cafbc`
-above (sign-off figures in [runs/signoff.csv](runs/signoff.csv), summary
-excerpt in [runs/l1d_flat_margin.rst](runs/l1d_flat_margin.rst)) unless a
-run is named. The release bars (`--release`) were last run on the layouts
-of commit `fa5b9bf`, not on these.
+this section and the next comes from the sign-off runs and own checks on
+the layouts of `681e76e` above (sign-off figures in
+[runs/signoff.csv](runs/signoff.csv), written by those runs; the
+own checks' lines in [runs/l1d_top_trim.rst](runs/l1d_top_trim.rst))
+unless a run is named. The data bank's and the base tag partition's
+layouts are made from the same inputs as in the `make signoff` run of
+`12cafbc`, and their runs gave that run's figures. The release bars
+(`--release`) were last run on the layouts of commit `fa5b9bf`, not on
+these.
 
 ## Targets and results
 
@@ -70,15 +75,15 @@ of commit `fa5b9bf`, not on these.
 |---|---|---|---|---|
 | load throughput, random aligned hits | at least 1.75 loads per cycle | 1.876 | 1.876 | bench `test=workload`, sign-off runs |
 | load latency without conflicts | at most 7 cycles | 7 | 7; forwarded loads 7 (634 forwarded) | bench, sign-off runs |
-| setup, slow corner, 5% OCV, 35 ps, extracted | 0 ps | bank +6.1, tag +17.5, top +6.8 ps | tag +17.6, top +30.7 ps | sign-off runs |
-| hold, fast corner, extracted | 0 ps | bank +12.2, tag +11.9, top +12.3 ps | tag +7.8, top **-1.1 ps (miss)** at `st_be[11]`, 4 endpoints | sign-off runs |
+| setup, slow corner, 5% OCV, 35 ps, extracted | 0 ps | bank +6.1, tag +17.5, top +6.7 ps | tag +19.6, top +23.3 ps | sign-off runs |
+| hold, fast corner, extracted | 0 ps | bank +12.2, tag +11.9, top +12.4 ps | tag +8.5, top +12.4 ps | sign-off runs |
 | static IR drop | 0.75% per partition, 1.75% top | bank 0.61%, tag 0.40%, top 1.54% (estimates: SRAM power) | tag 0.40%, top 1.54% | sign-off runs |
 | global-route overflow | none short of free tracks | not read on this build; every level routed with no router violation, and sign-off passed routing and DRC | same | runs `l1d_closure`, `tag_final_split` for the earlier figures |
-| clock insertion, flat | at most 595 ps | 544.8 ps | 533.7 ps | `make check-clock-tree` (`CHECK_REVISION=final` for the final) |
-| clock skew, flat | at most 100 ps | 69.3 ps | 67.9 ps | same |
-| flat timing, whole hierarchy | 0 ps | setup +5.6 ps at the slow corner (`st_addr[33]`, top only; fill and castout inputs +50.9 ps or more); **hold -0.3 ps (miss)** at the fast corner, `st_data[52]` into the store buffer, both modes; hold +42.1 ps (slow); `scan_en` hold in shift +50.9 ps at the `clk` and +332.8 ps at the `pclk` registers (fast; shift mode from `make -k own-checks` on copies of the same layouts) | **setup -2.4 ps (miss)** at the slow corner, `u_core_regs.configured` into bank 3; hold +29.0 ps (slow), +1.7 ps (fast), both modes; `scan_en` hold in shift +23.3 / +387.5 ps (fast) | `make check-flat-timing` |
+| clock insertion, flat | at most 595 ps | 544.8 ps | 495.2 ps | `make check-clock-tree` (`CHECK_REVISION=final` for the final) |
+| clock skew, flat | at most 100 ps | 69.3 ps | 72.8 ps | same |
+| flat timing, whole hierarchy | 0 ps | setup +7.5 ps at the slow corner (`st_addr[33]`, top only); hold +42.1 ps (slow) and +9.6 ps (fast, `st_data[72]` into the store buffer), both modes; `scan_en` hold in shift +51.0 ps at the `clk` and +332.9 ps at the `pclk` registers (fast) | setup +11.7 ps at the slow corner (`ln_ready`); hold +41.5 ps (slow), +4.1 ps (fast, the output `ld1_ret_data[228]`), both modes; `scan_en` hold in shift +61.2 / +480.0 ps (fast) | `make check-flat-timing` |
 | utilization, data bank | 50% | 49.2% | shared | `make check-utilization` |
-| utilization, tag partition | 45% base, 53% final | 43.9% | **47.98% (miss)**, 48.0 to 53.5% allowed | `make check-utilization-l1d_tag_final` |
+| utilization, tag partition | 45% base, 53% final | 43.9% | 48.0% (6,025 of 12,553 um2; 48.0 to 53.5% allowed): at the lower bound, 5 points under the target, since the outline was set by routing | `make check-utilization-l1d_tag_final` |
 | die area goals | bank 19,430 to 19,830 um2, tag 16,200 to 17,250 um2 | 19,629 and 17,068 um2 | 17,068 um2 | sign-off runs (goals) |
 | pins against the base | every pin kept | | bank 1,981 of 1,981, tag 4,538 of 4,538, top 1,779 of 1,779 | `make check-pins` |
 | tag SRAM places against the base | unchanged | | 8 of 8 | `make check-final-macros` |
@@ -89,7 +94,7 @@ of commit `fa5b9bf`, not on these.
 | scan chains | at most 1,000 flops | 48 of 48 chains of the routed top shifted through the partitions' chains, 24,053 flops, longest 987; bank 8 chains, 2,609 flops, longest 327; tag 8 chains, 6,575 flops, longest 822 | tag 8 chains, 7,634 flops, longest 955; 48 of 48 chains of the final top, 25,112 flops, longest 987 | `make check-scan` |
 | equivalence, synthesized netlist against RTL | proved | bank, tag, top EQUIVALENT | tag, top EQUIVALENT against the patched RTL | `make equiv` |
 | coverage | 90% of lines and branches | bank 100 / 100%, tag 98.9 / 96.0%, top 98.3 / 95.5% | tag 99.0 / 96.2%, top 98.4 / 95.6% | sign-off runs |
-| mutants, all / control | 85% / 70% per level | bank 100 / 90%, tag 96.7 / 80%, top 96.7 / 90% | tag 96.7 / 80%, top 93.3 / 90% | sign-off runs |
+| mutants, all / control | 85% / 70% per level | bank 100 / 90%, tag 96.7 / 80%, top 96.7 / 95% | tag 96.7 / 80%, top 93.3 / 95% | sign-off runs |
 
 The runs behind these figures are recorded in [runs/](runs/): the
 closure of the base in [runs/l1d_closure.rst](runs/l1d_closure.rst) and
@@ -106,7 +111,7 @@ all runs in [runs/runs.csv](runs/runs.csv) and the sign-off figures in
 |---|---|---|---|
 | `l1d_bank` (x4) | 14,743 | 20,000 | 21,870 |
 | `l1d_tag` | 24,718 | 20,000 | 39,118 |
-| `l1d_tag_final` | 27,482 | 23,500 | 40,433 |
+| `l1d_tag_final` | 27,482 | 23,500 | 40,455 |
 | `l1d` own | 17,477 | 17,000 | |
 | `l1d_final` own | 17,484 | 17,000 | |
 | total, base | 101,167 | about 110,000 | |
@@ -162,49 +167,43 @@ for `bridge_reset`, `reset_pulse` and `mixed_errors` on the RTL of release
 1.0); constraints by mode, with the hold of `scan_en` checked at both
 clocks' scan flip-flops in `shift`; the floorplans at the outline targets,
 pins, power grids, clock trees and scan of every level; SIGNOFF PASS at
-`l1d_bank`, `l1d_tag`, `l1d_tag_final` and `l1d` in one `make signoff`
-from a clean checkout of `12cafbc`; the equivalence of every level's
-synthesized netlist with its RTL, the final levels' with the patched RTL,
-in `make signoff`; the base top's flat setup (+5.6 ps); every own check of
-both revisions but the two below, each seen to fail on a bad input (`make
-own-checks-selftest`, `make check-pins-selftest`; the flat analysis's
-`scan_en` checks on the constraints of release 1.0); the pin comparison
-between the revisions (every pin kept, in that run).
+every level of both revisions in its own run on the layouts of `681e76e`;
+the equivalence of every level's synthesized netlist with its RTL, the
+final levels' with the patched RTL (`make equiv` in the same build); the
+flat timing of both revisions
+(setup +7.5 and +11.7 ps, hold +9.6 and +4.1 ps at the fast corner) and
+every other own check of both revisions on the same layouts, each seen to
+fail on a bad input (`make own-checks-selftest`, `make
+check-pins-selftest`; the flat analysis's `scan_en` checks on the
+constraints of release 1.0); the pin comparison between the revisions
+(every pin kept).
 
 Open:
 
-- The design is not signed off. In the `make signoff` run of `12cafbc`,
-  each miss listed in [signoff/pending](signoff/pending):
-  - `l1d_final` SIGNOFF FAIL: hold -1.1 ps at the fast corner in both
-    modes, `st_be[11]` into the store buffer (4 endpoints, 3.3 ps in
-    all), and slew 0.354 ns against 0.32 at the slow corner at
-    `u_tag/rl3_data[172]` and the top's wire buffer behind it (8 pins);
-    the final top was laid out again on the new final tag partition;
-  - flat hold of the base top: -0.3 ps at the fast corner, `st_data[52]`
-    into the store buffer (2 endpoints). The store inputs' budget counts
-    from a register clock pin inside the tag partition, whose clock path
-    the flat analysis derates early while the top's layout times it from
-    the partition's nominal view; the top's own sign-off reads +12.3 ps;
-  - flat setup of the final top: -2.4 ps at the slow corner,
-    `u_core_regs.configured` into bank 3's castout stage, through two
-    hold buffers behind the bank's pin, the same cause at a bank input;
-  - utilization of the final tag partition: 47.98% against 48.0 to
-    53.5%. The outline was set by routing in the base and final drop
-    alike, and cells are not added to reach a size.
-- The hand-off views (`make handoff`) were not collected from the layouts
-  of `12cafbc`, and the release bars were not run on them.
+- The design is not signed off: one `make signoff` from a clean checkout
+  in an empty build folder has not been run on these commits. The
+  per-level runs above were made in one working build folder, one or two
+  levels at a time (about three hours of layouts and runs in all; a whole
+  `make signoff` takes about 5.5 hours).
+- The final tag partition's utilization is 48.0%, at the lower bound of
+  the band that the project's check allows (48.0 to 53.5%) and 5 points
+  under the requirements' 53%: the outline was set by routing in the base
+  and final drop alike, and cells are not added to reach a size.
+- The hand-off views (`make handoff`) were not collected from these
+  layouts, and the release bars were not run on them.
 - Surviving mutants, each left with a reason and no test that catches it:
   - both tops: mutant 29 (the reset of the APB side's acknowledge
     synchronizer stuck inactive), which by reasoning, not proof, can at
     most keep the bridge busy one cycle after an APB reset, and the length
-    of an access is not specified; control mutants 103 and 104 in
-    `l1d_tag_req_queue` (the clear of a load queue's `held_age` stuck,
-    and `accept` stuck at 1 for the store queue's age); 103 survived for
-    the first time in the run of `12cafbc` and has no test yet;
+    of an access is not specified; control mutant 104 in
+    `l1d_tag_req_queue` (`accept` stuck at 1 for the store queue's age).
+    control mutant 103 (the clear of a load queue's `held_age` stuck)
+    survived in the base top's run of `12cafbc` and is not listed as a
+    survivor in its run on these layouts, with the same RTL and bench; it
+    has no test of its own;
   - final top: mutant 19, bit 2 of WAY_DISABLE's core-reset value
-    inverted in `l1d_core_regs`, first seen surviving in the run of
-    `12cafbc`, with no test yet (the mutant of that number in earlier runs
-    was the core-in-reset hold of 44 cycles in place of 40);
+    inverted in `l1d_core_regs`, with no test yet (it survived in the run
+    of `12cafbc` too);
   - bank: control mutants 96 and 108 in `l1d_bank_sub.sv`;
   - tag partitions: mutant 31 (32 in the final drop) and control mutants
     95, 98, 100 and 108 (110), all in logic that the repairs did not touch.
