@@ -198,6 +198,11 @@ files identical), ``check-cells-final`` and
 ``runs/l1d_flat_margin.rst`` but for the flat timing above: insertion
 544.8 ps, skew 69.3 ps, scan 48 of 48 chains, 24,053 flops, longest 987.
 
+``make handoff REVISION=base`` and ``REVISION=final`` collected 33 views
+of each revision from these layouts. ``.ci/run`` passed on a clean clone of
+``ffdd800`` with an empty home in 43 minutes, on 6 cores beside the final
+top's sign-off run.
+
 Not done on these layouts: one ``make signoff`` from a clean checkout in
-an empty build folder (the layouts and runs above took about three hours, one or two at a
-time in the working build), the hand-off views, and the release bars.
+an empty build folder (the layouts and runs above took about three hours,
+one or two at a time in the working build), and the release bars.

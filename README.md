@@ -189,8 +189,9 @@ Open:
   the band that the project's check allows (48.0 to 53.5%) and 5 points
   under the requirements' 53%: the outline was set by routing in the base
   and final drop alike, and cells are not added to reach a size.
-- The hand-off views (`make handoff`) were not collected from these
-  layouts, and the release bars were not run on them.
+- The release bars were not run on these layouts. Their hand-off views
+  were collected (`make handoff REVISION=base` and `REVISION=final`, 33
+  views each in `build/handoff/`).
 - Surviving mutants, each left with a reason and no test that catches it:
   - both tops: mutant 29 (the reset of the APB side's acknowledge
     synchronizer stuck inactive), which by reasoning, not proof, can at
@@ -224,8 +225,9 @@ time beside them, synthesis and the cell report, both partitions' flow
 through global placement with the bank's equivalence check against the
 RTL, the early constraint checks of every level (the partitions on their
 placed layouts, whose scan chains are stitched) and the floorplan check of
-the placed bank. It passed in 33 minutes on a clean clone of `12cafbc`,
-with an empty home, on 6 cores beside a sign-off run.
+the placed bank. It passed in 43 minutes on a clean clone of `ffdd800`
+(the commits after it change records and documents alone), with an empty
+home, on 6 cores beside a sign-off run.
 
 `make signoff` proves every level's synthesized netlist equal to its RTL
 (`make equiv`, the final levels against the patched RTL), takes every
