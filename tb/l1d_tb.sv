@@ -3356,7 +3356,12 @@ module l1d_tb;
     line_t filler;
     line_t copied;
     line_t twice[$];
+    line_t hot[2][$];
+    line_t copies[$];
     beat_t beat;
+    int    first;
+    int    second;
+    int    waited;
 
     l2_directed = 1;
     for (int k = 0; k < 4; k++) begin
@@ -3389,6 +3394,67 @@ module l1d_tb;
       case_end();
     end
     l2_directed = 0;
+
+    // Both load ports hit in every cycle, so a victim lookup waits for its
+    // forced tag cycle and both copies are complete before either looks up.
+    // The first beats take the entries in order, so the copy completed first
+    // sits in each entry in turn, with the other copy in each other entry.
+    for (int s = 0; s < 16; s++)
+      for (int p = 0; p < 2; p++)
+        hot[p].push_back(make_line(32'hE620, 4 * s + p));
+    fill_lines(hot[0], ST_EXCLUSIVE, 0);
+    fill_lines(hot[1], ST_EXCLUSIVE, 0);
+    wait_present(hot[0], 3000);
+    wait_present(hot[1], 3000);
+    ret_ready_mode = 0;
+    for (int p = 0; p < 2; p++) begin
+      ld_lines[p] = hot[p];
+      ld_pct[p] = 100;
+      ld_on[p] = 1;
+    end
+    wait_clk(20);
+    l2_directed = 1;
+    for (int k = 0; k < 6; k++) begin
+      first = k / 2;
+      second = (first + 1 + k % 2) % 3;
+      filler = make_line(32'hE630 + k, 8'h82 + 4 * k);
+      copied = make_line(32'hE640 + k, 8'h83 + 4 * k);
+      copies.push_back(copied);
+      case_begin($sformatf("fill_copies entries %0d then %0d", first, second));
+      for (int e = 0; e < 3; e++) begin
+        if (e == first) begin
+          beat = beat_of(copied, 0, 0);
+          beat.state = (k % 2 == 0) ? ST_EXCLUSIVE : ST_MODIFIED;
+        end else if (e == second) begin
+          beat = beat_of(copied, 1, 0);
+          beat.state = ST_SHARED;
+        end else
+          beat = beat_of(filler, 0, 0);
+        beat_directed.push_back(beat);
+      end
+      beat_directed.push_back(beat_of(filler, 1, 1));
+      beat_directed.push_back(beat_of(copied, 1, 1));
+      beat_directed.push_back(beat_of(copied, 0, 1));
+      waited = 0;
+      do begin
+        @(posedge clk);
+        waited++;
+      end while (!(l2_idle() && fills_unnoticed() == 0 && ln_valid !== 1'b1) && waited < 1500);
+      if (waited >= 1500)
+        fail($sformatf("%s: the copies of %h got no fill notice beside loads on both ports", case_name,
+                       copied));
+      // the dropped copy frees its entry after a lookup of its own
+      wait_clk(64);
+      case_end();
+    end
+    l2_directed = 0;
+    stop_traffic();
+    drain(1000);
+    learn_ways(copies);
+    foreach (copies[i])
+      if (!known_way.exists(copies[i]))
+        fail($sformatf("fill_copies: line %h does not return the state of the copy completed first, with both copies waiting for the lookup",
+                       copies[i]));
     check_counters();
   endtask
 

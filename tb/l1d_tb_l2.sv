@@ -212,6 +212,12 @@ module l1d_tb_l2
     if (!presenting && l2_directed && beat_directed.size() != 0) begin
       beat = beat_directed.pop_front();
       beat_slot = -1;
+      // a last beat completes the copy that misses its half, as in the cache
+      if (beat.last)
+        for (int i = 0; i < 3; i++)
+          if (beat_slot < 0 && slot_used[i] && slot_first_taken[i] && slot_line[i] == beat.line &&
+              slot_first_half[i] != beat.half)
+            beat_slot = i;
       for (int i = 0; i < 3; i++)
         if (beat_slot < 0 && (beat.last ? slot_used[i] && slot_first_taken[i] && slot_line[i] == beat.line
                                         : !slot_used[i]))
