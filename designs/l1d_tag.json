@@ -69,7 +69,7 @@
     "instance": "dut.u_tag",
     "plusargs": [
       "+test=workload +seed=1",
-      "+test=latency,store_age,lookup_copy +seed=2",
+      "+test=latency,store_age,lookup_copy,age_order,free_grant +seed=2",
       "+test=stores +seed=3",
       "+test=fills,fill_copies,tag_bits +seed=4",
       "+test=notice,victim_order +seed=5",

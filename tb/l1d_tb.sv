@@ -3351,6 +3351,313 @@ module l1d_tb;
     check_counters();
   endtask
 
+  // A request is granted at once when no other request wants its sub-bank,
+  // however old the requests that wait for other sub-banks.
+  task automatic test_free_grant();
+    line_t  lines[$];
+    line_t  hot[$];
+    line_t  full[$];
+    line_t  fresh[$];
+    line_t  near[2];
+    line_t  apart;
+    store_t store;
+    longint first_at;
+    longint want;
+    int     port0;
+    int     waited;
+
+    for (int b = 0; b < 4; b++)
+      for (int t = 0; t < 2; t++)
+        lines.push_back(make_line(32'hE800 + t, 25 * 4 + b));
+    fill_lines(lines, ST_EXCLUSIVE, 0);
+    wait_present(lines, 2000);
+    learn_ways(lines);
+    ret_ready_mode = 0;
+    clear_counters();
+
+    // Loads of both ports meet on one sub-bank at edge 0, so port 1's load
+    // waits there in cycle 2. Then a load of port 0 to another bank comes at
+    // edge 1, or a full store to another bank at edge 1, or a second load of
+    // port 0 to the same sub-bank at edge 1, which loses cycle 2 to port 1,
+    // and a full store to another bank at edge 2.
+    for (int i = 0; i < 24; i++) begin
+      int kind;
+      bit half;
+      int bank;
+      kind = i % 3;
+      bank = (i / 3) % 4;
+      half = 1'(i / 12);
+      near[0] = lines[2 * bank];
+      near[1] = lines[2 * bank + 1];
+      apart = lines[2 * ((bank + 2) % 4) + 1];
+      case_begin($sformatf("free_grant %0d", i));
+      store.addr = {apart, !half};
+      store.be = 32'hFFFFFFFF;
+      store.data = random_half();
+      @(negedge clk);
+      ld_directed[0].push_back({near[0], half});
+      ld_directed[1].push_back({near[1], half});
+      if (kind == 0)
+        ld_directed[0].push_back({apart, !half});
+      if (kind == 2)
+        ld_directed[0].push_back({near[0], half});
+      @(posedge clk);
+      @(negedge clk);
+      if (kind == 1)
+        st_directed.push_back(store);
+      @(posedge clk);
+      @(negedge clk);
+      if (kind == 2)
+        st_directed.push_back(store);
+      drain(400);
+
+      first_at = ret_events.size() ? ret_events[0].req_at : -1;
+      if (ret_events.size() != ((kind == 1) ? 2 : 3))
+        fail($sformatf("%s: %0d returns, expected %0d", case_name, ret_events.size(), (kind == 1) ? 2 : 3));
+      if (kind != 0 && (st_events.size() != 1 || st_events[0].at != first_at + kind))
+        fail($sformatf("%s: the store's handshake is not at edge %0d", case_name, kind));
+      port0 = 0;
+      foreach (ret_events[k]) begin
+        if (ret_events[k].port)
+          want = 8;
+        else if (port0 == 0)
+          want = 7;
+        else
+          want = (kind == 0) ? 7 : 8;
+        if (ret_events[k].req_at != first_at + ((ret_events[k].port == 0 && port0 == 1) ? 1 : 0))
+          fail($sformatf("%s: load of %h on port %0d not at its edge", case_name, ret_events[k].addr,
+                         ret_events[k].port));
+        else if (ret_events[k].at - ret_events[k].req_at != want)
+          fail($sformatf("%s: load of %h on port %0d returned %0d cycles after its request, expected %0d",
+                         case_name, ret_events[k].addr, ret_events[k].port,
+                         ret_events[k].at - ret_events[k].req_at, want));
+        if (!ret_events[k].port)
+          port0++;
+      end
+      case_end();
+    end
+    wait_clk(16);
+    apb_expect(REG_LOSE_STORE, 0, '1);
+    apb_expect(REG_LOSE_LOAD0, 8, '1);
+    apb_expect(REG_LOSE_LOAD1, 24, '1);
+
+    // Castouts and reloads in bank 3, one line at a time, beside loads and
+    // stores that contend for the sub-banks of bank 0 in every cycle, so that
+    // an older load or store nearly always waits there. Nothing else wants
+    // bank 3, so neither requester may lose a cycle.
+    for (int s = 0; s < 8; s++)
+      hot.push_back(make_line(32'hE820, 4 * s));
+    for (int s = 0; s < 4; s++)
+      for (int t = 0; t < 4; t++)
+        full.push_back(make_line(32'hE840 + t, 4 * s + 3));
+    for (int s = 0; s < 4; s++)
+      for (int t = 0; t < 2; t++)
+        fresh.push_back(make_line(32'hE860 + t, 4 * s + 3));
+    fill_lines(hot, ST_EXCLUSIVE, 0);
+    fill_lines(full, ST_MODIFIED, 0);
+    wait_present(hot, 3000);
+    wait_present(full, 3000);
+    learn_ways(hot);
+    clear_counters();
+    set_pool(hot);
+    ld_pct[0] = 100;
+    ld_pct[1] = 100;
+    st_pct = 60;
+    st_partial_pct = 0;
+    ld_on[0] = 1;
+    ld_on[1] = 1;
+    wait_clk(20);
+    foreach (fresh[i]) begin
+      fill_one(fresh[i]);
+      waited = 0;
+      while (!(cur_inc.exists(fresh[i]) && inc_noticed[cur_inc[fresh[i]]]) && waited < 1000) begin
+        @(posedge clk);
+        waited++;
+      end
+      if (waited >= 1000)
+        fail($sformatf("free_grant: no fill notice of %h", fresh[i]));
+    end
+    stop_traffic();
+    drain(2000);
+    wait_clk(16);
+    apb_expect(REG_LOSE_CASTOUT, 0, '1);
+    apb_expect(REG_LOSE_RELOAD, 0, '1);
+
+    // A reload in bank 3 beside a castout read that waits in bank 0. Both
+    // ports load half 0 of bank 0 lines, so the castout read of a victim's
+    // half 0 waits there for the loads ahead of it. The victim's evict notice
+    // is released at a sweep of offsets from the last beat of a line that
+    // goes to an invalid way in bank 3. L2 holds the castouts, so the victims'
+    // own reloads wait, and LOSE_RELOAD must not move until L2 takes them.
+    set_way_disable(4'b1110);
+    hot.delete();
+    full.delete();
+    fresh.delete();
+    for (int r = 0; r < 20; r++) begin
+      full.push_back(make_line(32'hE880, 4 * (40 + r)));
+      fresh.push_back(make_line(32'hE881, 4 * (40 + r)));
+      fresh.push_back(make_line(32'hE882, 4 * (40 + r) + 3));
+    end
+    for (int s = 0; s < 8; s++)
+      hot.push_back(make_line(32'hE883, 4 * (30 + s)));
+    fill_lines(full, ST_MODIFIED, 0);
+    fill_lines(hot, ST_EXCLUSIVE, 0);
+    wait_present(full, 3000);
+    wait_present(hot, 3000);
+    ld_lines[0] = hot;
+    ld_lines[1] = hot;
+    ld_half = 0;
+    l2_directed = 1;
+    for (int r = 0; r < 20; r++) begin
+      bit [31:0] lose_start;
+      bit [31:0] lose_end;
+      line_t     victim_line;
+      line_t     other_line;
+      victim_line = fresh[2 * r];
+      other_line = fresh[2 * r + 1];
+      read_counter(REG_LOSE_RELOAD, lose_start);
+      ld_on[0] = 1;
+      ld_on[1] = 1;
+      ln_hold = 1;
+      co_low_until = 64'h7FFFFFFFFFFFFFFF;
+      wait_clk(8);
+      beat_directed.push_back(beat_of(victim_line, 0, 0));
+      beat_directed.push_back(beat_of(victim_line, 1, 1));
+      waited = 0;
+      while (!(ln_valid === 1'b1 && ln_kind == LN_EVICT) && waited < 400) begin
+        @(posedge clk);
+        waited++;
+      end
+      if (r < 8) begin
+        ln_hold = 0;
+        wait_clk(8 - r);
+      end
+      beat_directed.push_back(beat_of(other_line, 0, 0));
+      beat_directed.push_back(beat_of(other_line, 1, 1));
+      if (r >= 8) begin
+        wait_clk(r - 8);
+        ln_hold = 0;
+      end
+      waited = 0;
+      while (!(cur_inc.exists(other_line) && inc_noticed[cur_inc[other_line]]) && waited < 400) begin
+        @(posedge clk);
+        waited++;
+      end
+      if (waited >= 400)
+        fail($sformatf("free_grant: no fill notice of %h", other_line));
+      wait_clk(24);
+      ld_on[0] = 0;
+      ld_on[1] = 0;
+      wait_clk(24);
+      read_counter(REG_LOSE_RELOAD, lose_end);
+      if (lose_end != lose_start)
+        fail($sformatf("free_grant: LOSE_RELOAD rose by %0d with one reload in bank 3 and castouts held, offset %0d",
+                       lose_end - lose_start, r - 8));
+      co_low_until = 0;
+      drain(2000);
+    end
+    l2_directed = 0;
+    ld_half = 2;
+    check_counters();
+  endtask
+
+  // loads of both ports held back by two partial stores, then granted oldest first
+  task automatic test_age_order();
+    line_t  lines[$];
+    line_t  target;
+    line_t  loaded[2];
+    store_t sent[2];
+    longint store_at[2];
+    longint req_at[2][2];
+    longint latency[2][2];
+    longint expected;
+    int     older;
+    int     found;
+    int     count[2];
+    int     rank;
+
+    for (int b = 0; b < 4; b++)
+      for (int t = 0; t < 3; t++)
+        lines.push_back(make_line(32'hE700 + t, 23 * 4 + b));
+    fill_lines(lines, ST_EXCLUSIVE, 0);
+    wait_present(lines, 2000);
+    learn_ways(lines);
+    ret_ready_mode = 0;
+    clear_counters();
+
+    for (int i = 0; i < 16; i++) begin
+      bit half;
+      int bank;
+      bank = i % 4;
+      half = 1'((i / 4) % 2);
+      older = (i < 8) ? 1 : 0;
+      target = lines[3 * bank];
+      loaded[older] = lines[3 * bank + 1];
+      loaded[!older] = lines[3 * bank + 2];
+      case_begin($sformatf("age_order %0d", i));
+      for (int k = 0; k < 2; k++) begin
+        sent[k].addr = {target, half};
+        sent[k].be = partial_be(i + k);
+        sent[k].data = random_half();
+      end
+
+      // stores at edges 0 and 1, the older port's loads at 1 and 2, the other port's at 2 and 3
+      @(negedge clk);
+      st_directed.push_back(sent[0]);
+      st_directed.push_back(sent[1]);
+      @(posedge clk);
+      @(negedge clk);
+      repeat (2) ld_directed[older].push_back({loaded[older], half});
+      @(posedge clk);
+      @(negedge clk);
+      repeat (2) ld_directed[!older].push_back({loaded[!older], half});
+      drain(400);
+
+      found = 0;
+      foreach (st_events[k])
+        if (found < 2) begin
+          store_at[found] = st_events[k].at;
+          found++;
+        end
+      count = '{0, 0};
+      foreach (ret_events[k]) begin
+        int p;
+        p = ret_events[k].port;
+        if (count[p] < 2) begin
+          req_at[p][count[p]] = ret_events[k].req_at;
+          latency[p][count[p]] = ret_events[k].at - ret_events[k].req_at;
+        end
+        count[p]++;
+      end
+      if (found != 2 || count[0] != 2 || count[1] != 2 || store_at[1] != store_at[0] + 1 ||
+          req_at[older][0] != store_at[0] + 1 || req_at[older][1] != store_at[0] + 2 ||
+          req_at[!older][0] != store_at[0] + 2 || req_at[!older][1] != store_at[0] + 3)
+        fail($sformatf("%s: handshakes not at edges 0 and 1 for the stores, 1 and 2 for port %0d, 2 and 3 for port %0d",
+                       case_name, older, !older));
+      else
+        for (int p = 0; p < 2; p++)
+          for (int n = 0; n < 2; n++) begin
+            // The second store is granted at edge 4 and keeps loads of its
+            // row off the sub-bank up to edge 6, so the loads go one per
+            // cycle from edge 7, oldest first and port 0 first at equal age.
+            // A load returns six edges after its grant.
+            rank = 0;
+            for (int q = 0; q < 2; q++)
+              for (int m = 0; m < 2; m++)
+                if (req_at[q][m] < req_at[p][n] || (req_at[q][m] == req_at[p][n] && q < p))
+                  rank++;
+            expected = store_at[0] + 7 + rank + 6 - req_at[p][n];
+            if (latency[p][n] != expected)
+              fail($sformatf("%s: load %0d on port %0d returned %0d cycles after its request, expected %0d",
+                             case_name, n, p, latency[p][n], expected));
+          end
+      case_end();
+    end
+    wait_clk(16);
+    apb_expect(REG_LOSE_STORE, 32'd32, '1);
+    check_counters();
+  endtask
+
   // two copies of a line, one edge apart, which only a misbehaving L2 sends
   task automatic test_fill_copies();
     line_t filler;
@@ -3869,6 +4176,8 @@ module l1d_tb;
         "lookup_copy":  test_lookup_copy();
         "store_age":    test_store_age();
         "fill_copies":  test_fill_copies();
+        "age_order":    test_age_order();
+        "free_grant":   test_free_grant();
         "log_reset":    test_log_reset();
         "bridge_reset": test_bridge_reset();
         "reset_pulse":  test_reset_pulse();
