@@ -72,7 +72,8 @@ reset between parts, and each part adds 60,000 cycles to the watchdog.
 run parts                                                     seed
 === ========================================================= ======
 1   ``workload``                                              1
-2   ``latency``, ``store_age``, ``lookup_copy``               2
+2   ``latency``, ``store_age``, ``lookup_copy``,              2
+    ``age_order``, ``free_grant``
 3   ``stores``                                                3
 4   ``fills``, ``fill_copies``, ``tag_bits``                  4
 5   ``notice``, ``victim_order``                              5
@@ -144,7 +145,14 @@ part                       stimulus and checks
 ``store_age``              a store and a load that meet at equal age after a partial
                            store's write cycle
 ``lookup_copy``            victim lookups and pending tags beside one busy load port
-``fill_copies``            two copies of a line that complete on consecutive edges
+``fill_copies``            two copies of a line that complete on consecutive edges,
+                           also while both wait for their victim lookups, in every
+                           pair of reload entries
+``age_order``              loads of both ports held off by two partial stores, then
+                           granted oldest first
+``free_grant``             loads, stores, castout reads and reloads on a sub-bank
+                           that no other request wants, beside older requests that
+                           wait elsewhere
 ``tag_bits``               every tag bit high and low in both tag copies
 ``victim_order``           pseudo-LRU order in full sets
 ``log_reset``              UE_LOG reads that meet a core reset
@@ -173,10 +181,11 @@ part                       stimulus and checks
 Arbiter, tag and error-log cases
 --------------------------------
 
-The parts from ``store_age`` to ``log_reset`` check rules whose effect at
-the ports is a single cycle, a single way or a single register read. Their
-expected values are derived below from :doc:`spec` (Requests and
-arbitration, Victim selection) and :doc:`registers`.
+The parts from ``store_age`` to ``log_reset``, and ``age_order`` and
+``free_grant``, check rules whose effect at the ports is a single cycle, a
+single way or a single register read. Their expected values are derived
+below from :doc:`spec` (Requests and arbitration, Victim selection) and
+:doc:`registers`.
 
 ``store_age`` sends a partial store S0, then a store S1 and a load L to the
 same sub-bank, both with their handshakes two edges after S0's. S0 writes in
@@ -210,6 +219,46 @@ on consecutive edges. The filler's last beat leaves no entry free, so both
 last beats wait for the filler's notice. The copy completed first must be
 installed, so the line returns state E or M, and the other is counted in
 FILL_DROPPED. Four cases place the first copy in entry 0 or 1.
+
+A second sweep keeps both load ports busy with hits in every cycle, so that a
+victim lookup waits for its forced tag cycle (:doc:`spec`, Requests and
+arbitration) and both copies are complete before either looks up. Reload entries are taken
+in order, lowest free entry first, so the order of the three first beats
+places the copy completed first in each entry in turn and the other copy in
+each other entry, six cases in all. The copy completed first must be
+installed in every case, and a pair that waits for each other shows as a fill
+notice that never comes. In the directed beats of the L2 model a last beat
+completes the copy that misses its half, as the cache does, so that L2 and
+the cache agree on which copy completed.
+
+``age_order`` sends two partial stores S0 and S1 to one half-line with
+handshakes at edges 0 and 1, and two loads of each of two other lines of the
+same set on the two ports, the older port at edges 1 and 2 and the other
+port at edges 2 and 3. S0 is granted at edge 1. Its write cycle and the cycle
+before it keep S1 and every load off the row, and S1 ranks ahead of the load
+of equal age, so S1 is granted at edge 4 and blocks the loads up to edge 6.
+From edge 7 on the loads are granted one per cycle, oldest first and port 0
+first at equal age, and each returns six edges after its grant. The first
+load of the older port has waited five cycles by then, and the second load
+of a port counts its age while it waits behind the first. Latencies are 12
+and 13 cycles, and a load that is taken for older or younger than it is
+returns early or late. Sixteen cases cover all four banks, both halves and
+either port as the older one. LOSE_STORE must read 2 per case.
+
+``free_grant`` checks that only the sub-banks are contended. In its first
+sweep loads of both ports meet on one sub-bank at edge 0, so port 1's load
+waits in cycle 2. A port 0 load to another bank at edge 1 must return in 7
+cycles, and a full store to another bank at edge 1, or at edge 2 after a
+second port 0 load has lost cycle 2 to port 1, must not lose a cycle.
+LOSE_STORE must read 0, LOSE_LOAD1 one per case and LOSE_LOAD0 one per case
+with a second port 0 load. In the second sweep both ports and the store port contend for
+bank 0 while lines are filled one at a time over dirty victims in bank 3,
+and LOSE_CASTOUT and LOSE_RELOAD must read 0. In the third sweep the castout
+read of a dirty victim waits behind loads on half 0 of bank 0, L2 holds the
+castouts, and a line goes to an invalid way in bank 3. The victim's evict
+notice is released from 8 cycles before to 11 cycles after that line's beats
+are sent, so that its reload request meets the waiting castout read. LOSE_RELOAD must
+not change in any of the 20 cases.
 
 ``tag_bits`` fills 64 lines whose tags are 1 << b and ~(1 << b) for every
 bit b, loads each on both ports, stores to each and evicts them with ways 1
@@ -416,3 +465,13 @@ fault found by an earlier part hides the later checks. The way check of
 ``forward_pair`` can be reached only by a fault in how a way is read or
 reported, since with one way enabled every victim is way 0.
 The figures of the runs are in the run record of the top's mutants.
+
+The second sweep of ``fill_copies``, ``age_order`` and ``free_grant`` answer
+survivors of the tag partition's and the top's mutant checks. Each was seen
+to fail, in both revisions, on copies of the RTL with one fault each: the
+order of every pair of reload entries forced either way (``fill_copies``),
+either slot of load port 0's queue taking a new request's age from the slot
+or counting 3 to 6 (``age_order``), and the arbiter's hold term of every
+pair of requesters that the other runs pass, taken without its valid and
+sub-bank terms (``free_grant``). The survivors that no port can show are
+listed with their reasons in the run record ``mutant_survivors``.
