@@ -92,7 +92,7 @@ Not visible at the ports
   busy after the release and sends its reset values to the core later. An
   access in the first cycle after the release is served at the same edge
   either way, STATUS reads the same, and no time is specified for the
-  sending. A directed part outside the repository placed 30 ps pulses of ``presetn``
+  sending. A directed part, not kept in the bench, placed 30 ps pulses of ``presetn``
   just after a ``clk`` edge and 30 ps before a ``pclk`` edge, four times,
   with one more core-domain read before every other pulse.
   STATUS.CONFIG_PENDING fell 56 or 57 ``clk`` cycles after each pulse
