@@ -298,27 +298,27 @@ power, so the top's power counts its own cells alone.
      - estimate because of
    * - flat insertion delay and skew
      - 544.8 ps, 69.3 ps; final revision 495.2 ps, 72.8 ps
-     - own checks on the layouts of ``681e76e``, flat analysis
+     - own checks in ``make signoff`` of ``4d2a0a8``, flat analysis
      -
    * - flat setup at the slow corner
      - +7.5 ps, final revision +11.7 ps
-     - own checks on the layouts of ``681e76e``, flat analysis
+     - own checks in ``make signoff`` of ``4d2a0a8``, flat analysis
      - SRAM timing
    * - flat hold at the slow and fast corners
      - +42.1 ps, +9.6 ps; final revision +41.5 ps, +4.1 ps
-     - own checks on the layouts of ``681e76e``, flat analysis
+     - own checks in ``make signoff`` of ``4d2a0a8``, flat analysis
      - SRAM timing
    * - sign-off setup and hold, top
      - +6.7 ps, +12.4 ps; final revision +23.3 ps, +12.4 ps
-     - sign-off runs on the layouts of ``681e76e``
+     - ``make signoff`` of ``4d2a0a8`` (layouts of ``681e76e``)
      - the partitions' abstracts
    * - sign-off setup and hold, data bank
      - +6.1 ps, +12.2 ps
-     - sign-off runs on the layouts of ``681e76e``
+     - ``make signoff`` of ``4d2a0a8`` (layouts of ``681e76e``)
      - SRAM timing
    * - sign-off setup and hold, tag partition
      - +17.5 ps, +11.9 ps; final revision +19.6 ps, +8.5 ps
-     - sign-off runs on the layouts of ``681e76e``
+     - ``make signoff`` of ``4d2a0a8`` (layouts of ``681e76e``)
      - SRAM timing
    * - static IR drop of every level
      - see `Power`_
@@ -326,7 +326,7 @@ power, so the top's power counts its own cells alone.
      - SRAM power, and at the top the partitions' abstracts
    * - sign-off power of the bank, the tag partition and the block
      - 57.5, 29.1 and 266.6 mW
-     - sign-off runs on the layouts of ``681e76e``
+     - ``make signoff`` of ``4d2a0a8`` (layouts of ``681e76e``)
      - SRAM power; the block's figure counts each partition with its own run
    * - power of one data SRAM and of one check-bit SRAM
      - 4.30 and 2.59 mW

@@ -1,5 +1,5 @@
 Flat hold, final top's hold and slew: the tops' trim steps and the final tag partition's ports
-===========================================================================================
+==============================================================================================
 
 The layout margin for the flat derate at the tag partition's fill inputs
 (``runs/l1d_flat_margin.rst``) closed the base top's flat setup, and the
@@ -203,6 +203,84 @@ of each revision from these layouts. ``.ci/run`` passed on a clean clone of
 ``ffdd800`` with an empty home in 43 minutes, on 6 cores beside the final
 top's sign-off run.
 
-Not done on these layouts: one ``make signoff`` from a clean checkout in
-an empty build folder (the layouts and runs above took about three hours,
-one or two at a time in the working build), and the release bars.
+One make signoff from a clean checkout
+--------------------------------------
+
+One ``make signoff SIGNOFF_RECORD=--record`` from a clean clone of
+``4d2a0a8`` in an empty build folder, started 00:12 UTC, 2026-12-23, ended
+with exit status 0 at 02:17 (2 hours 5 minutes). The commits after
+``681e76e`` change the bench, records and documents alone, so its layouts
+are made from the same inputs as those above; every figure of its runs
+and own checks equals the figure above, and ``runs/signoff.csv``, which
+its runs wrote again, is unchanged. Its summary
+(``build/signoff-summary.txt``), excerpt::
+
+   sign-off summary of commit 4d2a0a8, 2026-12-23 00:12 UTC
+
+   target                       status    minutes  verdict or first error
+   equiv                        pass            1
+   views-l1d_bank               pass            4
+   views-l1d_tag                pass            6
+   final-l1d                    pass            4
+   views-l1d_tag_final          pass            4
+   signoff-l1d_bank             pass           17  SIGNOFF PASS
+   signoff-l1d_tag              pass           22  SIGNOFF PASS
+   final-l1d_final              pass            4
+   signoff-l1d_tag_final        pass           18  SIGNOFF PASS
+   signoff-l1d                  pass           28  SIGNOFF PASS
+   signoff-l1d_final            pass           28  SIGNOFF PASS
+   check-scan                   pass            6  FIGURE scan_chains_shifted_l1d_bank 8 of 8, 2609 flops, longest 327 (limit 1000)
+   check-reset                  pass            1  FIGURE reset_unknown_controls 0 (limit 0, 10 outputs from cycle 60 to 680)
+   check-reset-netlist          pass            1  FIGURE reset_unknown_controls 0 (limit 0, 10 outputs from cycle 60 to 680)
+   check-utilization            pass            1  FIGURE utilization_l1d_bank_pct 49.2 (target 50, allowed 45.0 to 50.5; ...)
+   check-channels               pass            1  FIGURE top_channel_width_um 10.920 (widest, limit 12.0)
+   check-slvt                   pass            1  FIGURE slvt_share_l1d_bank_pct 0.0 (0 of 21870 cells, limit 25)
+   check-clock-tree             pass            1  FIGURE flat_clock_insertion_ps 544.8 (limit 595)
+   check-flat-timing            pass            1  FIGURE flat_setup_slack_func_SS_ps 7.5 (limit 0)
+   check-cells-outline          pass            1  FIGURE outline_aspect_ratio 1.546 (463.9 um tall, 300.1 um wide; allowed 1.5 to 1.7)
+   check-final-macros           pass            1  FIGURE macros_kept 8
+   check-final-bank             pass            1  FIGURE shared_files_identical 5
+   check-utilization-l1d_tag_final pass         1  FIGURE utilization_l1d_tag_pct 48.0 (target 53, allowed 48.0 to 53.5; ...)
+   check-cells-final            pass            1
+   check-pins                   pass            1  FIGURE pins_kept_l1d_bank 1981 of 1981 (0 changed, 0 removed, 0 added)
+   own-checks-revision-final    pass            9  FIGURE scan_chains_shifted_l1d_bank 8 of 8, 2609 flops, longest 327 (limit 1000)
+
+The last line of each level's run::
+
+   SIGNOFF PASS l1d_bank: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS l1d_tag: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS l1d_tag_final: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS l1d: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+   SIGNOFF PASS l1d_final: 29 passed; not applicable: lock, antenna, rebuilt, faults, record
+
+The lock check found no locked limits beside the clean clone (not
+applicable); ``signoff run signoff/<level>.toml --only lock`` in the
+working tree at ``4d2a0a8`` passed at all five levels (2, 2, 2, 1 and 1
+items). The flat analysis (``check-flat-timing`` and, in
+``own-checks-revision-final``, the final one) and the clock tree gave the
+lines of `After`_ figure for figure: base setup +7.5 ps and hold +9.6 ps,
+final setup +11.7 ps and hold +4.1 ps; insertion 544.8 and 495.2 ps, skew
+69.3 and 72.8 ps.
+
+The runs' mutant checks ran the bench of ``4d2a0a8``, with the parts
+``age_order`` and ``free_grant`` and the second sweep of ``fill_copies``
+(``runs/mutant_survivors.rst``):
+
+=================  ==============  ==============  ===================
+level              all mutants     control         survivors
+=================  ==============  ==============  ===================
+``l1d_bank``       30 of 30        18 of 20        control 96, 108
+``l1d_tag``        30 of 30        20 of 20        none
+``l1d_tag_final``  30 of 30        20 of 20        none
+``l1d``            29 of 30        19 of 20        29; control 104
+``l1d_final``      28 of 30        19 of 20        19, 29; control 104
+=================  ==============  ==============  ===================
+
+Coverage of lines and branches is as before: bank 100 / 100%, tag 98.9 /
+96.0%, final tag 99.0 / 96.2%, top 98.3 / 95.5%, final top 98.4 / 95.6%.
+
+``.ci/run`` passed on another clean clone of ``4d2a0a8`` with an empty home
+in 23 minutes (00:23 to 00:46 UTC, 6 cores), beside the first half of the
+run above.
+
+Not done on these layouts: the release bars (``--release``).

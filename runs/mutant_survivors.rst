@@ -146,5 +146,32 @@ level             run 2 cycles run 4 cycles run 2 (s) all runs (s) longest (s)
 
 Run 2 took 7,763 cycles and run 4 8,669 before (0.16 s and 0.21 s in the
 tag partition's run). The times are wall times on a loaded machine. The
-sign-off command's mutant check itself was not run again, so the new counts
-of caught mutants are not yet in its report.
+sign-off command's mutant checks in the ``make signoff`` run of
+``4d2a0a8`` (``runs/l1d_top_trim.rst``, One make signoff from a clean
+checkout), with this bench, caught 30 of 30 and 20 of 20 control mutants in
+both tag partitions, and left the survivors named above at the bank (96 and
+108) and the tops (29 and 104, and 19 at the final top).
+
+Weaknesses left open
+--------------------
+
+Found while writing these parts, by reasoning and the directed run above;
+none is tested, and none changes the RTL:
+
+- The specification gives no time within which STATUS.CONFIG_PENDING must
+  fall, that is, within which the APB side pushes its values to the core
+  after an APB reset; without one, mutant 29 cannot be caught.
+- In the directed run, a ``presetn`` pulse shorter than a ``clk`` period
+  sent the configuration to the core twice and kept CONFIG_PENDING high
+  for about seven ``pclk`` cycles. The specification neither allows nor
+  forbids this.
+- The arbiter's request ages stop at 7. The specification orders requests
+  by age but says nothing of ages beyond that count, and the bench tests
+  the order only below it.
+- The age of a store queued behind another store, and the order in which
+  two fills to one set are installed, are implied by the specification
+  (Requests and arbitration; Reload write) rather than stated; ``age_order`` and
+  ``fill_copies`` test the reading given in the bench document.
+- The sign-off command's simulator build was seen to fail when the bench's
+  long function ``pool_of``, which takes a ``ref`` argument, was split in
+  two; the bench keeps it whole.

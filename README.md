@@ -27,47 +27,41 @@ the routed data bank in
 top's floorplan in [doc/images/l1d_floorplan.png](doc/images/l1d_floorplan.png)
 are drawn from earlier layouts (commits `cd566ba` and `1f82098`).
 
-**Status: not signed off.** On the layouts of commit `681e76e`, made in
-one working build folder, every level of both revisions gave SIGNOFF PASS
-in its own sign-off run, and every own check of both revisions passed. Those
-runs were made one or two levels at a time in that folder, not as one
-`make signoff` from a clean checkout in an empty build folder, which is
-the run that signs the design off; that run has not been made on these
-commits. The last one, of commit `12cafbc`
-([runs/l1d_flat_margin.rst](runs/l1d_flat_margin.rst)), failed at
-`l1d_final` (hold -1.1 ps, slew 0.354 ns) and in the flat timing of both
-revisions and the final tag partition's utilization; the layout steps
-that mend them, and the runs on their layouts, are in
-[runs/l1d_top_trim.rst](runs/l1d_top_trim.rst). The pending list
-([signoff/pending](signoff/pending)) is empty, since no check fails. The
-lock check passed in every level's run, which ran in the working tree. Two
+**Status: signed off.** One `make signoff` from a clean checkout of
+commit `4d2a0a8` in an empty build folder (2026-12-23, 2 hours 5 minutes)
+gave SIGNOFF PASS at every level of both revisions, and every own check of
+both revisions passed in it, the flat timing included
+([runs/l1d_top_trim.rst](runs/l1d_top_trim.rst), One make signoff from a
+clean checkout). Its layouts are made from the same inputs as those of
+commit `681e76e`: the commits since change the bench, records and
+documents alone. The pending list ([signoff/pending](signoff/pending)) is
+empty. The lock check is not applicable in a clean checkout, which has no
+locked limits beside it; run in the working tree at the same commit, it
+passed at every level. The release bars were not run on these layouts. Two
 revisions are built: the base (A0) and the final drop with fill
 forwarding, whose RTL and bench are the patches in [eco/](eco/). Release
 1.0 was made from commit `1675597`
 ([runs/release_1.0.rst](runs/release_1.0.rst)).
 
-| level | outline (die, um) | whole sign-off run (layouts of `681e76e`) | setup / hold, extracted (ps) | static IR drop |
+| level | outline (die, um) | `make signoff` of `4d2a0a8` | setup / hold, extracted (ps) | static IR drop |
 |---|---|---|---|---|
-| `l1d_bank` (both revisions) | 195.426 x 100.440 (core 2.160 0.270 193.266 100.170) | SIGNOFF PASS, 28 checks passed | +6.1 / +12.2 (estimate at SRAM pins) | 0.61% (estimate) |
-| `l1d_tag` | 49.464 x 345.060 (core 2.160 0.270 47.304 344.790) | SIGNOFF PASS, 28 checks passed | +17.5 / +11.9 (estimate at SRAM pins) | 0.40% (estimate) |
-| `l1d` | 300.078 x 463.860 (core 1.080 1.080 298.998 462.780) | SIGNOFF PASS, 29 checks passed | +6.7 / +12.4 (estimate: partitions' views) | 1.54% (estimate) |
-| `l1d_tag_final` | base outline | SIGNOFF PASS, 29 checks passed | +19.6 / +8.5 (estimate at SRAM pins) | 0.40% (estimate) |
-| `l1d_final` | base outline | SIGNOFF PASS, 30 checks passed | +23.3 / +12.4 (estimate: partitions' views) | 1.54% (estimate) |
+| `l1d_bank` (both revisions) | 195.426 x 100.440 (core 2.160 0.270 193.266 100.170) | SIGNOFF PASS, 27 checks passed | +6.1 / +12.2 (estimate at SRAM pins) | 0.61% (estimate) |
+| `l1d_tag` | 49.464 x 345.060 (core 2.160 0.270 47.304 344.790) | SIGNOFF PASS, 27 checks passed | +17.5 / +11.9 (estimate at SRAM pins) | 0.40% (estimate) |
+| `l1d` | 300.078 x 463.860 (core 1.080 1.080 298.998 462.780) | SIGNOFF PASS, 28 checks passed | +6.7 / +12.4 (estimate: partitions' views) | 1.54% (estimate) |
+| `l1d_tag_final` | base outline | SIGNOFF PASS, 28 checks passed | +19.6 / +8.5 (estimate at SRAM pins) | 0.40% (estimate) |
+| `l1d_final` | base outline | SIGNOFF PASS, 29 checks passed | +23.3 / +12.4 (estimate: partitions' views) | 1.54% (estimate) |
 
 Figures marked as estimates rest on the SRAMs' typical-only timing and
 power views or, at the top, on the partitions' abstracts: the SRAMs'
 clock-to-output and setup at the slow and fast corners (derated by 10%),
 SRAM power, and therefore the IR drop and every slack on a path that
 touches an SRAM or crosses a partition's pins at the top. Every figure in
-this section and the next comes from the sign-off runs and own checks on
-the layouts of `681e76e` above (sign-off figures in
-[runs/signoff.csv](runs/signoff.csv), written by those runs; the
-own checks' lines in [runs/l1d_top_trim.rst](runs/l1d_top_trim.rst))
-unless a run is named. The data bank's and the base tag partition's
-layouts are made from the same inputs as in the `make signoff` run of
-`12cafbc`, and their runs gave that run's figures. The release bars
-(`--release`) were last run on the layouts of commit `fa5b9bf`, not on
-these.
+this section and the next comes from the `make signoff` run of `4d2a0a8`
+above (sign-off figures in [runs/signoff.csv](runs/signoff.csv), written
+by its runs; its summary and the own checks' lines in
+[runs/l1d_top_trim.rst](runs/l1d_top_trim.rst)) unless a run is named.
+The release bars (`--release`) were last run on the layouts of commit
+`fa5b9bf`, not on these.
 
 ## Targets and results
 
@@ -94,7 +88,7 @@ these.
 | scan chains | at most 1,000 flops | 48 of 48 chains of the routed top shifted through the partitions' chains, 24,053 flops, longest 987; bank 8 chains, 2,609 flops, longest 327; tag 8 chains, 6,575 flops, longest 822 | tag 8 chains, 7,634 flops, longest 955; 48 of 48 chains of the final top, 25,112 flops, longest 987 | `make check-scan` |
 | equivalence, synthesized netlist against RTL | proved | bank, tag, top EQUIVALENT | tag, top EQUIVALENT against the patched RTL | `make equiv` |
 | coverage | 90% of lines and branches | bank 100 / 100%, tag 98.9 / 96.0%, top 98.3 / 95.5% | tag 99.0 / 96.2%, top 98.4 / 95.6% | sign-off runs |
-| mutants, all / control | 85% / 70% per level | bank 100 / 90%, tag 96.7 / 80%, top 96.7 / 95% | tag 96.7 / 80%, top 93.3 / 95% | sign-off runs |
+| mutants, all / control | 85% / 70% per level | bank 100 / 90%, tag 100 / 100%, top 96.7 / 95% | tag 100 / 100%, top 93.3 / 95% | sign-off runs |
 
 The runs behind these figures are recorded in [runs/](runs/): the
 closure of the base in [runs/l1d_closure.rst](runs/l1d_closure.rst) and
@@ -166,13 +160,13 @@ for the last three of the final bench, [runs/l1d_repairs.rst](runs/l1d_repairs.r
 for `bridge_reset`, `reset_pulse` and `mixed_errors` on the RTL of release
 1.0); constraints by mode, with the hold of `scan_en` checked at both
 clocks' scan flip-flops in `shift`; the floorplans at the outline targets,
-pins, power grids, clock trees and scan of every level; SIGNOFF PASS at
-every level of both revisions in its own run on the layouts of `681e76e`;
-the equivalence of every level's synthesized netlist with its RTL, the
-final levels' with the patched RTL (`make equiv` in the same build); the
-flat timing of both revisions
+pins, power grids, clock trees and scan of every level; the sign-off:
+SIGNOFF PASS at every level of both revisions in one `make signoff` from a
+clean checkout of `4d2a0a8`, with the equivalence of every level's
+synthesized netlist with its RTL, the final levels' with the patched RTL
+(`make equiv`), the flat timing of both revisions
 (setup +7.5 and +11.7 ps, hold +9.6 and +4.1 ps at the fast corner) and
-every other own check of both revisions on the same layouts, each seen to
+every other own check of both revisions in the same run, each seen to
 fail on a bad input (`make own-checks-selftest`, `make
 check-pins-selftest`; the flat analysis's `scan_en` checks on the
 constraints of release 1.0); the pin comparison between the revisions
@@ -180,11 +174,6 @@ constraints of release 1.0); the pin comparison between the revisions
 
 Open:
 
-- The design is not signed off: one `make signoff` from a clean checkout
-  in an empty build folder has not been run on these commits. The
-  per-level runs above were made in one working build folder, one or two
-  levels at a time (about three hours of layouts and runs in all; a whole
-  `make signoff` takes about 5.5 hours).
 - The final tag partition's utilization is 48.0%, at the lower bound of
   the band that the project's check allows (48.0 to 53.5%) and 5 points
   under the requirements' 53%: the outline was set by routing in the base
@@ -192,22 +181,37 @@ Open:
 - The release bars were not run on these layouts. Their hand-off views
   were collected (`make handoff REVISION=base` and `REVISION=final`, 33
   views each in `build/handoff/`).
-- Surviving mutants, each left with a reason and no test that catches it:
+- Surviving mutants in the `make signoff` run of `4d2a0a8`, each left
+  with a reason and no test that catches it
+  ([runs/mutant_survivors.rst](runs/mutant_survivors.rst)):
   - both tops: mutant 29 (the reset of the APB side's acknowledge
-    synchronizer stuck inactive), which by reasoning, not proof, can at
-    most keep the bridge busy one cycle after an APB reset, and the length
-    of an access is not specified; control mutant 104 in
-    `l1d_tag_req_queue` (`accept` stuck at 1 for the store queue's age).
-    control mutant 103 (the clear of a load queue's `held_age` stuck)
-    survived in the base top's run of `12cafbc` and is not listed as a
-    survivor in its run on these layouts, with the same RTL and bench; it
-    has no test of its own;
+    synchronizer stuck inactive), which by reasoning and a directed run,
+    not proof, only delays the push of the reset values after an APB reset
+    pulse shorter than a `clk` period, for which no time is specified; control
+    mutant 104 in `l1d_tag_req_queue` (`accept` stuck at 1 in the store
+    queue's age write), which only writes into a slot that is empty after
+    the edge the age that a request entering it gets anyway. Control mutant
+    103 (the clear of a load queue's `held_age` stuck) survived in the base
+    top's run of `12cafbc` and in none since, with the same RTL; it has no
+    test of its own;
   - final top: mutant 19, bit 2 of WAY_DISABLE's core-reset value
-    inverted in `l1d_core_regs`, with no test yet (it survived in the run
-    of `12cafbc` too);
-  - bank: control mutants 96 and 108 in `l1d_bank_sub.sv`;
-  - tag partitions: mutant 31 (32 in the final drop) and control mutants
-    95, 98, 100 and 108 (110), all in logic that the repairs did not touch.
+    inverted in `l1d_core_regs`, which no lookup reads before the
+    configuration arrives;
+  - bank: control mutants 96 and 108 in `l1d_bank_sub.sv` (a write enable
+    without its chip enable, and `lk0_valid` beside `lk0_hit`), neither
+    seen at the ports;
+  - the tag partitions have none: the bench's parts `age_order`,
+    `free_grant` and the second sweep of `fill_copies` catch the former
+    survivors 31 (32 in the final drop) and control 95, 98, 100 and 108
+    (110).
+- Gaps of the specification and one fault of the simulator build that the
+  sign-off command runs, found while testing the arbiter and the line
+  buffers and listed in
+  [runs/mutant_survivors.rst](runs/mutant_survivors.rst) (Weaknesses left
+  open): no time bound for STATUS.CONFIG_PENDING after an APB reset, the
+  configuration sent twice after a `presetn` pulse shorter than a `clk`
+  period, request ages that stop at 7, and store and fill orders that are
+  implied rather than stated.
 - In the final bench, the forwarding parts share one run, which stops at 20
   errors, so a fault found by an early part hides the checks of the later
   ones ([runs/final_bench_faults.rst](runs/final_bench_faults.rst)).
@@ -225,7 +229,7 @@ time beside them, synthesis and the cell report, both partitions' flow
 through global placement with the bank's equivalence check against the
 RTL, the early constraint checks of every level (the partitions on their
 placed layouts, whose scan chains are stitched) and the floorplan check of
-the placed bank. It passed in 43 minutes on a clean clone of `ffdd800`
+the placed bank. It passed in 23 minutes on a clean clone of `4d2a0a8`
 (the commits after it change records and documents alone), with an empty
 home, on 6 cores beside a sign-off run.
 
@@ -234,7 +238,8 @@ home, on 6 cores beside a sign-off run.
 level of both revisions to GDS, runs the sign-off command on each and then
 the project's own checks of both revisions (the final's as
 `own-checks-revision-final`), and writes `build/signoff-summary.txt`. It
-took about 5.5 hours from an empty build folder on this machine. `SIGNOFF_RECORD` gives every level's run its
+took 2 hours 5 minutes from an empty build folder on this machine (commit
+`4d2a0a8`). `SIGNOFF_RECORD` gives every level's run its
 flags (`--record` to write `runs/signoff.csv`, `--release` for the release
 bars, which compare the figures with that file, so the two can't share a
 run), and `SIGNOFF_FLAGS_<level>` one level's own. The release build ran
@@ -243,9 +248,9 @@ The final drop is built from a copy of the tree in `build/final` with the
 patches in `eco/` applied (`make final-tree`). Each level's layout runs
 with a fixed thread count (bank 6, tag partitions 8, tops 8), so that a run
 repeats exactly: the release build gave the working build's layouts byte
-for byte. On this machine a level's layout takes 7 to 18 minutes, a
-partition's sign-off run 16 to 36 and a top's 28 to 76, most of it LVS and
-DRC. A partition's run takes up to 15 GB and a top's most of the machine's
+for byte. In the `make signoff` run of `4d2a0a8` a level's layout took 4 to 6 minutes, a
+partition's sign-off run 17 to 22 minutes and a top's 28, most
+of it LVS and DRC. A partition's run takes up to 15 GB and a top's most of the machine's
 47 GB. The two base partitions' runs go side by side and each top's run
 alone; two partitions' runs beside the flat checks ran out of memory. `make
 own-checks CHECK_REVISION=final` runs the own checks on the final layouts,
