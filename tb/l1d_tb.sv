@@ -248,11 +248,18 @@ module l1d_tb;
     apb_pwdata <= wdata;
     @(posedge pclk);
     apb_penable <= 1'b1;
+
+    // The slave takes these drives at the edge that they follow, so pready
+    // read here ends the first cycle of the access phase, which must be a
+    // wait state. The access still completes on it, as at any other sample.
     waited = 0;
-    do begin
-      @(posedge pclk);
-      waited++;
-    end while (apb_pready !== 1'b1 && waited < 100 && presetn === 1'b1);
+    if (apb_pready === 1'b1)
+      fail($sformatf("apb access to %h completed with no wait state", addr));
+    else
+      do begin
+        @(posedge pclk);
+        waited++;
+      end while (apb_pready !== 1'b1 && waited < 100 && presetn === 1'b1);
     if (presetn !== 1'b1) begin
       note("apb access abandoned by presetn");
       err = 1'b1;
