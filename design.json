@@ -89,7 +89,7 @@
       "+test=errors,mixed_errors +seed=8",
       "+test=way_disable +seed=11",
       "+test=core_reset,log_reset,reset_pulse +seed=10",
-      "+test=bridge_reset,apb_reset +seed=12",
+      "+test=bridge_reset,apb_reset,apb_first +seed=12",
       "+test=models,castout_wait,store_order,upgrade,poison_code +seed=13"
     ]
   },

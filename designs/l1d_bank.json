@@ -78,7 +78,7 @@
       "+test=errors +seed=8",
       "+test=way_disable +seed=11",
       "+test=core_reset,log_reset +seed=10",
-      "+test=apb_reset +seed=12",
+      "+test=apb_reset,apb_first +seed=12",
       "+test=models,castout_wait,store_order,upgrade,poison_code +seed=13"
     ]
   },

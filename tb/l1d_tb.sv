@@ -1600,6 +1600,90 @@ module l1d_tb;
     check_counters();
   endtask
 
+  // presetn low across two pclk edges, released phase_ns after a pclk edge
+  task automatic presetn_pulse(input real phase_ns);
+    @(posedge pclk);
+    #(1.0);
+    presetn = 1'b0;
+    mask_change(4'b0000, cycle);
+    @(posedge pclk);
+    @(posedge pclk);
+    #(phase_ns);
+    presetn = 1'b1;
+  endtask
+
+  // first access after an apb reset alone, its setup phase at the first,
+  // second or third pclk edge after the release
+  task automatic test_apb_first();
+    line_t     lines[$];
+    real       phases[] = '{0.3, 2.6, 5.0, 7.4, 9.7};
+    bit [11:0] unmapped[] = '{12'h00C, 12'h12C, 12'h800};
+    bit [31:0] data;
+    bit        err;
+    bit [3:0]  mask;
+    string     label;
+    longint    loads_before;
+
+    pool_of(lines, 16, 1, 40, 3, 32'hC80);
+    fill_lines(lines, ST_EXCLUSIVE, 0);
+    wait_present(lines, 3000);
+    learn_ways(lines);
+    ld_lines[0] = lines;
+    ld_lines[1] = lines;
+    ld_pct[0] = 50;
+    ld_pct[1] = 50;
+    ld_on[0] = 1;
+    ld_on[1] = 1;
+    loads_before = req_count[0] + req_count[1];
+
+    foreach (phases[p]) begin
+      for (int setup_edge = 1; setup_edge <= 3; setup_edge++) begin
+        label = $sformatf("apb_first: release %0.1f ns after a pclk edge, setup at edge %0d", phases[p],
+                          setup_edge);
+
+        // a legal WAY_DISABLE write, read back
+        mask = 4'(1 + (3 * p + setup_edge) % 14);
+        presetn_pulse(phases[p]);
+        repeat (setup_edge - 1) @(posedge pclk);
+        apb_access(1'b1, REG_WAY_DISABLE, {28'b0, mask}, data, err);
+        if (err !== 1'b0)
+          fail($sformatf("%s: WAY_DISABLE write of %h got pslverr", label, mask));
+        mask_change(mask, cycle);
+        apb_read(REG_WAY_DISABLE, data, err);
+        if (err !== 1'b0 || data !== {28'b0, mask})
+          fail($sformatf("%s: WAY_DISABLE reads %h (pslverr %0d) after a write of %h", label, data, err, mask));
+
+        // the refused write of 0xF, after the reset has cleared that value
+        presetn_pulse(phases[p]);
+        repeat (setup_edge - 1) @(posedge pclk);
+        apb_access(1'b1, REG_WAY_DISABLE, 32'hF, data, err);
+        if (err !== 1'b1)
+          fail($sformatf("%s: WAY_DISABLE write of f got no pslverr", label));
+        apb_read(REG_WAY_DISABLE, data, err);
+        if (err !== 1'b0 || data !== 32'h0)
+          fail($sformatf("%s: WAY_DISABLE reads %h (pslverr %0d) after a reset and a refused write", label,
+                         data, err));
+
+        // a read outside the map
+        presetn_pulse(phases[p]);
+        repeat (setup_edge - 1) @(posedge pclk);
+        apb_access(1'b0, unmapped[setup_edge - 1], '0, data, err);
+        if (err !== 1'b1 || data !== 32'h0)
+          fail($sformatf("%s: read of unmapped %h gave %h with pslverr %0d, expected 0 with pslverr 1", label,
+                         unmapped[setup_edge - 1], data, err));
+      end
+    end
+
+    settle_config();
+    apb_expect(REG_WAY_DISABLE, 32'h0, '1);
+    apb_expect(REG_STATUS, 32'h0, 32'h7);
+    if (req_count[0] + req_count[1] == loads_before)
+      fail("apb_first: loads stopped during the apb resets");
+    stop_traffic();
+    drain(1000);
+    check_counters();
+  endtask
+
   // directed tests from the protocol models' counterexamples
   int     case_errors;
   string  case_name;
@@ -4173,6 +4257,7 @@ module l1d_tb;
         "way_disable":  test_way_disable();
         "core_reset":   test_core_reset();
         "apb_reset":    test_apb_reset();
+        "apb_first":    test_apb_first();
         "models":       test_models();
         "castout_wait": test_castout_wait();
         "store_order":  test_store_order();
