@@ -62,6 +62,24 @@ Y must then miss, and only that miss requests Y again. Y must be sent
 exactly once more, after the miss, and both halves must return the stored
 data.
 
+APB master
+----------
+
+The master drives ``apb_psel`` with the address and write data at a
+``pclk`` edge and ``apb_penable`` at the next, then samples ``apb_pready``
+at every edge and takes ``apb_prdata`` and ``apb_pslverr`` at the edge
+where it is high. An access without ``apb_pready`` in 100 ``pclk`` cycles
+is an error, and one that meets a fall of ``presetn`` is abandoned.
+
+Every transfer has at least one wait state (:doc:`registers`, Bus
+protocol), so ``apb_pready`` must be low at the end of the first cycle of
+the access phase. The simulator applies the master's drives at the edge that
+they follow, so that sample is the one read at the edge that raises
+``apb_penable``. A high ``apb_pready`` there is an error that names the
+address, and the access completes on it, as with a real master. The check
+applies to every access of every part except the back-to-back reads of
+``reset_pulse``, which have a master of their own.
+
 Runs
 ----
 
@@ -80,7 +98,8 @@ run parts                                                     seed
 6   ``reload_hits``                                           6
 7   ``backpressure``                                          7
 8   ``errors``, ``mixed_errors``                              8
-9   ``bridge_reset``, ``way_disable``, ``apb_reset``          11
+9   ``bridge_reset``, ``way_disable``, ``apb_reset``,         11
+    ``apb_first``
 10  ``core_reset``, ``log_reset``, ``reset_pulse``            10
 11  ``models``, ``castout_wait``, ``store_order``,            13
     ``upgrade``, ``poison_code``
@@ -91,9 +110,10 @@ run parts                                                     seed
 === ========================================================= ======
 
 These are the runs of the final drop. The sign-off command allows twelve
-runs, so there ``bridge_reset`` and ``apb_reset`` share run 9. The base
-revision runs ``way_disable`` alone in run 9, ``bridge_reset`` and
-``apb_reset`` with seed 12 in run 11, ``models`` and its companions in run
+runs, so there ``bridge_reset``, ``apb_reset`` and ``apb_first`` share run
+9. The base revision runs ``way_disable`` alone in run 9, ``bridge_reset``,
+``apb_reset`` and ``apb_first`` with seed 12 in run 11 (``apb_reset`` and
+``apb_first`` in the partitions' lists), ``models`` and its companions in run
 12, and no forwarding part. Its bench is the base files without the patch in
 ``eco/``.
 Run 1 prints ``FIGURE loads_per_cycle`` and run 2 ``FIGURE
@@ -137,6 +157,9 @@ part                       stimulus and checks
                            the tag clear sweep after it
 ``apb_reset``              an APB reset in mid-traffic with an injection armed across
                            it
+``apb_first``              the first access after an APB reset alone, at five
+                           release phases and three setup edges: a WAY_DISABLE
+                           write read back, a refused write and an unmapped read
 ``models``                 the counterexamples of the protocol models (:doc:`models`)
 ``castout_wait``           a dirty victim whose castout L2 holds off
 ``store_order``            a load that waits for stores held behind a partial store
@@ -286,7 +309,7 @@ in the sweep, so that one reset is known to have met the read's snapshot.
 Reset and mixed-error cases
 ---------------------------
 
-The three parts below check the resets of :doc:`registers` (Resets) for
+The four parts below check the resets of :doc:`registers` (Resets) for
 any length and with the other clock idle, and the error logs for a read that
 holds both kinds of error.
 
@@ -323,6 +346,29 @@ release must show 0.
 This is the release synchronizer, the 40 cycles that the core-in-reset
 level is held, and the two-flop synchronizer into ``pclk``. After each
 pulse the cache must restart with the tag sweep. There are 30 pulses.
+
+``apb_first`` holds ``presetn`` low across two ``pclk`` edges with loads
+running on both ports, and releases it 0.3, 2.6, 5.0, 7.4 or 9.7 ns after a
+``pclk`` edge. The first access after the release has its setup phase at the
+first, second or third ``pclk`` edge after it. The slave leaves reset two
+edges after the release, and an access that began while it was leaving
+reset must be served normally (:doc:`registers`, Bus protocol and APB reset
+alone). Each of the 15 combinations is run three times, with a different
+first access:
+
+* a write of a legal value (1 to 14) to WAY_DISABLE, which must end without
+  ``apb_pslverr``, and a read that must return the value,
+* a write of 0xF to WAY_DISABLE, which must end with ``apb_pslverr``, and a
+  read that must return zero, because the reset cleared the value written
+  before it and the refused write has no effect,
+* a read of 0x00C, 0x12C or 0x800, outside the map, which must end with
+  ``apb_pslverr`` and read data zero.
+
+Every access must also have its wait state. A slave whose response
+register leaves reset high answers the access in the first cycle after the
+release, with read data and ``apb_pslverr`` at zero, before it has looked at
+it, which these checks see. At the end STATUS must read 0 in its three bits,
+WAY_DISABLE zero, and the loads must have gone on.
 
 ``mixed_errors`` makes one word of a half-line uncorrectable with both
 injections in a full store, then flips one bit of the other word with a
