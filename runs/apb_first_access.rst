@@ -114,10 +114,62 @@ which ``apb_first`` reaches: the acknowledge synchronizer's reset (29) and
 the store queue's age write (control 104) at the tops, WAY_DISABLE's core
 reset value (19) at the final top, and control 96 and 108 in the bank.
 
+Sign-off run
+------------
+
+``make signoff SIGNOFF_RECORD=--record`` in a working tree at ``e57c8c2``
+(the bench commits above), started 16:30 UTC on 2026-12-23, made every layout again from the
+synthesized netlists and ran the sign-off command at every level of both
+revisions with the new bench, its gate-level runs of the netlists included.
+Every level gave SIGNOFF PASS, with the setup and hold slacks, mutant
+figures and survivors of the run of ``4d2a0a8`` and the coverage of the
+table above. Its summary::
+
+  equiv                        pass            1
+  views-l1d_bank               pass            5
+  views-l1d_tag                pass            6
+  final-l1d                    pass            4
+  views-l1d_tag_final          pass            4
+  signoff-l1d_bank             pass           19  SIGNOFF PASS
+  signoff-l1d_tag              pass           19  SIGNOFF PASS
+  final-l1d_final              pass            4
+  signoff-l1d_tag_final        pass           15  SIGNOFF PASS
+  signoff-l1d                  pass           32  SIGNOFF PASS
+  signoff-l1d_final            pass           34  SIGNOFF PASS
+  check-scan                   pass            8  FIGURE scan_chains_shifted_l1d_bank 8 of 8, 2609 flops, longest 327 (limit 1000)
+  check-reset                  pass            1  FIGURE reset_unknown_controls 0 (limit 0, 10 outputs from cycle 60 to 680)
+  check-clock-tree             pass            1  FIGURE flat_clock_insertion_ps 544.8 (limit 595)
+  check-flat-timing            pass            2  FIGURE flat_setup_slack_func_SS_ps 7.5 (limit 0)
+  check-pins                   pass            1  FIGURE pins_kept_l1d_bank 1981 of 1981 (0 changed, 0 removed, 0 added)
+  own-checks-revision-final    pass           11  FIGURE scan_chains_shifted_l1d_bank 8 of 8, 2609 flops, longest 327 (limit 1000)
+
+The run took 2 hours 16 minutes and ended with exit 0. Every own check of
+both revisions passed with the figures of the run of ``4d2a0a8`` (flat
+setup +7.5 and +11.7 ps, flat hold at the fast corner +9.6 and +4.1 ps,
+clock insertion 544.8 and 495.2 ps, skew 69.3 and 72.8 ps, 48 of 48 scan
+chains with the longest at 987 flops).
+
+Lines of the sign-off runs::
+
+  SIGNOFF PASS l1d_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+  SIGNOFF PASS l1d_tag: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+  SIGNOFF PASS l1d_tag_final: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+  SIGNOFF PASS l1d: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+  SIGNOFF PASS l1d_final: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+Each level passed one check more than in the run of ``4d2a0a8``, the lock
+check, which a clean clone cannot run and which this working tree ran.
+The recorded figures left ``runs/signoff.csv`` unchanged.
+
 Not run
 -------
 
-The gate-level runs and the whole sign-off run were not repeated. The
-sign-off command's random-start and all-ones runs of the netlists (gatesim)
-therefore have not run ``apb_first``. The faulty copies were built by hand
-and not through the sign-off command.
+The faulty copies were built by hand and not through the sign-off
+command, so the fault was not run at gate level.
+
+The APB master drives its signals with non-blocking assignments after the
+``pclk`` edge, and the slave in the simulator takes them at that same
+edge, so the bench's timing rests on the order of events at the edge. The
+wait-state check is placed for that order. A simulator that orders them
+the other way would move the slave's answer one edge later, and the check
+would then never fire, without failing a correct access.

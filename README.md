@@ -27,39 +27,42 @@ the routed data bank in
 top's floorplan in [doc/images/l1d_floorplan.png](doc/images/l1d_floorplan.png)
 are drawn from earlier layouts (commits `cd566ba` and `1f82098`).
 
-**Status: signed off.** One `make signoff` from a clean checkout of
-commit `4d2a0a8` in an empty build folder (2026-12-23, 2 hours 5 minutes)
-gave SIGNOFF PASS at every level of both revisions, and every own check of
-both revisions passed in it, the flat timing included
+**Status: signed off.** One `make signoff` of commit `e57c8c2` in the
+working tree (2026-12-23, 2 hours 16 minutes), which made every layout
+again from the synthesized netlists, gave SIGNOFF PASS at every level of
+both revisions, the lock check included, and every own check of both
+revisions passed in it, the flat timing included
+([runs/apb_first_access.rst](runs/apb_first_access.rst), Sign-off run).
+Its figures equal those of the earlier `make signoff` from a clean
+checkout of commit `4d2a0a8` in an empty build folder
 ([runs/l1d_top_trim.rst](runs/l1d_top_trim.rst), One make signoff from a
-clean checkout). Its layouts are made from the same inputs as those of
-commit `681e76e`: the commits since change the bench, records and
-documents alone. The pending list ([signoff/pending](signoff/pending)) is
-empty. The lock check is not applicable in a clean checkout, which has no
-locked limits beside it; run in the working tree at the same commit, it
-passed at every level. The release bars were not run on these layouts. Two
+clean checkout) but for coverage, which the bench's new part `apb_first`
+raised. Its layouts are made from the same inputs as those of commit
+`681e76e`: the commits since change the bench, records and documents
+alone. The pending list ([signoff/pending](signoff/pending)) is empty. The
+release bars were not run on these layouts. Two
 revisions are built: the base (A0) and the final drop with fill
 forwarding, whose RTL and bench are the patches in [eco/](eco/). Release
 1.0 was made from commit `1675597`
 ([runs/release_1.0.rst](runs/release_1.0.rst)).
 
-| level | outline (die, um) | `make signoff` of `4d2a0a8` | setup / hold, extracted (ps) | static IR drop |
+| level | outline (die, um) | `make signoff` of `e57c8c2` | setup / hold, extracted (ps) | static IR drop |
 |---|---|---|---|---|
-| `l1d_bank` (both revisions) | 195.426 x 100.440 (core 2.160 0.270 193.266 100.170) | SIGNOFF PASS, 27 checks passed | +6.1 / +12.2 (estimate at SRAM pins) | 0.61% (estimate) |
-| `l1d_tag` | 49.464 x 345.060 (core 2.160 0.270 47.304 344.790) | SIGNOFF PASS, 27 checks passed | +17.5 / +11.9 (estimate at SRAM pins) | 0.40% (estimate) |
-| `l1d` | 300.078 x 463.860 (core 1.080 1.080 298.998 462.780) | SIGNOFF PASS, 28 checks passed | +6.7 / +12.4 (estimate: partitions' views) | 1.54% (estimate) |
-| `l1d_tag_final` | base outline | SIGNOFF PASS, 28 checks passed | +19.6 / +8.5 (estimate at SRAM pins) | 0.40% (estimate) |
-| `l1d_final` | base outline | SIGNOFF PASS, 29 checks passed | +23.3 / +12.4 (estimate: partitions' views) | 1.54% (estimate) |
+| `l1d_bank` (both revisions) | 195.426 x 100.440 (core 2.160 0.270 193.266 100.170) | SIGNOFF PASS, 28 checks passed | +6.1 / +12.2 (estimate at SRAM pins) | 0.61% (estimate) |
+| `l1d_tag` | 49.464 x 345.060 (core 2.160 0.270 47.304 344.790) | SIGNOFF PASS, 28 checks passed | +17.5 / +11.9 (estimate at SRAM pins) | 0.40% (estimate) |
+| `l1d` | 300.078 x 463.860 (core 1.080 1.080 298.998 462.780) | SIGNOFF PASS, 29 checks passed | +6.7 / +12.4 (estimate: partitions' views) | 1.54% (estimate) |
+| `l1d_tag_final` | base outline | SIGNOFF PASS, 29 checks passed | +19.6 / +8.5 (estimate at SRAM pins) | 0.40% (estimate) |
+| `l1d_final` | base outline | SIGNOFF PASS, 30 checks passed | +23.3 / +12.4 (estimate: partitions' views) | 1.54% (estimate) |
 
 Figures marked as estimates rest on the SRAMs' typical-only timing and
 power views or, at the top, on the partitions' abstracts: the SRAMs'
 clock-to-output and setup at the slow and fast corners (derated by 10%),
 SRAM power, and therefore the IR drop and every slack on a path that
 touches an SRAM or crosses a partition's pins at the top. Every figure in
-this section and the next comes from the `make signoff` run of `4d2a0a8`
+this section and the next comes from the `make signoff` run of `e57c8c2`
 above (sign-off figures in [runs/signoff.csv](runs/signoff.csv), written
 by its runs; its summary and the own checks' lines in
-[runs/l1d_top_trim.rst](runs/l1d_top_trim.rst)) unless a run is named.
+[runs/apb_first_access.rst](runs/apb_first_access.rst)) unless a run is named.
 The release bars (`--release`) were last run on the layouts of commit
 `fa5b9bf`, not on these.
 
@@ -87,7 +90,7 @@ The release bars (`--release`) were last run on the layouts of commit
 | SLVT share | at most 25% | 0% at every level | 0% | `make check-slvt` |
 | scan chains | at most 1,000 flops | 48 of 48 chains of the routed top shifted through the partitions' chains, 24,053 flops, longest 987; bank 8 chains, 2,609 flops, longest 327; tag 8 chains, 6,575 flops, longest 822 | tag 8 chains, 7,634 flops, longest 955; 48 of 48 chains of the final top, 25,112 flops, longest 987 | `make check-scan` |
 | equivalence, synthesized netlist against RTL | proved | bank, tag, top EQUIVALENT | tag, top EQUIVALENT against the patched RTL | `make equiv` |
-| coverage | 90% of lines and branches | bank 100 / 100%, tag 98.9 / 96.0%, top 98.3 / 95.5% | tag 99.0 / 96.2%, top 98.4 / 95.6% | sign-off runs |
+| coverage | 90% of lines and branches | bank 100 / 100%, tag 99.2 / 96.3%, top 98.7 / 96.0% | tag 99.2 / 96.5%, top 98.7 / 96.1% | sign-off runs |
 | mutants, all / control | 85% / 70% per level | bank 100 / 90%, tag 100 / 100%, top 96.7 / 95% | tag 100 / 100%, top 93.3 / 95% | sign-off runs |
 
 The runs behind these figures are recorded in [runs/](runs/): the
@@ -158,11 +161,12 @@ self-checking testbench of both revisions, each of its checks seen to fail
 on a bad input ([runs/final_bench_faults.rst](runs/final_bench_faults.rst)
 for the last three of the final bench, [runs/l1d_repairs.rst](runs/l1d_repairs.rst)
 for `bridge_reset`, `reset_pulse` and `mixed_errors` on the RTL of release
-1.0); constraints by mode, with the hold of `scan_en` checked at both
+1.0, [runs/apb_first_access.rst](runs/apb_first_access.rst) for `apb_first`
+and the APB master's wait-state check); constraints by mode, with the hold of `scan_en` checked at both
 clocks' scan flip-flops in `shift`; the floorplans at the outline targets,
 pins, power grids, clock trees and scan of every level; the sign-off:
 SIGNOFF PASS at every level of both revisions in one `make signoff` from a
-clean checkout of `4d2a0a8`, with the equivalence of every level's
+clean checkout of `4d2a0a8` and again in one of `e57c8c2`, with the equivalence of every level's
 synthesized netlist with its RTL, the final levels' with the patched RTL
 (`make equiv`), the flat timing of both revisions
 (setup +7.5 and +11.7 ps, hold +9.6 and +4.1 ps at the fast corner) and
@@ -181,7 +185,7 @@ Open:
 - The release bars were not run on these layouts. Their hand-off views
   were collected (`make handoff REVISION=base` and `REVISION=final`, 33
   views each in `build/handoff/`).
-- Surviving mutants in the `make signoff` run of `4d2a0a8`, each left
+- Surviving mutants in the `make signoff` runs of `4d2a0a8` and `e57c8c2`, each left
   with a reason and no test that catches it
   ([runs/mutant_survivors.rst](runs/mutant_survivors.rst)):
   - both tops: mutant 29 (the reset of the APB side's acknowledge
@@ -218,6 +222,13 @@ Open:
 - The testbench's power-up checks of the bridge reset see the fault
   through a pending command, since the simulator starts every flip-flop at
   zero; castout reads with mixed errors are not tested.
+- The APB master's timing rests on the simulator's order of events at the
+  `pclk` edge, where the slave takes the master's drives at the edge that
+  they follow; its wait-state check is placed for that order
+  ([runs/apb_first_access.rst](runs/apb_first_access.rst), Not run). The
+  fault that check was written for, the reset value of `pready` inverted
+  in `l1d_apb_regs`, is caught by the part `apb_first` in RTL runs on a
+  faulty copy, and was not run at gate level.
 
 ## Building and testing
 
@@ -229,9 +240,9 @@ time beside them, synthesis and the cell report, both partitions' flow
 through global placement with the bank's equivalence check against the
 RTL, the early constraint checks of every level (the partitions on their
 placed layouts, whose scan chains are stitched) and the floorplan check of
-the placed bank. It passed in 23 minutes on a clean clone of `4d2a0a8`
+the placed bank. It passed in 28 minutes on a clean clone of `18ec266`
 (the commits after it change records and documents alone), with an empty
-home, on 6 cores beside a sign-off run.
+home, on 6 cores beside the end of a sign-off run.
 
 `make signoff` proves every level's synthesized netlist equal to its RTL
 (`make equiv`, the final levels against the patched RTL), takes every
@@ -239,7 +250,8 @@ level of both revisions to GDS, runs the sign-off command on each and then
 the project's own checks of both revisions (the final's as
 `own-checks-revision-final`), and writes `build/signoff-summary.txt`. It
 took 2 hours 5 minutes from an empty build folder on this machine (commit
-`4d2a0a8`). `SIGNOFF_RECORD` gives every level's run its
+`4d2a0a8`), and 2 hours 16 minutes at `e57c8c2` in a build folder that
+held an earlier build of the same sources, in which every layout was made again. `SIGNOFF_RECORD` gives every level's run its
 flags (`--record` to write `runs/signoff.csv`, `--release` for the release
 bars, which compare the figures with that file, so the two can't share a
 run), and `SIGNOFF_FLAGS_<level>` one level's own. The release build ran
